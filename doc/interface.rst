@@ -1,0 +1,307 @@
+Tejat-XPC slice interface
+=========================
+
+This is what the slice shows at its pins and through its registers. Function,
+arithmetic and schedule are in the specification, which this document does
+not repeat.
+
+Ports
+-----
+
+Every stream uses valid and ready: a beat moves in a cycle in which both are
+high at the rising edge of its clock. Data words carry I in bits 31:16 and Q
+in bits 15:0. Every input goes into a register beside its pin, and every
+ready and valid output comes from a register.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Clock
+     - Edge
+     - Function
+   * - ``clk``
+     - in
+     - 1
+     -
+     - north
+     - core clock, 889 ps
+   * - ``rst_n``
+     - in
+     - 1
+     - async
+     - north
+     - core reset, active low
+   * - ``smp_start``
+     - in
+     - 1
+     - ``clk``
+     - north
+     - one-cycle start pulse, common to all slices
+   * - ``smp_valid``, ``smp_ready``
+     - in, out
+     - 1, 1
+     - ``clk``
+     - north
+     - sample handshake
+   * - ``smp_data``
+     - in
+     - 32
+     - ``clk``
+     - north
+     - sample, I and Q
+   * - ``smp_chan``
+     - in
+     - 2
+     - ``clk``
+     - north
+     - channel of the sample
+   * - ``dac_valid``, ``dac_ready``
+     - out, in
+     - 1, 1
+     - ``clk``
+     - south
+     - DAC handshake
+   * - ``dac_data``
+     - out
+     - 32
+     - ``clk``
+     - south
+     - corrected sample, I and Q
+   * - ``dac_chan``
+     - out
+     - 2
+     - ``clk``
+     - south
+     - channel of the sample
+   * - ``lpb_valid``, ``lpb_ready``
+     - in, out
+     - 1, 1
+     - ``clk``
+     - east
+     - loopback handshake
+   * - ``lpb_data``
+     - in
+     - 32
+     - ``clk``
+     - east
+     - measured spectrum value L
+   * - ``lpb_chan``, ``lpb_bin``
+     - in
+     - 2, 6
+     - ``clk``
+     - east
+     - channel and bin of the value
+   * - ``lpb_frame``
+     - in
+     - 8
+     - ``clk``
+     - east
+     - number of the DAC frame that was measured
+   * - ``aclk``
+     - in
+     - 1
+     -
+     - west
+     - AXI clock, 1,778 ps, divided from the source of ``clk``
+   * - ``aresetn``
+     - in
+     - 1
+     - async
+     - west
+     - AXI reset, active low
+   * - ``axi_awvalid``, ``axi_awready``, ``axi_awaddr[15:0]``
+     - in, out, in
+     -
+     - ``aclk``
+     - west
+     - write address
+   * - ``axi_wvalid``, ``axi_wready``, ``axi_wdata[31:0]``, ``axi_wstrb[3:0]``
+     - in, out, in, in
+     -
+     - ``aclk``
+     - west
+     - write data
+   * - ``axi_bvalid``, ``axi_bready``, ``axi_bresp[1:0]``
+     - out, in, out
+     -
+     - ``aclk``
+     - west
+     - write response
+   * - ``axi_arvalid``, ``axi_arready``, ``axi_araddr[15:0]``
+     - in, out, in
+     -
+     - ``aclk``
+     - west
+     - read address
+   * - ``axi_rvalid``, ``axi_rready``, ``axi_rdata[31:0]``, ``axi_rresp[1:0]``
+     - out, in, out, out
+     -
+     - ``aclk``
+     - west
+     - read data
+   * - ``scan_en``
+     - in
+     - 1
+     - both
+     - west
+     - scan shift enable, 0 in functional mode
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 8, 8
+     - both
+     - west
+     - scan chains; chain 7 is on ``aclk``
+
+Sample input
+~~~~~~~~~~~~
+
+``smp_ready`` is low while no stream runs, for two cycles after
+``smp_start``, while the input buffer has no room for every channel, during
+a flush and from the end of a stream. A producer that runs more than about
+one frame ahead of the cadence therefore sees back-pressure, and nothing is
+lost. Within a frame the channels may come in any order. ``smp_start`` is
+taken only while the slice is idle, and a pulse at any other time is
+ignored.
+
+DAC output
+~~~~~~~~~~
+
+``dac_valid`` rises for the first sample of frame n in cycle S + D + Pn (the
+specification derives D = 2,496 for P = 512) when no slip has happened and
+``dac_ready`` was high. ``dac_data`` and ``dac_chan`` hold while ``dac_valid``
+is high and ``dac_ready`` is low. With ``dac_ready`` held high the slice sends
+at most one sample every two cycles.
+
+Loopback input
+~~~~~~~~~~~~~~
+
+``lpb_ready`` is high when the loopback register can take a beat. A beat that
+is taken waits for its slot in the current or the next pass. Beats that do
+not match the held frame, or that meet a pass that does not adapt, are
+dropped at their slot. With the beats sent in pass order, at most one beat
+every two cycles, every beat meets its slot in the pass in which it was sent.
+
+Registers
+---------
+
+AXI4-Lite with 16-bit byte addresses and 32-bit data. The slave handles one
+access at a time. When a write and a read are both waiting, the write goes
+first. WSTRB is ignored: every location is written whole.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Access
+     - Reset
+     - Fields
+   * - 0x0000
+     - ``ID``
+     - RO
+     - 0x5850_0102
+     - 31:16 0x5850, 15:8 version 1, 3:0 ``LANES``
+   * - 0x0004
+     - ``CTRL``
+     - RW
+     - 0
+     - 0 ``LMS_ENABLE``; 1 ``CAPTURE``, write 1 to arm, reads 1 until the
+       capture pass starts; 2 ``FLUSH``, write 1 to request, reads 1 until
+       the fill is done
+   * - 0x0008
+     - ``STEP``
+     - RW
+     - 8
+     - 3:0 step size s, updates scaled by 2^-(16+s)
+   * - 0x000C
+     - ``STATUS``
+     - RO
+     - 0
+     - 15:0 ``SLIP``, saturating; 17:16 ``STATE`` (0 idle, 1 running, 2
+       draining); 18 ``HELD_VALID``; 19 ``LMS_BUSY``; 31:24 ``HELD_FRAME``
+   * - 0x0010
+     - ``FRAME``
+     - RO
+     - 0
+     - 7:0 number of the next frame to be transformed
+   * - 0x1000 + 4(64c + b)
+     - ``PHASOR``
+     - RW
+     - none
+     - phasor R_c[b], Q1.15
+   * - 0x4000 + 4(16b + 4c + k)
+     - ``COEF``
+     - RW
+     - none
+     - coefficient M[c][k][b], Q2.14
+
+Writing 0 to ``CAPTURE`` or ``FLUSH`` changes nothing. An access outside the
+map completes with DECERR, reads returning 0. The tables come out of power-up
+undefined and keep their contents across both resets, so firmware writes them
+before the first stream.
+
+Responses
+~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Response
+     - Effect
+   * - coefficient write while ``LMS_BUSY``
+     - SLVERR
+     - nothing written
+   * - access outside the map
+     - DECERR
+     - none
+   * - access in flight to the core when ``rst_n`` asserts
+     - SLVERR
+     - a table write may or may not have landed
+   * - any other
+     - OKAY
+     -
+
+Where requests meet
+-------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Requests
+     - Outcome
+   * - LMS update and AXI write on one coefficient word
+     - the AXI write completes with SLVERR while the LMS adapts or has an
+       update in flight, and changes nothing
+   * - AXI read of a coefficient while the LMS adapts
+     - returns the value that the lane reads in that pass, before the pass's
+       own update
+   * - AXI write and the rotator on one phasor
+     - the write is committed at a pass start, so a pass sees either the old
+       or the new phasor for all of its bins
+   * - AXI write of a coefficient while frames run, LMS idle
+     - committed in the pass's last lane step; the next pass sees it
+   * - capture and the LMS on the held slot
+     - the capturing pass never adapts, so the two never meet
+   * - ``CAPTURE`` written while a capture is armed
+     - no effect; one capture is made
+   * - ``LMS_ENABLE`` or ``STEP`` changed in mid-pass
+     - taken at the next pass start
+   * - ``FLUSH`` and an incoming sample in the same cycle
+     - the sample is taken if ``smp_ready`` was high; the fill follows it
+   * - ``FLUSH`` while idle
+     - clears at once, no effect
+   * - ``rst_n`` during an AXI transfer
+     - a transfer already handed to the core completes with SLVERR; new ones
+       wait, ready low, until the core leaves reset
+   * - ``aresetn`` during a core table access
+     - the core drops the request; the AXI ready outputs stay low until the
+       core reports none outstanding
+   * - ``rst_n`` during a stream
+     - the stream is lost, the DAC stream stops at a clock edge, and the
+       slice waits for ``smp_start``
+   * - ``smp_start`` while running or draining
+     - ignored
