@@ -111,10 +111,13 @@ round(-32768 sin(2 pi t / 64))), each part saturated to 16 bits, so W(0) is
 (32767, 0). The complex product is (aI wI - aQ wQ, aI wQ + aQ wI).
 
 The forward transform of a block x enters as a = 16 x, which fits in 20 bits,
-and leaves as X = round(a / 16) saturated to 16 bits. The sizes fit exactly:
-six butterflies add six bits and the halving steps take three back, so the
-largest engine value is 16 * 32768 * 64 / 8 = 2^22, which saturates to the
-23-bit limit only for a full-scale constant block.
+and leaves as X = round(a / 16) saturated to 16 bits. Six butterflies add six
+bits and the halving steps take three back, so a full-scale constant block
+peaks at 2^22 - 256 (W(0) is just below one) and does not saturate. A
+full-scale complex tone that lines up with one bin reaches about 1.27 times
+2^22, because the quantized twiddles and the 45-degree phase of a full-scale
+(I, Q) pair add up, and it saturates in the last two butterflies. The
+saturation in the earlier stages cannot be reached and is kept for safety.
 
 The inverse transform uses the same engine by conjugation. A spectrum Z enters
 as a = (16 ZI, -16 ZQ). The output is y = (round(aI / 16), round(-aQ / 16)),

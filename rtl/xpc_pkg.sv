@@ -14,7 +14,7 @@ package xpc_pkg;
   localparam int INPUT_DELAY = 4;
 
   // engine input port to engine output port, cycles
-  localparam int ENGINE_LATENCY = 96;
+  localparam int ENGINE_LATENCY = 82;
 
   // a slipped step starts on this grid
   localparam int SLIP_GRID = 64;

@@ -1,0 +1,48 @@
+// Radix-2^2 first butterfly with a flip-flop delay line
+module xpc_fft_first_butterfly #(
+  parameter int DEPTH = 8
+) (
+  input  logic               clk,
+  input  logic               second_half,
+  input  logic signed [22:0] in_i,
+  input  logic signed [22:0] in_q,
+  output logic signed [22:0] out_i,
+  output logic signed [22:0] out_q
+);
+
+  function automatic logic signed [22:0] clamp(input logic signed [23:0] value);
+    if (value[23] != value[22])
+      return {value[23], {22{~value[23]}}};
+    return value[22:0];
+  endfunction
+
+  logic signed [22:0] line_i [DEPTH];
+  logic signed [22:0] line_q [DEPTH];
+  logic signed [22:0] held_i;
+  logic signed [22:0] held_q;
+  logic signed [23:0] sum_i;
+  logic signed [23:0] sum_q;
+  logic signed [23:0] difference_i;
+  logic signed [23:0] difference_q;
+
+  assign held_i = line_i[DEPTH - 1];
+  assign held_q = line_q[DEPTH - 1];
+
+  assign sum_i = 24'(held_i) + 24'(in_i);
+  assign sum_q = 24'(held_q) + 24'(in_q);
+  assign difference_i = 24'(held_i) - 24'(in_i);
+  assign difference_q = 24'(held_q) - 24'(in_q);
+
+  always_ff @(posedge clk) begin
+    out_i <= second_half ? clamp(sum_i) : held_i;
+    out_q <= second_half ? clamp(sum_q) : held_q;
+
+    line_i[0] <= second_half ? clamp(difference_i) : in_i;
+    line_q[0] <= second_half ? clamp(difference_q) : in_q;
+    for (int tap = 1; tap < DEPTH; tap++) begin
+      line_i[tap] <= line_i[tap - 1];
+      line_q[tap] <= line_q[tap - 1];
+    end
+  end
+
+endmodule
