@@ -2,46 +2,94 @@
   "top": "xpc",
   "files": [
     "rtl/xpc_pkg.sv",
-    "rtl/xpc_ram_256x64.sv",
-    "rtl/xpc_ram_128x64.sv",
-    "rtl/xpc_ram_256x32.sv",
-    "rtl/xpc_ram_32x46.sv",
-    "rtl/xpc_clock_gate.sv",
-    "rtl/xpc_sync.sv",
-    "rtl/xpc_reset_sync.sv",
-    "rtl/xpc_fft.sv",
-    "rtl/xpc_input.sv",
-    "rtl/xpc_sequencer.sv",
+    "rtl/xpc_axi.sv",
     "rtl/xpc_banks.sv",
+    "rtl/xpc_clock_gate.sv",
+    "rtl/xpc_fft.sv",
+    "rtl/xpc_fft_first_butterfly.sv",
+    "rtl/xpc_fft_first_butterfly_ram.sv",
+    "rtl/xpc_fft_multiply.sv",
+    "rtl/xpc_fft_second_butterfly.sv",
+    "rtl/xpc_fft_twiddle.sv",
+    "rtl/xpc_input.sv",
     "rtl/xpc_lane.sv",
-    "rtl/xpc_rotator.sv",
     "rtl/xpc_lms.sv",
     "rtl/xpc_loopback.sv",
     "rtl/xpc_output.sv",
-    "rtl/xpc_axi.sv",
+    "rtl/xpc_pass_control.sv",
+    "rtl/xpc_ram_128x64.sv",
+    "rtl/xpc_ram_256x32.sv",
+    "rtl/xpc_ram_256x64.sv",
+    "rtl/xpc_ram_32x46.sv",
+    "rtl/xpc_reset_sync.sv",
+    "rtl/xpc_rotator.sv",
+    "rtl/xpc_sequencer.sv",
+    "rtl/xpc_sync.sv",
     "rtl/xpc.sv"
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 0.889, "target_ns": 0.889},
-    {"port": "aclk", "period_ns": 1.778, "target_ns": 1.778}
+    {
+      "port": "clk",
+      "period_ns": 0.889,
+      "target_ns": 0.889
+    },
+    {
+      "port": "aclk",
+      "period_ns": 1.778,
+      "target_ns": 1.778
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": false},
-  "more_resets": [{"port": "aresetn", "active": "low", "sync": false}],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "aresetn",
+      "active": "low",
+      "sync": false
+    }
+  ],
   "bench": {
     "top": "xpc_tb",
-    "files": ["tb/xpc_tb.sv"],
-    "inc": ["tb"],
-    "data": ["tests/cases"],
+    "files": [
+      "tb/xpc_tb.sv"
+    ],
+    "inc": [
+      "tb"
+    ],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 40,
     "timescale": "1ns/1ps",
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload"
+    ]
   },
   "spec": "doc/specification.rst",
   "model": "model/xpc_model.py",
-  "macros": ["fakeram_256x64", "fakeram7_128x64", "fakeram7_256x32", "fakeregfile_32x46"],
+  "macros": [
+    "fakeram_256x64",
+    "fakeram7_128x64",
+    "fakeram7_256x32",
+    "fakeregfile_32x46"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/config.mk", "sdc": ["constraints/func.sdc"]},
-  "goal": {"figure": "lane_frame_cycles", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/config.mk",
+    "sdc": [
+      "constraints/func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "lane_frame_cycles",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }
