@@ -1,10 +1,12 @@
 // Coefficient banks and LMS update
 //
 // Bank b mod 2 holds bin b's matrix, eight 64-bit words of two entries. The
-// lanes read in the even cycles; LMS writes and table accesses use the odd
-// ones. A beat reaches the LMS three cycles before the lane reads word 2c of
-// its bin, so the old coefficients are taken from that read as they pass and
-// the two updated words go back into the next free odd slots of the bank.
+// lanes read in the even cycles, and LMS writes and table accesses use the
+// odd ones. A beat reaches the LMS three cycles before the lane reads word 2c
+// of its bin, so the old coefficients are taken from that read as they pass
+// and the two updated words go back into the next free odd slots of the bank.
+// The multipliers take LANES of the beat's four entries a cycle, which is
+// just the rate at which LANES lanes send beats.
 module xpc_lms #(
   parameter int LANES = 2
 ) (
@@ -44,6 +46,12 @@ module xpc_lms #(
   localparam int DATA_GROUPS = 3;
   localparam int GROUP_BITS = 22;
 
+  // entries taken a cycle, operand turns a beat, and stages up to the add
+  localparam int ENTRIES = LANES;
+  localparam int TURNS = 4 / ENTRIES;
+  localparam int TW = $clog2(TURNS);
+  localparam int DEPTH = (ENTRIES == 2) ? 6 : 5;
+
   function automatic logic [15:0] saturate(input logic signed [20:0] value);
     if (value > 21'sd32767)
       return 16'h7fff;
@@ -54,9 +62,9 @@ module xpc_lms #(
   endfunction
 
   // lane read sequencers, word w of the bin in cycle 2w after the start
-  logic [LANES-1:0]      issue;
-  logic [LANES-1:0][2:0] issue_word;
-  logic [LANES-1:0][5:0] issue_bin;
+  logic [LANES-1:0]      request;
+  logic [LANES-1:0][2:0] request_word;
+  logic [LANES-1:0][5:0] request_bin;
 
   for (genvar l = 0; l < LANES; l++) begin : g_sequencer
     logic       active;
@@ -64,9 +72,9 @@ module xpc_lms #(
     logic [2:0] word;
     logic [5:0] bin;
 
-    assign issue[l] = coef_step[l] | (active & odd);
-    assign issue_word[l] = coef_step[l] ? 3'd0 : word;
-    assign issue_bin[l] = coef_step[l] ? coef_bin[l] : bin;
+    assign request[l] = coef_step[l] | (active & odd);
+    assign request_word[l] = coef_step[l] ? 3'd0 : word;
+    assign request_bin[l] = coef_step[l] ? coef_bin[l] : bin;
 
     always_ff @(posedge clk) begin
       if (rst) begin
@@ -93,59 +101,42 @@ module xpc_lms #(
     end
   end
 
-  // update pipeline valids
-  logic       second_pending;
-  logic       op_valid;
-  logic       a_valid;
-  logic       b_valid;
-  logic       c_valid;
-  logic       shift_valid;
-  logic       round_valid;
-  logic       result_valid;
-  logic       hold_valid;
-  logic       op_odd;
-  logic       a_odd;
-  logic       b_odd;
-  logic       c_odd;
-  logic       shift_odd;
-  logic       round_odd;
-  logic       result_odd;
+  // operand turns, the first in the beat's own cycle
+  logic [TW-1:0] turn_count;
+  logic          turn_take;
+  logic [TW-1:0] turn;
+  logic [1:0]    turn_entry;
+
+  assign turn_take = beat_valid | (turn_count != '0);
+  assign turn = beat_valid ? '0 : turn_count;
+  assign turn_entry = 2'(ENTRIES * turn);
+
+  always_ff @(posedge clk) begin
+    if (rst)
+      turn_count <= '0;
+    else if (turn_take)
+      turn_count <= TW'(turn + 1'b1);
+  end
+
+  // stage valids, stage 0 holds the operands
+  logic [DEPTH-1:0] stage_valid;
+  logic             finish;
+  logic             defer;
+  logic             result_valid;
+  logic             result_defer;
+  logic             hold_valid;
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      second_pending <= 1'b0;
-      op_valid <= 1'b0;
-      a_valid <= 1'b0;
-      b_valid <= 1'b0;
-      c_valid <= 1'b0;
-      shift_valid <= 1'b0;
-      round_valid <= 1'b0;
+      stage_valid <= '0;
       result_valid <= 1'b0;
-      hold_valid <= 1'b0;
     end else begin
-      second_pending <= beat_valid;
-      op_valid <= beat_valid | second_pending;
-      a_valid <= op_valid;
-      b_valid <= a_valid;
-      c_valid <= b_valid;
-      shift_valid <= c_valid;
-      round_valid <= shift_valid;
-      result_valid <= round_valid;
-      hold_valid <= result_valid & result_odd;
+      stage_valid <= {stage_valid[DEPTH-2:0], turn_take};
+      result_valid <= finish;
     end
   end
 
-  always_ff @(posedge clk) begin
-    op_odd <= ~beat_valid;
-    a_odd <= op_odd;
-    b_odd <= a_odd;
-    c_odd <= b_odd;
-    shift_odd <= c_odd;
-    round_odd <= shift_odd;
-    result_odd <= round_odd;
-  end
-
-  assign inflight = beat_valid | second_pending | op_valid | a_valid | b_valid | c_valid | shift_valid | round_valid | result_valid | hold_valid;
+  assign inflight = turn_take | (|stage_valid) | result_valid | hold_valid;
 
   // datapath clock
   logic gated_clk;
@@ -183,98 +174,72 @@ module xpc_lms #(
     assign held[l] = words;
   end
 
-  // operand stage: the beat's word 2c, then word 2c + 1 in the next cycle
-  logic        second_lane;
-  logic        second_half;
-  logic [6:0]  second_address;
-  logic        select_lane;
-  logic        select_half;
-  logic        select_second;
+  // stage 0: the error from the beat, then ENTRIES held entries each turn
+  logic             turn_lane;
+  logic             turn_half;
+  logic             select_lane;
+  logic             select_half;
   logic [3:0][31:0] held_values;
+  logic [31:0]      held_channel;
 
-  assign select_lane = beat_valid ? beat_bin[0] : second_lane;
-  assign select_half = beat_valid ? beat_bin[5] : second_half;
-  assign select_second = ~beat_valid;
+  assign select_lane = beat_valid ? beat_bin[0] : turn_lane;
+  assign select_half = beat_valid ? beat_bin[5] : turn_half;
 
   for (genvar k = 0; k < 4; k++) begin : g_held_value
     assign held_values[k] = select_half ? held[select_lane][64*k +: 32] : held[select_lane][64*k + 32 +: 32];
   end
 
-  logic signed [16:0] error_re;
-  logic signed [16:0] error_im;
-  logic [31:0]        x_a;
-  logic [31:0]        x_b;
-  logic [7:0]         op_address;
-  logic               op_bank;
-  logic [3:0]         op_step;
-  logic [31:0]        held_channel;
-
   assign held_channel = held_values[beat_channel];
+
+  logic signed [16:0]       error_re;
+  logic signed [16:0]       error_im;
+  logic [ENTRIES-1:0][31:0] operand;
+  logic [DEPTH-1:0][1:0]    stage_entry;
+  logic [DEPTH-1:0][6:0]    stage_row;
+  logic [DEPTH-1:0]         stage_bank;
+  logic [DEPTH-1:0][3:0]    stage_step;
 
   always_ff @(posedge gated_clk) begin
     if (beat_valid) begin
       error_re <= 17'(signed'(held_channel[31:16])) - 17'(signed'(beat_data[31:16]));
       error_im <= 17'(signed'(held_channel[15:0])) - 17'(signed'(beat_data[15:0]));
-      second_lane <= beat_bin[0];
-      second_half <= beat_bin[5];
-      second_address <= {beat_bin[5:1], beat_channel};
-      op_step <= beat_step;
+      turn_lane <= beat_bin[0];
+      turn_half <= beat_bin[5];
+      stage_row[0] <= {beat_bin[5:1], beat_channel};
+      stage_bank[0] <= beat_bin[0];
+      stage_step[0] <= beat_step;
     end
-    x_a <= select_second ? held_values[2] : held_values[0];
-    x_b <= select_second ? held_values[3] : held_values[1];
-    op_address <= beat_valid ? {beat_bin[5:1], beat_channel, 1'b0} : {second_address, 1'b1};
-    op_bank <= select_lane;
+    stage_entry[0] <= turn_entry;
+    stage_entry[DEPTH-1:1] <= stage_entry[DEPTH-2:0];
+    stage_row[DEPTH-1:1] <= stage_row[DEPTH-2:0];
+    stage_bank[DEPTH-1:1] <= stage_bank[DEPTH-2:0];
+    stage_step[DEPTH-1:1] <= stage_step[DEPTH-2:0];
   end
 
-  // word address and bank along the pipeline
-  logic [7:0] a_address;
-  logic       a_bank;
-  logic [3:0] a_step;
-  logic [7:0] b_address;
-  logic       b_bank;
-  logic [3:0] b_step;
-  logic [7:0] c_address;
-  logic       c_bank;
-  logic [3:0] c_step;
-  logic [7:0] shift_address;
-  logic       shift_bank;
-  logic [7:0] round_address;
-  logic       round_bank;
-
-  always_ff @(posedge gated_clk) begin
-    a_address <= op_address;
-    a_bank <= op_bank;
-    a_step <= op_step;
-    b_address <= a_address;
-    b_bank <= a_bank;
-    b_step <= a_step;
-    c_address <= b_address;
-    c_bank <= b_bank;
-    c_step <= b_step;
-    shift_address <= c_address;
-    shift_bank <= c_bank;
-    round_address <= shift_address;
-    round_bank <= shift_bank;
+  for (genvar n = 0; n < ENTRIES; n++) begin : g_operand
+    always_ff @(posedge gated_clk) begin
+      operand[n] <= held_values[ENTRIES * turn + n];
+    end
   end
 
-  // cycles 1 to 5, one copy for each entry of the word
-  logic [1:0][19:0] delta_re;
-  logic [1:0][19:0] delta_im;
+  // stages 1 to 4, one copy for each entry taken in a cycle
+  logic [ENTRIES-1:0][19:0] delta_re;
+  logic [ENTRIES-1:0][19:0] delta_im;
 
-  for (genvar n = 0; n < 2; n++) begin : g_entry
+  for (genvar n = 0; n < ENTRIES; n++) begin : g_entry
     logic [31:0]       x;
     logic signed [7:0] x_i_high;
     logic signed [7:0] x_q_high;
     logic signed [8:0] x_i_low;
     logic signed [8:0] x_q_low;
 
-    assign x = (n == 0) ? x_a : x_b;
+    assign x = operand[n];
     assign x_i_high = x[31:24];
     assign x_q_high = x[15:8];
     assign x_i_low = {1'b0, x[23:16]};
     assign x_q_low = {1'b0, x[7:0]};
 
-    // cycle 1: partial products e * conj(x), x split into a signed high and
+    // stage 1: partial products e * conj(x), x split into a signed high and
     // an unsigned low byte
     logic signed [24:0] re_i_high;
     logic signed [24:0] re_i_low;
@@ -296,7 +261,7 @@ module xpc_lms #(
       re_q_low <= error_re * x_q_low;
     end
 
-    // cycle 2: real part eI xI + eQ xQ, imaginary part eQ xI - eI xQ
+    // stage 2: real part eI xI + eQ xQ, imaginary part eQ xI - eI xQ
     logic signed [25:0] re_high;
     logic signed [25:0] re_low;
     logic signed [25:0] im_high;
@@ -309,7 +274,7 @@ module xpc_lms #(
       im_low <= 26'(im_i_low) - 26'(re_q_low);
     end
 
-    // cycle 3: product divided by 2^15, rounded down; the bits below do not
+    // stage 3: product divided by 2^15, rounded down; the bits below do not
     // reach a rounding at 2^16 or above
     logic signed [26:0] upper_re;
     logic signed [26:0] upper_im;
@@ -324,67 +289,125 @@ module xpc_lms #(
       scaled_im <= upper_im[26:7];
     end
 
-    // cycle 4: shift by STEP
+    // stage 4: shift by STEP, one halving step left for the add
     logic signed [19:0] shifted_re;
     logic signed [19:0] shifted_im;
 
     always_ff @(posedge gated_clk) begin
-      shifted_re <= scaled_re >>> c_step;
-      shifted_im <= scaled_im >>> c_step;
+      shifted_re <= scaled_re >>> stage_step[3];
+      shifted_im <= scaled_im >>> stage_step[3];
     end
 
-    // cycle 5: round half up, the last halving step
-    logic signed [19:0] rounded_re;
-    logic signed [19:0] rounded_im;
+    // With two entries a cycle the second word's deltas would be ready a
+    // cycle before the lane has read that word, so both words wait here.
+    if (DEPTH == 6) begin : g_wait
+      logic [19:0] waited_re;
+      logic [19:0] waited_im;
 
-    always_ff @(posedge gated_clk) begin
-      rounded_re <= (shifted_re + 20'sd1) >>> 1;
-      rounded_im <= (shifted_im + 20'sd1) >>> 1;
+      always_ff @(posedge gated_clk) begin
+        waited_re <= shifted_re;
+        waited_im <= shifted_im;
+      end
+
+      assign delta_re[n] = waited_re;
+      assign delta_im[n] = waited_im;
+    end else begin : g_direct
+      assign delta_re[n] = shifted_re;
+      assign delta_im[n] = shifted_im;
     end
-
-    assign delta_re[n] = rounded_re;
-    assign delta_im[n] = rounded_im;
   end
 
   // coefficient banks and their read registers
   logic [1:0][63:0] coef_read_word;
 
-  // cycle 6: add to the coefficients the lane has just read
-  logic [63:0] old_word;
-  logic [63:0] new_word;
-  logic [63:0] result_word;
-  logic [7:0]  result_address;
-  logic        result_bank;
-  logic [63:0] hold_word;
-  logic [7:0]  hold_address;
-  logic        hold_bank;
+  // Add stage: the deltas go onto the coefficients the lane has just read.
+  // The last halving step rounds half up, so its bit 0 enters as the carry.
+  logic                     add_low;
+  logic [63:0]              old_word;
+  logic [ENTRIES-1:0][31:0] new_entry;
 
-  assign old_word = coef_read_word[round_bank];
+  assign add_low = stage_entry[DEPTH-1][0];
+  assign old_word = coef_read_word[stage_bank[DEPTH-1]];
 
-  for (genvar n = 0; n < 2; n++) begin : g_add
+  for (genvar n = 0; n < ENTRIES; n++) begin : g_add
+    logic               low;
+    logic [31:0]        old_entry;
     logic signed [15:0] old_re;
     logic signed [15:0] old_im;
     logic signed [20:0] sum_re;
     logic signed [20:0] sum_im;
 
-    assign old_re = old_word[63 - 32*n -: 16];
-    assign old_im = old_word[47 - 32*n -: 16];
-    assign sum_re = 21'(old_re) + 21'(signed'(delta_re[n]));
-    assign sum_im = 21'(old_im) + 21'(signed'(delta_im[n]));
-    assign new_word[63 - 32*n -: 32] = {saturate(sum_re), saturate(sum_im)};
+    assign low = (n == 1) | add_low;
+    assign old_entry = low ? old_word[31:0] : old_word[63:32];
+    assign old_re = old_entry[31:16];
+    assign old_im = old_entry[15:0];
+    assign sum_re = 21'(old_re) + 21'(signed'(delta_re[n][19:1])) + 21'(delta_re[n][0]);
+    assign sum_im = 21'(old_im) + 21'(signed'(delta_im[n][19:1])) + 21'(delta_im[n][0]);
+    assign new_entry[n] = {saturate(sum_re), saturate(sum_im)};
   end
 
+  // result word, one half at a time with one entry a cycle
+  logic [63:0] result_word;
+  logic [7:0]  result_address;
+  logic        result_bank;
+
+  for (genvar h = 0; h < 2; h++) begin : g_result
+    localparam int SOURCE = (ENTRIES == 2) ? h : 0;
+
+    logic load;
+
+    assign load = stage_valid[DEPTH-1] & ((ENTRIES == 2) | (add_low == h[0]));
+
+    always_ff @(posedge gated_clk) begin
+      if (load)
+        result_word[63 - 32*h -: 32] <= new_entry[SOURCE];
+    end
+  end
+
+  // With two entries a cycle the second word is complete in a lane slot and
+  // waits a cycle in the hold register. With one entry a cycle both words
+  // are complete in free slots.
+  assign finish = stage_valid[DEPTH-1] & ((ENTRIES == 2) | add_low);
+  assign defer = (ENTRIES == 2) & stage_entry[DEPTH-1][1];
+
   always_ff @(posedge gated_clk) begin
-    if (round_valid) begin
-      result_word <= new_word;
-      result_address <= round_address;
-      result_bank <= round_bank;
+    if (finish) begin
+      result_address <= {stage_row[DEPTH-1], stage_entry[DEPTH-1][1]};
+      result_bank <= stage_bank[DEPTH-1];
+      result_defer <= defer;
     end
-    if (result_valid & result_odd) begin
-      hold_word <= result_word;
-      hold_address <= result_address;
-      hold_bank <= result_bank;
+  end
+
+  logic [63:0] hold_word;
+  logic [7:0]  hold_address;
+  logic        hold_bank;
+
+  if (ENTRIES == 2) begin : g_hold
+    always_ff @(posedge clk) begin
+      if (rst)
+        hold_valid <= 1'b0;
+      else
+        hold_valid <= result_valid & result_defer;
     end
+
+    always_ff @(posedge gated_clk) begin
+      if (result_valid & result_defer) begin
+        hold_word <= result_word;
+        hold_address <= result_address;
+        hold_bank <= result_bank;
+      end
+    end
+  end else begin : g_no_hold
+    assign hold_valid = 1'b0;
+    assign hold_word = '0;
+    assign hold_address = '0;
+    assign hold_bank = 1'b0;
+  end
+
+  // beats come at least TURNS cycles apart
+  always_ff @(posedge clk) begin
+    if (!rst)
+      assert (!(beat_valid & (turn_count != '0)));
   end
 
   // table write staging, the 32-bit entry merged into the word just read
@@ -431,22 +454,22 @@ module xpc_lms #(
   end
 
   for (genvar b = 0; b < 2; b++) begin : g_bank
-    logic       lane_issue;
+    logic       lane_request;
     logic [7:0] lane_address;
     logic       result_write;
     logic       hold_write;
     logic       table_read_here;
     logic       table_write_here;
 
-    if (LANES == 2) begin : g_issue_two
-      assign lane_issue = issue[b];
-      assign lane_address = {issue_bin[b][5:1], issue_word[b]};
-    end else begin : g_issue_one
-      assign lane_issue = issue[0] & (issue_bin[0][0] == b[0]);
-      assign lane_address = {issue_bin[0][5:1], issue_word[0]};
+    if (LANES == 2) begin : g_request_two
+      assign lane_request = request[b];
+      assign lane_address = {request_bin[b][5:1], request_word[b]};
+    end else begin : g_request_one
+      assign lane_request = request[0] & (request_bin[0][0] == b[0]);
+      assign lane_address = {request_bin[0][5:1], request_word[0]};
     end
 
-    assign result_write = result_valid & ~result_odd & (result_bank == b[0]);
+    assign result_write = result_valid & ~result_defer & (result_bank == b[0]);
     assign hold_write = hold_valid & (hold_bank == b[0]);
     assign table_read_here = table_read & (table_bank == b[0]);
     assign table_write_here = table_write & (table_bank == b[0]);
@@ -455,8 +478,8 @@ module xpc_lms #(
     logic result_next;
     logic hold_next;
 
-    assign result_next = round_valid & ~round_odd & (round_bank == b[0]);
-    assign hold_next = result_valid & result_odd & (result_bank == b[0]);
+    assign result_next = finish & ~defer & (stage_bank[DEPTH-1] == b[0]);
+    assign hold_next = result_valid & result_defer & (result_bank == b[0]);
 
     // input registers
     logic        ram_enable;
@@ -474,15 +497,15 @@ module xpc_lms #(
         access_read <= 1'b0;
         read_done <= 1'b0;
       end else begin
-        ram_enable <= lane_issue | result_write | hold_write | table_read_here | table_write_here;
-        ram_write <= ~lane_issue & (result_write | hold_write | (~table_read_here & table_write_here));
-        access_read <= lane_issue | (~result_write & ~hold_write & table_read_here);
+        ram_enable <= lane_request | result_write | hold_write | table_read_here | table_write_here;
+        ram_write <= ~lane_request & (result_write | hold_write | (~table_read_here & table_write_here));
+        access_read <= lane_request | (~result_write & ~hold_write & table_read_here);
         read_done <= access_read;
       end
     end
 
     always_ff @(posedge clk) begin
-      if (lane_issue)
+      if (lane_request)
         ram_address <= lane_address;
       else if (result_write)
         ram_address <= result_address;
@@ -543,7 +566,7 @@ module xpc_lms #(
     // lane reads in even cycles, everything else in odd ones
     always_ff @(posedge clk) begin
       if (!rst) begin
-        assert (!(lane_issue & (result_write | hold_write | table_read_here | table_write_here)));
+        assert (!(lane_request & (result_write | hold_write | table_read_here | table_write_here)));
         assert (!(result_write & (hold_write | table_read_here | table_write_here)));
         assert (!(hold_write & (table_read_here | table_write_here)));
       end
