@@ -66,7 +66,13 @@
     "seconds": 40,
     "timescale": "1ns/1ps",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=latency",
+      "+test=resets",
+      "+test=flow",
+      "+test=lms",
+      "+test=tables",
+      "+test=regs"
     ]
   },
   "spec": "doc/specification.rst",
