@@ -170,10 +170,11 @@ DAC output
 ~~~~~~~~~~
 
 ``dac_valid`` rises for the first sample of frame n in cycle S + D + Pn (the
-specification derives D = 2,496 for P = 512) when no slip has happened and
+specification derives D = 4,544 for P = 1,024) when no slip has happened and
 ``dac_ready`` was high. ``dac_data`` and ``dac_chan`` hold while ``dac_valid``
 is high and ``dac_ready`` is low. With ``dac_ready`` held high the slice sends
-at most one sample every two cycles.
+at most one sample every two cycles. Samples held back while ``dac_ready`` was
+low wait in an eight-sample queue and may then follow in consecutive cycles.
 
 Loopback input
 ~~~~~~~~~~~~~~
@@ -202,7 +203,7 @@ first. WSTRB is ignored: every location is written whole.
    * - 0x0000
      - ``ID``
      - RO
-     - 0x5850_0102
+     - 0x5850_0101
      - 31:16 0x5850, 15:8 version 1, 3:0 ``LANES``
    * - 0x0004
      - ``CTRL``

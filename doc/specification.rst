@@ -46,7 +46,13 @@ transforms (four forward and four inverse), so 512 cycles are the least
 period. With two lanes a lane pass over the 64 bins also takes 512 cycles:
 each lane spends 16 cycles on a bin, one complex multiply-accumulate per cycle
 for the 16 matrix entries. With one lane the pass, and so the period, doubles.
-The design is built with ``LANES`` = 2.
+The design is built with ``LANES`` = 1. At the first synthesis the slice
+came to 88,891 cells with two lanes and 79,148 with one, against the
+requirements' estimate of 52,000, because every 16-bit product costs about
+twice what the plan allowed. One lane is the nearer, and the LMS's
+multipliers then scale with the lane count, which brought the slice to
+70,281 cells (runs/synth_lanes.rst). The frame rate is therefore 52.7 MS/s
+per channel, which the requirements accept.
 
 Number formats
 --------------
@@ -116,8 +122,10 @@ bits and the halving steps take three back, so a full-scale constant block
 peaks at 2^22 - 256 (W(0) is just below one) and does not saturate. A
 full-scale complex tone that lines up with one bin reaches about 1.27 times
 2^22, because the quantized twiddles and the 45-degree phase of a full-scale
-(I, Q) pair add up, and it saturates in the last two butterflies. The
-saturation in the earlier stages cannot be reached and is kept for safety.
+(I, Q) pair add up, and it saturates in the last two butterflies. Full-scale
+complex square waves also saturate the first two butterflies. The twiddle
+products cannot saturate with 16-bit inputs. Because of the 1/8 gain, a
+single tone with an amplitude above 4,096 saturates the 16-bit spectrum.
 
 The inverse transform uses the same engine by conjugation. A spectrum Z enters
 as a = (16 ZI, -16 ZQ). The output is y = (round(aI / 16), round(-aQ / 16)),
@@ -140,7 +148,8 @@ saturated to 16 bits. The rotator then forms
 
 rounded and saturated to 16 bits, where R_c[b] is channel c's phasor for bin
 b. An identity matrix (16,384 on the diagonal) and phasors of (32,767, 0) give
-an output equal to the input within one LSB.
+lane and rotator outputs equal to their inputs within one LSB, and a slice
+output within two LSB of its input, because of the transforms' rounding.
 
 Overlap-save and the sample streams
 -----------------------------------
@@ -202,7 +211,9 @@ first sample of frame n in cycle t(n + 3) + 384.
 With the producer on time, jitter under M, no slip and ``dac_ready`` high,
 the first output sample of frame n is therefore presented in cycle
 
-   S + D + Pn,    with D = 4P + M + 384 = 2,496 cycles for P = 512.
+   S + D + Pn,    with D = 4P + M + 384
+
+which is 4,544 cycles for P = 1,024 (one lane) and 2,496 for P = 512.
 
 D is the same for every frame, every stream, every reset and every slice,
 because it counts from the common start pulse and nothing in between waits.
@@ -350,13 +361,17 @@ cycles. The plan for it:
      - accumulate four products, a one-cycle loop
    * - 10
      - round and saturate
-   * - 11 to 13
+   * - 11
+     - rotator operand register, the lane select and the wire to the rotator
+   * - 12 to 14
      - rotator complex product
-   * - 14
+   * - 15
      - round and saturate, first output registered
 
-That is 15 cycles and leaves two for a wire stage. Lane 1 reads two cycles
-after lane 0, so one rotator serves both lanes on alternate cycles.
+That is 16 cycles and leaves one for a wire stage. The project's bound check
+(``tests/run_bound_check.sh``) measures 16 for every bin at either lane
+count. Lane 1 reads two cycles after lane 0, so one rotator serves both lanes
+on alternate cycles.
 
 LMS and update visibility
 -------------------------
