@@ -409,8 +409,9 @@ A phasor or coefficient write never changes a pass halfway. While a stream
 runs, a phasor write is committed at the start of the next pass and is first
 seen by that pass's frame. A coefficient write is committed in the last lane
 step of the pass that is running when the core takes it, and is first seen by
-the next pass. One taken during that last step waits for the end of the pass
-after. While the LMS adapts in the current pass or has an update in flight,
+the next pass. The commit happens in cycle 16(J - 1) + 7 of the pass, where J
+is the number of lane steps, and a write that the core takes after that
+cycle waits for the end of the pass after. While the LMS adapts in the current pass or has an update in flight,
 a coefficient write completes with SLVERR and changes nothing. When no pass
 is running both kinds are committed at once.
 

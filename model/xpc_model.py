@@ -165,7 +165,7 @@ def lms_delta(error, held, step):
     return (rnd(re, shift), rnd(im, shift))
 
 
-# Lane order and loopback slots (two lanes)
+# Lane order and loopback slots, for either lane count
 
 def lane_step(b):
     m = b >> 1

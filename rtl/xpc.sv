@@ -6,7 +6,7 @@
 // the engine and the spectrum banks to the lanes and the rotator, and come back
 // through the engine to the reorder buffer and the DAC pins on the south edge.
 module xpc #(
-  parameter int LANES = 2
+  parameter int LANES = 1
 ) (
   input  logic        clk,
   input  logic        rst_n,
