@@ -18,7 +18,7 @@ LANES = 1
 
 P = 1024 // LANES
 D = 4 * P + xm.MARGIN + 384
-VECTOR_VERSION = 2
+VECTOR_VERSION = 3
 END_MARK32 = 0xE0D0E0D0
 END_MARK64 = 0xE0D0E0D0E0D0E0D0
 
@@ -45,6 +45,7 @@ OP_PULSE = 0x24
 OP_PROBE = 0x25
 OP_FIGURE = 0x26
 OP_LATENCY = 0x27
+OP_PERIOD = 0x28
 OP_RESET_CORE = 0x30
 OP_RESET_AXI = 0x31
 OP_RESET_BOTH = 0x32
@@ -72,6 +73,10 @@ ON_TIME = 1 << 1
 # reset flags
 LOSE = 1 << 0
 
+# reset pins between clock edges, in thousandths of the clk period after the edge
+EARLY = 300
+LATE = 700
+
 PLAN_KINDS = ('ctrl', 'step', 'phasor', 'coef', 'coef_read', 'phasor_read', 'status', 'axi_reset')
 AXI_KINDS = PLAN_KINDS[:7] + ('flush', 'read', 'raw')
 
@@ -79,6 +84,7 @@ AXI_KINDS = PLAN_KINDS[:7] + ('flush', 'read', 'raw')
 DAC_HIGH = 0
 DAC_GAPS = 1
 DAC_PAUSE = 2
+DAC_RATE = 3
 
 # Header flags
 START_RELEASED = 1 << 0
@@ -461,12 +467,15 @@ class Case:
             self.cmd(OP_PULSE, note='smp_start while a stream runs or drains, ignored')
             return busy_until
         if kind in ('axi_reset', 'core_reset', 'both_reset'):
+            fall, rise = e.fields.get('phases', (0, 0))
+            edges = ', pin edges at %d and %d thousandths of the clk period' % (fall, rise) if fall or rise else ''
             if kind == 'axi_reset':
-                self.cmd(OP_RESET_AXI, 8, note='aresetn in mid-traffic')
+                self.cmd(OP_RESET_AXI, 8, fall, rise, note='aresetn in mid-traffic' + edges)
             elif kind == 'core_reset':
-                self.cmd(OP_RESET_CORE, 16, LOSE, note='rst_n in mid-traffic, stream lost')
+                self.cmd(OP_RESET_CORE, 16, LOSE, fall, rise, note='rst_n in mid-traffic, stream lost' + edges)
             else:
-                self.cmd(OP_RESET_BOTH, 16, 8, LOSE, note='both resets in mid-traffic, stream lost')
+                self.cmd(OP_RESET_BOTH, 16, 8, LOSE, fall | (rise << 16),
+                         note='both resets in mid-traffic, stream lost' + edges)
             for (addr, expected, mask, text) in e.fields.get('after', ()):
                 self.read(addr, expected, mask=mask, note=text)
             return when + 64 + AXI_REG_CYCLES * len(e.fields.get('after', ()))
@@ -594,6 +603,11 @@ def full_scale(rng, frames):
     return out
 
 
+def pin_phases(k):
+    """Fall and rise phases of a reset pin, alternating between early and late in the clk cycle."""
+    return (EARLY, LATE) if k % 2 else (LATE, EARLY)
+
+
 def channel_beats(crosstalk, skew, bins=None, tag=None, tag_of=None):
     """Loopback beats as the capture path would measure the held frame sent with the pass's tables."""
     order = [(c, b) for (c, b) in xm.pass_order(LANES) if bins is None or (c, b) in bins]
@@ -717,7 +731,7 @@ def case_resets():
         Event(at_pass(1, P // 4), 'ctrl', value=1),
         Event(at_pass(4, P // 8), 'raw', op=OP_READ, a=xm.coef_address(0, 1, 0), b=0, c=0, d=BG | (R_SLVERR << 8),
               busy=400, note='coefficient read that waits for the next pass, SLVERR on rst_n'),
-        Event(at_pass(4, P * 3 // 5), 'core_reset',
+        Event(at_pass(4, P * 3 // 5), 'core_reset', phases=(EARLY, LATE),
               after=[(REG_STATUS, 0, 0xFFFFFFFF, 'access in the first cycle after rst_n rises'),
                      (REG_FRAME, 0, 0xFFFFFFFF, 'FRAME cleared'),
                      (REG_CTRL, 1, 0xFFFFFFFF, 'CTRL keeps LMS_ENABLE over rst_n')]),
@@ -737,7 +751,7 @@ def case_resets():
         Event(at_pass(2, P // 4), 'read', addr=REG_STEP, expected=3),
         Event(at_pass(3, P // 8), 'raw', op=OP_READ, a=xm.coef_address(2, 2, 0), b=0, c=0,
               d=BG | ((R_OKAY | R_SLVERR) << 8), busy=100, note='coefficient read cancelled by aresetn'),
-        Event(at_pass(3, P * 2 // 5), 'axi_reset',
+        Event(at_pass(3, P * 2 // 5), 'axi_reset', phases=(LATE, EARLY),
               after=[(REG_CTRL, 0, 0xFFFFFFFF, 'access in the first cycle after aresetn rises'),
                      (REG_STEP, 8, 0xFFFFFFFF, 'STEP back to its reset value')]),
         Event(at_pass(4, P // 4), 'status'),
@@ -753,7 +767,7 @@ def case_resets():
         case.cmd(OP_READ2, xm.phasor_address(c, b), xm.pack(phasor[c][b]), xm.pack(phasor[c][b]),
                  BG | ((R_OKAY | R_SLVERR) << 8), 'phasor read, OKAY with data or SLVERR')
         case.cmd(OP_WAIT_AXI_HS, k)
-        case.cmd(OP_RESET_CORE, 16, 0)
+        case.cmd(OP_RESET_CORE, 16, 0, *pin_phases(k))
         case.read(xm.phasor_address(c ^ 1, b ^ 7), xm.pack(phasor[c ^ 1][b ^ 7]), note='next access after rst_n')
         case.clock += 80
     case.note('rst_n in each cycle of a coefficient write')
@@ -764,7 +778,7 @@ def case_resets():
         case.cmd(OP_WRITE, xm.coef_address(c, kk, b), xm.pack(new), R_OKAY | R_SLVERR, BG,
                  'coefficient write, OKAY or SLVERR')
         case.cmd(OP_WAIT_AXI_HS, k)
-        case.cmd(OP_RESET_CORE, 16, 0)
+        case.cmd(OP_RESET_CORE, 16, 0, *pin_phases(k))
         case.read2(xm.coef_address(c, kk, b), xm.pack(old), xm.pack(new), note='the write may or may not have landed')
         base = len(case.tables)
         case.tables.append(xm.pack(old))
@@ -776,7 +790,7 @@ def case_resets():
         case.cmd(OP_READ2, xm.phasor_address(c, b), xm.pack(phasor[c][b]), xm.pack(phasor[c][b]),
                  BG | ((R_OKAY | R_SLVERR) << 8), 'phasor read, cancelled by aresetn')
         case.cmd(OP_WAIT_AXI_HS, k)
-        case.cmd(OP_RESET_AXI, 8)
+        case.cmd(OP_RESET_AXI, 8, *pin_phases(k))
         case.read(xm.phasor_address(c ^ 2, b ^ 11), xm.pack(phasor[c ^ 2][b ^ 11]),
                   note='first access after aresetn, no stale data')
         case.clock += 80
@@ -787,7 +801,7 @@ def case_resets():
         new = (rng.randint(-30000, 30000), rng.randint(-30000, 30000))
         case.cmd(OP_WRITE, xm.phasor_address(c, b), xm.pack(new), R_OKAY | R_SLVERR, BG, 'phasor write')
         case.cmd(OP_WAIT_AXI_HS, k)
-        case.cmd(OP_RESET_AXI, 8)
+        case.cmd(OP_RESET_AXI, 8, *pin_phases(k))
         case.read2(xm.phasor_address(c, b), xm.pack(old), xm.pack(new), note='cancelled or landed')
         base = len(case.tables)
         case.tables.append(xm.pack(old))
@@ -804,7 +818,7 @@ def case_resets():
     events = [
         Event(at_pass(1, P * 2 // 5), 'ctrl', value=2),
         Event(at_pass(2, P * 2 // 5), 'ctrl', value=1),
-        Event(at_pass(4, P * 3 // 5), 'both_reset',
+        Event(at_pass(4, P * 3 // 5), 'both_reset', phases=(LATE, LATE),
               after=[(REG_ID, xm.ID_VALUE | LANES, 0xFFFFFFFF, 'access in the first cycle after both resets'),
                      (REG_STATUS, 0, 0xFFFFFFFF, 'STATUS cleared'),
                      (REG_CTRL, 0, 0xFFFFFFFF, 'CTRL cleared'),
@@ -898,6 +912,24 @@ def case_flow():
     ]
     case.stream(noise(rng, 7, 8000), events=events, pacing='cadence', slips=[(5, 128)],
                 note='DAC pause, reorder slip of 128 cycles at step 5')
+    case.cmd(OP_LATENCY)
+    case.idle_status()
+
+    # A DAC at exactly the sample rate has read each reorder half out about P - 384 cycles before the
+    # half is written again, so it never slips the slice and the output frames stay P apart.
+    case.cmd(OP_RESET_CORE, 16, 0, note='rst_n clears SLIP')
+    m.core_reset()
+    case.read(REG_STATUS, 0, note='STATUS after rst_n')
+    frames = 10
+    events = [
+        Event(at_step(0, 0), 'dac', mode=DAC_RATE, param=3),
+        Event(at_pass(3, P // 5), 'status'),
+        Event(at_pass(frames - 2, P // 5), 'status'),
+    ]
+    case.stream(noise(rng, frames, 8000), events=events, pacing='cadence',
+                note='DAC ready in 3 of every 16 cycles, the sample rate')
+    case.cmd(OP_DAC_MODE, DAC_HIGH, note='DAC ready held high')
+    case.cmd(OP_PERIOD, 0, frames - 1, note='output frame starts P apart')
     case.cmd(OP_LATENCY)
     case.idle_status()
     return case
