@@ -1,0 +1,125 @@
+# xpc: ORFS synthesis, then the project's own OpenROAD stages under flow/.
+# A stage runs again only when the sha256 of its inputs changes
+# (flow/run_stage.sh).
+
+SHELL := /bin/bash
+.SHELLFLAGS := -eo pipefail -c
+
+NUM_CORES ?= 8
+BUILD := build/flow
+export XPC_BUILD := $(BUILD)
+export FLOW_HOME ?= /opt/orfs/flow
+
+STAGE := flow/run_stage.sh
+OPENROAD := openroad -no_init -no_splash -exit -threads $(NUM_CORES)
+SIGNOFF := signoff run signoff/xpc.toml -j $(NUM_CORES)
+
+# RTL as design.json lists it; a stand-in may be named on the command line.
+RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+
+# The platform sets DONT_USE_CELLS, so it has to come on ORFS's command line.
+DONT_USE_CELLS := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+ORFS_WORK := $(abspath $(BUILD)/orfs)
+ORFS_RESULTS := $(ORFS_WORK)/results/asap7/xpc/base
+ORFS := $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+	DESIGN_CONFIG=$(abspath flow/config.mk) WORK_HOME=$(ORFS_WORK) \
+	NUM_CORES=$(NUM_CORES) DONT_USE_CELLS="$(DONT_USE_CELLS)" \
+	XPC_VERILOG_FILES="$(abspath $(RTL_FILES))"
+
+SDC := constraints/func.sdc constraints/shift.sdc $(wildcard constraints/*.tcl)
+COMMON := flow/common.tcl $(SDC)
+
+.PHONY: all model unit synth floorplan place-global place-detail place early \
+	checks flow-ci ci ci-signoff ci-early report clean
+
+all: place checks
+
+# Model vectors and unit benches
+
+model:
+	python3 model/gen_cases.py
+
+unit:
+	bash tests/run_fft_unit.sh
+	bash tests/run_pass_unit.sh
+	bash tests/run_control_unit.sh
+	bash tests/run_bound_check.sh
+
+# Synthesis
+
+synth: $(BUILD)/1_synth.v
+
+$(BUILD)/1_synth.v: FORCE
+	@mkdir -p $(BUILD)
+	@$(STAGE) synth $@ $(RTL_FILES) design.json flow/config.mk -- \
+		bash -c '$(ORFS) clean_synth && $(ORFS) $(ORFS_RESULTS)/1_2_yosys.v && \
+		cp $(ORFS_RESULTS)/1_2_yosys.v $@ && \
+		cp $(ORFS_WORK)/reports/asap7/xpc/base/synth_stat.txt $(BUILD)/1_synth_stat.txt'
+
+# Floorplan: outline, macros, pins, taps, scan flops and power grid
+
+floorplan: $(BUILD)/2_floorplan.odb
+
+$(BUILD)/2_floorplan.odb: $(BUILD)/1_synth.v FORCE
+	@$(STAGE) floorplan $@ $< flow/common.tcl flow/floorplan.tcl flow/macros.tcl flow/pins.tcl \
+		flow/scan_replace.tcl flow/pdn.tcl -- $(OPENROAD) flow/floorplan.tcl
+
+# Placement
+
+place-global: $(BUILD)/3_place_global.odb
+
+$(BUILD)/3_place_global.odb: $(BUILD)/2_floorplan.odb FORCE
+	@$(STAGE) place_global $@ $< $(COMMON) flow/place_global.tcl flow/scan_stitch.tcl -- \
+		$(OPENROAD) flow/place_global.tcl
+
+place-detail: $(BUILD)/3_place_detail.odb
+
+$(BUILD)/3_place_detail.odb: $(BUILD)/3_place_global.odb FORCE
+	@$(STAGE) place_detail $@ $< $(COMMON) flow/place_detail.tcl -- \
+		$(OPENROAD) flow/place_detail.tcl
+
+place: $(BUILD)/3_place_repair.odb
+
+$(BUILD)/3_place_repair.odb: $(BUILD)/3_place_detail.odb FORCE
+	@$(STAGE) place_repair $@ $< $(COMMON) flow/place_repair.tcl -- \
+		$(OPENROAD) flow/place_repair.tcl
+
+# Timing of the placed design in the functional mode, both corners
+report: $(BUILD)/3_place_repair.odb
+	@mkdir -p $(BUILD)/reports
+	DB=$< $(OPENROAD) scripts/report_timing.tcl | tee $(BUILD)/reports/place_timing.txt
+
+# Own checks on the placed design; make -k checks runs them all
+
+CHECKS := check-outline check-vt check-fanout check-floorplan
+.PHONY: $(CHECKS)
+checks: $(CHECKS)
+
+$(CHECKS): check-%: $(BUILD)/3_place_repair.odb
+	DB=$< $(OPENROAD) scripts/check_$*.tcl
+
+# Constraints and taps on the placed design
+early: $(BUILD)/3_place_repair.odb
+	$(SIGNOFF) --early $< --out build/signoff_early
+
+# CI: sign-off's lock, design, bench and mutants, the flow through global
+# placement with its own checks (constraints, supplies, floorplan and scan),
+# and the early sign-off of that database.
+
+flow-ci: $(BUILD)/3_place_global.odb
+	DB=$< $(OPENROAD) scripts/check_constraints.tcl
+	DB=$< $(OPENROAD) scripts/check_supplies.tcl
+	DB=$< $(OPENROAD) scripts/check_floorplan.tcl
+
+ci-signoff:
+	$(SIGNOFF) --only lock,design,bench,mutants --out build/signoff_ci
+
+ci-early: $(BUILD)/3_place_global.odb
+	$(SIGNOFF) --early $< --out build/signoff_early_ci
+
+ci: ci-signoff flow-ci ci-early
+
+clean:
+	rm -rf $(BUILD) build/signoff_early build/signoff_early_ci build/signoff_ci build/signoff_design
+
+FORCE:
