@@ -23,7 +23,7 @@ test or run that covers it. Rows 11 to 16 come from the second review.
      - high
      - Beats arrive in lane step, then channel, then lane order.
      - bench ``test=workload``: every beat of every pass is taken in that
-       pass and outputs and coefficients match the model
+       pass and outputs and coefficients match the model (passes)
    * - 2
      - With two lanes and the LMS at full rate, every slot of a coefficient
        bank is taken, so an AXI coefficient read never gets one and the bus
@@ -31,8 +31,8 @@ test or run that covers it. Rows 11 to 16 come from the second review.
      - medium
      - A coefficient read takes its data from the lane's next read of that
        word, or a free slot when no pass runs.
-     - bench ``test=lms``: reads while adapting complete within P + 64
-       cycles with a model value
+     - bench ``test=workload``: reads while adapting complete within P + 64
+       cycles with a model value (passes)
    * - 3
      - Firmware clears the LMS enable and writes a coefficient at once. An
        update still in flight then overwrites the write, and an enable or
@@ -41,8 +41,8 @@ test or run that covers it. Rows 11 to 16 come from the second review.
      - medium
      - Enable and step are taken at a pass start. Coefficient writes complete
        with SLVERR while the LMS adapts or has an update in flight.
-     - bench ``test=lms``: enable cleared in mid-pass, SLVERR until the pass
-       ends, then OKAY and the value read back
+     - bench ``test=lms``: enable changed in mid-pass, SLVERR while
+       adapting, then OKAY and the value read back (passes)
    * - 4
      - When steps start on data arrival, one sample 40 cycles late delays
        that step and all later ones, and the latency stops being constant.
@@ -50,7 +50,7 @@ test or run that covers it. Rows 11 to 16 come from the second review.
      - Steps run on a fixed cadence with a margin M for jitter. A frame late
        past M slips the cadence by a counted amount.
      - bench ``test=latency``: jitter under M gives one latency, a late
-       frame gives one slip and bit-exact data
+       frame gives one slip and bit-exact data (passes)
    * - 5
      - A step that starts one cycle off its grid puts engine accesses on the
        odd cycles that the lanes use, so a single-port bank gets two
@@ -58,8 +58,8 @@ test or run that covers it. Rows 11 to 16 come from the second review.
      - medium
      - Slips are rounded up to the 64-cycle block grid, which keeps the even
        and odd slot tables aligned.
-     - bench ``test=gaps``: odd-length producer gaps and DAC pauses, bit
-       for bit against the model
+     - bench ``test=flow``: odd-length producer gaps and DAC pauses, bit
+       for bit against the model (passes)
    * - 6
      - A registered ready is still high at the edge at which the logic
        behind it enters reset, so a beat completes and is lost. The AXI
@@ -68,35 +68,37 @@ test or run that covers it. Rows 11 to 16 come from the second review.
      - Ready and valid outputs are cleared by the first reset copy and the
        logic by a later one. The AXI slave holds its readies low while the
        core is in reset.
-     - bench ``test=resets``
+     - bench ``test=resets`` (passes)
    * - 7
      - A flush that supplies zeros until the last output leaves adds zeros
        while the DAC pauses, which moves the next stream's block edges.
      - medium
      - The flush fills a fixed count of zeros, independent of the DAC, and
        the stream ends by its own rule.
-     - bench ``test=flush``: flush with the DAC pausing, then a new stream
+     - bench ``test=flow``: flush with the DAC pausing, then a new stream
+       (passes)
    * - 8
      - After a reset the first block's overlap reads stale ring words, and
        the first steps send inverse transforms of empty slots to the DAC.
      - medium
      - The first block's overlap reads zeros, and the first three steps of a
        stream have no inverse window.
-     - bench ``test=latency`` after each reset; gate-level simulation from
-       random and all-ones starts
+     - bench ``test=latency`` after each reset (passes); gate-level
+       simulation from random and all-ones starts (not run yet)
    * - 9
      - The synchronized core reset drives at least 40 registers across the
        whole strip, against the limit of 24 sinks for a block-wide control.
      - medium
      - The synchronized resets are cloned like the other block-wide controls.
-     - fan-out report on the placed layout
+     - ``scripts/check_fanout.tcl`` on the placed layout
    * - 10
      - M6 and M8 both run horizontally, so without M7 straps the M9 supply
        pins reach the lower grid only where an M8 strap happens to cross an
        M6 strap.
      - medium
      - Vertical M7 straps join M6 to M8.
-     - grid and IR drop in the first full pass
+     - grid and IR drop in the first full pass (not run yet); the placed
+       grid's supply check passes
    * - 11
      - Two slices whose first frames complete 10 cycles apart start their
        cadences 10 cycles apart and stay out of phase, and a slice's latency
@@ -105,7 +107,7 @@ test or run that covers it. Rows 11 to 16 come from the second review.
      - The cadence starts from ``smp_start``, one pulse common to all
        slices, and the latency counts from it.
      - bench ``test=latency``: the first output of every frame at S + D + Pn
-       with and without jitter
+       with and without jitter (passes)
    * - 12
      - The last two frames of a stream wait for a frame that only a flush can
        supply, and the next stream starts without the margin M, so its
@@ -114,22 +116,24 @@ test or run that covers it. Rows 11 to 16 come from the second review.
      - A step that finds no sample of its frame ends the stream: three more
        steps run their inverse windows on cadence, and the next stream starts
        as after a reset.
-     - bench ``test=flush``: end without flush, then a new stream with
-       latency D
+     - bench ``test=flow``: end without flush, then a new stream with
+       latency D (passes)
    * - 13
      - The LMS compares the held spectrum with loopback beats of other frames,
        because the beats carry no frame number.
      - high
      - Beats carry ``lpb_frame``. Only beats of the held frame update the
        matrices.
-     - bench ``test=lms``: beats of another frame change nothing
+     - bench ``test=lms``: beats of another frame change nothing (passes)
    * - 14
      - A registered ready forced low by an asynchronously asserted reset
        falls inside the neighbour's setup window.
      - high
      - Both edges of each reset are synchronized, so ready and valid outputs
        change only at clock edges.
-     - bench ``test=resets``; crossing check at sign-off
+     - bench, every run: ready and valid outputs change only at their
+       clock's edges, with resets falling between edges (passes); crossing
+       check at sign-off (not run yet)
    * - 15
      - A DAC that takes interleaved channels at the sample rate still reads
        a reorder half when the next step wants it, so steps slip and the
@@ -138,7 +142,8 @@ test or run that covers it. Rows 11 to 16 come from the second review.
      - Each step runs its inverse windows first and its forward windows
        second, with the inverse three steps behind the forward. The room
        check then has about 180 cycles of margin.
-     - bench ``test=workload`` with a DAC at the sample rate: no slip
+     - bench ``test=flow``: a DAC at exactly the sample rate gives no slip
+       and a frame every P cycles (passes)
    * - 16
      - A reset of one domain alone leaves an accepted coefficient read
        waiting forever, or answers a new read with the old word.
@@ -146,4 +151,5 @@ test or run that covers it. Rows 11 to 16 come from the second review.
      - A core reset completes accepted accesses with SLVERR. An AXI reset
        cancels the core's request, and the AXI readies stay low until none
        is outstanding.
-     - bench ``test=resets``
+     - bench ``test=resets``: SLVERR for an access in flight at a core
+       reset, and AXI resets during table accesses (passes)
