@@ -69,7 +69,8 @@ $(BUILD)/2_floorplan.odb: $(BUILD)/1_synth.v FORCE
 place-global: $(BUILD)/3_place_global.odb
 
 $(BUILD)/3_place_global.odb: $(BUILD)/2_floorplan.odb FORCE
-	@$(STAGE) place_global $@ $< $(COMMON) flow/place_global.tcl flow/scan_stitch.tcl -- \
+	@$(STAGE) place_global $@ $< $(COMMON) flow/place_global.tcl flow/clone_controls.tcl \
+		flow/scan_stitch.tcl -- \
 		$(OPENROAD) flow/place_global.tcl
 
 place-detail: $(BUILD)/3_place_detail.odb
