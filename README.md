@@ -78,7 +78,7 @@ the slang front end, Verilator, Python 3 and the ASAP7 platform of ORFS.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: sign-off's lock, design, bench and mutant checks, the flow through global placement with its checks, and the early sign-off of that database |
+| `make ci` | the test command (about 14 minutes from an empty build folder on 8 threads): sign-off's lock, design, bench and mutant checks, the flow through global placement with its checks, and the early sign-off of that database |
 | `make model` | regenerates the vectors in `tests/cases/` from the model |
 | `make unit` | the unit tests of the engine, the lane pass, the control units and the lane-path bound |
 | `make synth`, `make floorplan`, `make place` | the flow up to each stage; a stage reruns when its inputs' content changes |
