@@ -5,6 +5,7 @@
     "rtl/xpc_axi.sv",
     "rtl/xpc_banks.sv",
     "rtl/xpc_clock_gate.sv",
+    "rtl/xpc_complex_partial.sv",
     "rtl/xpc_fft.sv",
     "rtl/xpc_fft_first_butterfly.sv",
     "rtl/xpc_fft_first_butterfly_ram.sv",

@@ -218,10 +218,19 @@ module xpc_axi #(
     end
   end
 
+  // Response codes start at OKAY, so that no output is unknown after reset.
   always_ff @(posedge aclk) begin
-    if (respond_now) begin
+    if (rst_port || rst) begin
+      bresp <= 2'b00;
+      rresp <= 2'b00;
+    end else if (respond_now) begin
       bresp <= respond_code;
       rresp <= respond_code;
+    end
+  end
+
+  always_ff @(posedge aclk) begin
+    if (respond_now) begin
       rdata <= respond_data;
     end
   end

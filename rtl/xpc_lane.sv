@@ -171,54 +171,25 @@ module xpc_lane (
     end
   end
 
-  // cycle 3: partial products, coefficient split into a signed high and an
-  // unsigned low byte
-  logic signed [15:0] x_i;
-  logic signed [15:0] x_q;
-  logic signed [7:0]  m_i_high;
-  logic signed [7:0]  m_q_high;
-  logic signed [8:0]  m_i_low;
-  logic signed [8:0]  m_q_low;
-
-  assign x_i = vector[31:16];
-  assign x_q = vector[15:0];
-  assign m_i_high = coef_operand[31:24];
-  assign m_q_high = coef_operand[15:8];
-  assign m_i_low = {1'b0, coef_operand[23:16]};
-  assign m_q_low = {1'b0, coef_operand[7:0]};
-
-  logic signed [23:0] ii_high;
-  logic signed [23:0] ii_low;
-  logic signed [23:0] qq_high;
-  logic signed [23:0] qq_low;
-  logic signed [23:0] iq_high;
-  logic signed [23:0] iq_low;
-  logic signed [23:0] qi_high;
-  logic signed [23:0] qi_low;
-
-  always_ff @(posedge gated_clk) begin
-    ii_high <= x_i * m_i_high;
-    ii_low <= x_i * m_i_low;
-    qq_high <= x_q * m_q_high;
-    qq_low <= x_q * m_q_low;
-    iq_high <= x_i * m_q_high;
-    iq_low <= x_i * m_q_low;
-    qi_high <= x_q * m_i_high;
-    qi_low <= x_q * m_i_low;
-  end
-
-  // cycle 4: real and imaginary parts of the partials
+  // cycles 3 and 4: real and imaginary parts of the partial products
   logic signed [24:0] re_high;
   logic signed [24:0] re_low;
   logic signed [24:0] im_high;
   logic signed [24:0] im_low;
 
-  always_ff @(posedge gated_clk) begin
-    re_high <= 25'(ii_high) - 25'(qq_high);
-    re_low <= 25'(ii_low) - 25'(qq_low);
-    im_high <= 25'(iq_high) + 25'(qi_high);
-    im_low <= 25'(iq_low) + 25'(qi_low);
-  end
+  xpc_complex_partial #(
+    .A_WIDTH   (16),
+    .CONJUGATE (1'b0)
+  ) u_partial (
+    .clk     (gated_clk),
+    .a_re    (vector[31:16]),
+    .a_im    (vector[15:0]),
+    .b       (coef_operand),
+    .re_high (re_high),
+    .re_low  (re_low),
+    .im_high (im_high),
+    .im_low  (im_low)
+  );
 
   // cycle 5: full product, bits below 8 pass straight through
   logic signed [33:0] product_re;

@@ -189,7 +189,15 @@ module xpc_lms #(
     assign held_values[k] = select_half ? held[select_lane][64*k +: 32] : held[select_lane][64*k + 32 +: 32];
   end
 
-  assign held_channel = held_values[beat_channel];
+  // The error is loaded only with a beat, so its word is selected by the
+  // beat's bin alone, which keeps beat_valid off the subtraction path.
+  logic [3:0][31:0] beat_values;
+
+  for (genvar k = 0; k < 4; k++) begin : g_beat_value
+    assign beat_values[k] = beat_bin[5] ? held[beat_bin[0]][64*k +: 32] : held[beat_bin[0]][64*k + 32 +: 32];
+  end
+
+  assign held_channel = beat_values[beat_channel];
 
   logic signed [16:0]       error_re;
   logic signed [16:0]       error_im;
@@ -227,52 +235,25 @@ module xpc_lms #(
   logic [ENTRIES-1:0][19:0] delta_im;
 
   for (genvar n = 0; n < ENTRIES; n++) begin : g_entry
-    logic [31:0]       x;
-    logic signed [7:0] x_i_high;
-    logic signed [7:0] x_q_high;
-    logic signed [8:0] x_i_low;
-    logic signed [8:0] x_q_low;
-
-    assign x = operand[n];
-    assign x_i_high = x[31:24];
-    assign x_q_high = x[15:8];
-    assign x_i_low = {1'b0, x[23:16]};
-    assign x_q_low = {1'b0, x[7:0]};
-
-    // stage 1: partial products e * conj(x), x split into a signed high and
-    // an unsigned low byte
-    logic signed [24:0] re_i_high;
-    logic signed [24:0] re_i_low;
-    logic signed [24:0] im_q_high;
-    logic signed [24:0] im_q_low;
-    logic signed [24:0] im_i_high;
-    logic signed [24:0] im_i_low;
-    logic signed [24:0] re_q_high;
-    logic signed [24:0] re_q_low;
-
-    always_ff @(posedge gated_clk) begin
-      re_i_high <= error_re * x_i_high;
-      re_i_low <= error_re * x_i_low;
-      im_q_high <= error_im * x_q_high;
-      im_q_low <= error_im * x_q_low;
-      im_i_high <= error_im * x_i_high;
-      im_i_low <= error_im * x_i_low;
-      re_q_high <= error_re * x_q_high;
-      re_q_low <= error_re * x_q_low;
-    end
-
-    // stage 2: real part eI xI + eQ xQ, imaginary part eQ xI - eI xQ
+    // stages 1 and 2: real part eI xI + eQ xQ, imaginary part eQ xI - eI xQ
     logic signed [25:0] re_high;
     logic signed [25:0] re_low;
     logic signed [25:0] im_high;
     logic signed [25:0] im_low;
 
-    always_ff @(posedge gated_clk) begin
-      re_high <= 26'(re_i_high) + 26'(im_q_high);
-      re_low <= 26'(re_i_low) + 26'(im_q_low);
-      im_high <= 26'(im_i_high) - 26'(re_q_high);
-      im_low <= 26'(im_i_low) - 26'(re_q_low);
-    end
+    xpc_complex_partial #(
+      .A_WIDTH   (17),
+      .CONJUGATE (1'b1)
+    ) u_partial (
+      .clk     (gated_clk),
+      .a_re    (error_re),
+      .a_im    (error_im),
+      .b       (operand[n]),
+      .re_high (re_high),
+      .re_low  (re_low),
+      .im_high (im_high),
+      .im_low  (im_low)
+    );
 
     // stage 3: product divided by 2^15, rounded down; the bits below do not
     // reach a rounding at 2^16 or above

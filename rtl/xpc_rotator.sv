@@ -161,62 +161,36 @@ module xpc_rotator #(
     operand_tag <= y_tag[lane_select];
   end
 
-  // cycle 12: partial products, phasor split into a signed high and an
-  // unsigned low byte
-  logic signed [15:0] y_i;
-  logic signed [15:0] y_q;
-  logic signed [7:0]  r_i_high;
-  logic signed [7:0]  r_q_high;
-  logic signed [8:0]  r_i_low;
-  logic signed [8:0]  r_q_low;
-
-  assign y_i = y_operand[31:16];
-  assign y_q = y_operand[15:0];
-  assign r_i_high = r_operand[31:24];
-  assign r_q_high = r_operand[15:8];
-  assign r_i_low = {1'b0, r_operand[23:16]};
-  assign r_q_low = {1'b0, r_operand[7:0]};
-
-  logic signed [23:0] ii_high;
-  logic signed [23:0] ii_low;
-  logic signed [23:0] qq_high;
-  logic signed [23:0] qq_low;
-  logic signed [23:0] iq_high;
-  logic signed [23:0] iq_low;
-  logic signed [23:0] qi_high;
-  logic signed [23:0] qi_low;
-  logic [1:0]         a_channel;
-  logic [5:0]         a_bin;
-  logic [6:0]         a_tag;
-
-  always_ff @(posedge gated_clk) begin
-    ii_high <= y_i * r_i_high;
-    ii_low <= y_i * r_i_low;
-    qq_high <= y_q * r_q_high;
-    qq_low <= y_q * r_q_low;
-    iq_high <= y_i * r_q_high;
-    iq_low <= y_i * r_q_low;
-    qi_high <= y_q * r_i_high;
-    qi_low <= y_q * r_i_low;
-    a_channel <= operand_channel;
-    a_bin <= operand_bin;
-    a_tag <= operand_tag;
-  end
-
-  // cycle 13: real and imaginary parts of the partials
+  // cycles 12 and 13: real and imaginary parts of the partial products
   logic signed [24:0] re_high;
   logic signed [24:0] re_low;
   logic signed [24:0] im_high;
   logic signed [24:0] im_low;
+  logic [1:0]         a_channel;
+  logic [5:0]         a_bin;
+  logic [6:0]         a_tag;
   logic [1:0]         b_channel;
   logic [5:0]         b_bin;
   logic [6:0]         b_tag;
 
+  xpc_complex_partial #(
+    .A_WIDTH   (16),
+    .CONJUGATE (1'b0)
+  ) u_partial (
+    .clk     (gated_clk),
+    .a_re    (y_operand[31:16]),
+    .a_im    (y_operand[15:0]),
+    .b       (r_operand),
+    .re_high (re_high),
+    .re_low  (re_low),
+    .im_high (im_high),
+    .im_low  (im_low)
+  );
+
   always_ff @(posedge gated_clk) begin
-    re_high <= 25'(ii_high) - 25'(qq_high);
-    re_low <= 25'(ii_low) - 25'(qq_low);
-    im_high <= 25'(iq_high) + 25'(qi_high);
-    im_low <= 25'(iq_low) + 25'(qi_low);
+    a_channel <= operand_channel;
+    a_bin <= operand_bin;
+    a_tag <= operand_tag;
     b_channel <= a_channel;
     b_bin <= a_bin;
     b_tag <= a_tag;

@@ -24,6 +24,7 @@ for lanes in 2 1; do
       rtl/xpc_ram_256x32.sv \
       rtl/xpc_pass_control.sv \
       rtl/xpc_banks.sv \
+      rtl/xpc_complex_partial.sv \
       rtl/xpc_lane.sv \
       rtl/xpc_rotator.sv \
       rtl/xpc_lms.sv \
