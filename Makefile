@@ -29,7 +29,7 @@ ORFS := $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 SDC := constraints/func.sdc constraints/shift.sdc $(wildcard constraints/*.tcl)
 COMMON := flow/common.tcl $(SDC)
 
-.PHONY: all model unit synth floorplan place-global place-detail place early \
+.PHONY: all model unit synth floorplan place-global place-detail place cts route-global route final early \
 	checks flow-ci ci ci-signoff ci-early report clean
 
 all: place checks
@@ -85,6 +85,46 @@ $(BUILD)/3_place_repair.odb: $(BUILD)/3_place_detail.odb FORCE
 	@$(STAGE) place_repair $@ $< $(COMMON) flow/place_repair.tcl -- \
 		$(OPENROAD) flow/place_repair.tcl
 
+# Clock tree
+
+cts: $(BUILD)/4_cts.odb
+
+$(BUILD)/4_1_cts.odb: $(BUILD)/3_place_repair.odb FORCE
+	@$(STAGE) cts $@ $< $(COMMON) flow/cts.tcl -- $(OPENROAD) flow/cts.tcl
+
+$(BUILD)/4_cts.odb: $(BUILD)/4_1_cts.odb FORCE
+	@$(STAGE) cts_repair $@ $< $(COMMON) flow/cts_repair.tcl -- \
+		$(OPENROAD) flow/cts_repair.tcl
+
+# Routing
+
+route-global: $(BUILD)/5_1_grt.odb
+
+$(BUILD)/5_1_grt.odb: $(BUILD)/4_cts.odb FORCE
+	@$(STAGE) route_global $@ $< $(COMMON) flow/route_global.tcl -- \
+		$(OPENROAD) flow/route_global.tcl
+
+route: $(BUILD)/5_2_route.odb
+
+$(BUILD)/5_2_route.odb: $(BUILD)/5_1_grt.odb FORCE
+	@$(STAGE) route_detail $@ $< flow/common.tcl flow/route_detail.tcl -- \
+		$(OPENROAD) flow/route_detail.tcl
+
+# Fill and final views; KLayout streams the GDS from the DEF with the
+# platform's layer map, through ORFS's own GDS target. The fakeram and
+# fakeregfile macros have a LEF but no layout.
+
+final: $(BUILD)/6_final.gds
+
+$(BUILD)/6_final.odb: $(BUILD)/5_2_route.odb FORCE
+	@$(STAGE) finish $@ $< flow/common.tcl flow/finish.tcl -- \
+		$(OPENROAD) flow/finish.tcl
+
+$(BUILD)/6_final.gds: $(BUILD)/6_final.odb FORCE
+	@$(STAGE) gds $@ $< $(BUILD)/6_final.def flow/config.mk -- \
+		bash -c 'mkdir -p $(ORFS_RESULTS) && cp $(BUILD)/6_final.def $(ORFS_RESULTS)/6_final.def && \
+		$(ORFS) GDS_ALLOW_EMPTY="fake.*" do-gds && cp $(ORFS_RESULTS)/6_final.gds $@'
+
 # Timing of the placed design in the functional mode, both corners
 report: $(BUILD)/3_place_repair.odb
 	@mkdir -p $(BUILD)/reports
@@ -93,10 +133,11 @@ report: $(BUILD)/3_place_repair.odb
 # Own checks on the placed design; make -k checks runs them all
 
 CHECKS := check-outline check-vt check-fanout check-floorplan
+CHECK_DB ?= $(BUILD)/3_place_repair.odb
 .PHONY: $(CHECKS)
 checks: $(CHECKS)
 
-$(CHECKS): check-%: $(BUILD)/3_place_repair.odb
+$(CHECKS): check-%: $(CHECK_DB)
 	DB=$< $(OPENROAD) scripts/check_$*.tcl
 
 # Constraints and taps on the placed design
@@ -120,7 +161,32 @@ ci-early: $(BUILD)/3_place_global.odb
 
 ci: ci-signoff flow-ci ci-early
 
+# Sign-off from a clean checkout: the flow to GDS, the sign-off command, and
+# the project's own checks on the final layout. make -k signoff runs them all;
+# SIGNOFF_ARGS=--record renews runs/signoff.csv.
+
+OWN_CHECKS := scan-shift four-state lane-bound final-checks
+.PHONY: signoff signoff-run $(OWN_CHECKS)
+
+signoff: signoff-run $(OWN_CHECKS)
+
+signoff-run: $(BUILD)/6_final.gds
+	$(SIGNOFF) $(SIGNOFF_ARGS) --out build/signoff
+
+scan-shift: $(BUILD)/6_final.odb
+	DB=$< WORK=build/scan_shift bash scripts/scan_shift.sh
+
+four-state:
+	bash tests/run_four_state.sh
+
+lane-bound:
+	bash tests/run_bound_check.sh
+
+final-checks: $(BUILD)/6_final.odb
+	$(MAKE) --no-print-directory -k checks CHECK_DB=$<
+
 clean:
-	rm -rf $(BUILD) build/signoff_early build/signoff_early_ci build/signoff_ci build/signoff_design
+	rm -rf $(BUILD) build/signoff build/signoff_early build/signoff_early_ci build/signoff_ci build/signoff_design \
+		build/scan_shift build/four_state
 
 FORCE:

@@ -1,10 +1,14 @@
 include = "signoff/xpc.limits.toml"
 design = "design.json"
 
+# -D build=FOLDER judges the flow's results in another folder
+[vars]
+build = "build/flow"
+
 [files]
-synth = "build/flow/1_synth.v"
-odb = "build/flow/6_final.odb"
-gds = "build/flow/6_final.gds"
+synth = "$build/1_synth.v"
+odb = "$build/6_final.odb"
+gds = "$build/6_final.gds"
 
 # The kit's LEF and Liberty are found by name; the kit ships no usable model
 # for these, so the project's own stand in.

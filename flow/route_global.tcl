@@ -1,0 +1,45 @@
+# Global routing on M2 to M7, timing repair on routed parasitics, then the
+# routes again for what repair moved
+
+source flow/common.tcl
+read_db $build_dir/4_cts.odb
+set ::clock_tree_built 1
+read_constraints
+set_parasitics
+set_cell_limits
+set_layers
+file mkdir $build_dir/reports
+
+# Routing resources
+# The stock quarter of every layer is kept back for the detailed router.
+set_global_routing_layer_adjustment M2-M7 0.25
+
+pin_access
+global_route -congestion_report_file $build_dir/reports/congestion.rpt -verbose
+
+estimate_parasitics -global_routing
+puts "after global routing, before repair"
+report_worst_slack -max
+report_tns
+report_worst_slack -min
+
+# Repair on routed parasitics
+repair_design
+repair_timing -setup -repair_tns 100
+repair_timing -hold -hold_margin 8
+
+global_route -start_incremental
+detailed_placement
+check_placement -verbose
+global_connect
+global_route -end_incremental -congestion_report_file $build_dir/reports/congestion_repair.rpt
+
+estimate_parasitics -global_routing
+puts "after repair"
+foreach corner {slow fast} {
+    puts [format "%s corner: setup WNS %.1f ps, TNS %.1f ps; hold WNS %.1f ps, TNS %.1f ps" $corner \
+        [worst_slack -max -corner $corner] [total_negative_slack -max -corner $corner] \
+        [worst_slack -min -corner $corner] [total_negative_slack -min -corner $corner]]
+}
+
+write_stage 5_1_grt
