@@ -144,7 +144,7 @@ $(CHECKS): check-%: $(CHECK_DB)
 early: $(BUILD)/3_place_repair.odb
 	$(SIGNOFF) --early $< --out build/signoff_early
 
-# CI: sign-off's lock, design, bench and mutants, the flow through global
+# CI: sign-off's lock, design, bench, coverage and mutants, the flow through global
 # placement with its own checks (constraints, supplies, floorplan and scan),
 # and the early sign-off of that database.
 
@@ -154,7 +154,7 @@ flow-ci: $(BUILD)/3_place_global.odb
 	DB=$< $(OPENROAD) scripts/check_floorplan.tcl
 
 ci-signoff:
-	$(SIGNOFF) --only lock,design,bench,mutants --out build/signoff_ci
+	$(SIGNOFF) --only lock,design,bench,coverage,mutants --out build/signoff_ci
 
 ci-early: $(BUILD)/3_place_global.odb
 	$(SIGNOFF) --early $< --out build/signoff_early_ci

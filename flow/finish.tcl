@@ -4,8 +4,15 @@
 source flow/common.tcl
 read_db $build_dir/5_2_route.odb
 
-filler_placement {DECAPx10_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx4_ASAP7_75t_L
-    DECAPx2_ASAP7_75t_L DECAPx1_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+# Gaps take the threshold implant of their neighbours, so both flavours of
+# filler are offered.
+set fillers {}
+foreach flavour {L SL} {
+    foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+        lappend fillers ${cell}_ASAP7_75t_$flavour
+    }
+}
+filler_placement $fillers
 check_placement -verbose
 global_connect
 

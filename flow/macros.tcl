@@ -67,7 +67,9 @@ proc place_on_edge {inst x edge orient} {
     global dbu core_y core_top
     set x [clear_of_straps $x [width_of $inst]]
     set height [expr {[[$inst getMaster] getHeight] / double($dbu)}]
-    set y [expr {$edge eq "north" ? $core_top - $height : $core_y}]
+    # place_macro rounds y up to the 48 nm grid, so a north macro is taken
+    # down to the grid first to keep its top inside the core.
+    set y [expr {$edge eq "north" ? floor(($core_top - $height) / 0.048) * 0.048 : $core_y}]
     place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orient
 }
 
