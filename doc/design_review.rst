@@ -83,22 +83,24 @@ test or run that covers it. Rows 11 to 16 come from the second review.
      - medium
      - The first block's overlap reads zeros, and the first three steps of a
        stream have no inverse window.
-     - bench ``test=latency`` after each reset (passes); gate-level
-       simulation from random and all-ones starts (not run yet)
+     - bench ``test=latency`` after each reset (passes); sign-off's
+       gate-level simulation of the bench on the routed netlist of run
+       route-1 (passes); starts from random and all-ones states (not run)
    * - 9
      - The synchronized core reset drives at least 40 registers across the
        whole strip, against the limit of 24 sinks for a block-wide control.
      - medium
      - The synchronized resets are cloned like the other block-wide controls.
-     - ``scripts/check_fanout.tcl`` on the placed layout
+     - ``scripts/check_fanout.tcl`` on the routed layout of run route-1:
+       27 reset copies, at most 22 sinks each (passes)
    * - 10
      - M6 and M8 both run horizontally, so without M7 straps the M9 supply
        pins reach the lower grid only where an M8 strap happens to cross an
        M6 strap.
      - medium
      - Vertical M7 straps join M6 to M8.
-     - grid and IR drop in the first full pass (not run yet); the placed
-       grid's supply check passes
+     - sign-off's grid and IR drop checks on run route-1 (pass): static
+       drop 2.04% on VDD and 1.95% on VSS against 3%
    * - 11
      - Two slices whose first frames complete 10 cycles apart start their
        cadences 10 cycles apart and stay out of phase, and a slice's latency

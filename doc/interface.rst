@@ -117,13 +117,13 @@ ready and valid output comes from a register.
      -
      - ``aclk``
      - west
-     - write address
+     - write address; bits 1:0 are not used
    * - ``axi_wvalid``, ``axi_wready``, ``axi_wdata[31:0]``, ``axi_wstrb[3:0]``
      - in, out, in, in
      -
      - ``aclk``
      - west
-     - write data
+     - write data; ``axi_wstrb`` is not used
    * - ``axi_bvalid``, ``axi_bready``, ``axi_bresp[1:0]``
      - out, in, out
      -
@@ -135,7 +135,7 @@ ready and valid output comes from a register.
      -
      - ``aclk``
      - west
-     - read address
+     - read address; bits 1:0 are not used
    * - ``axi_rvalid``, ``axi_rready``, ``axi_rdata[31:0]``, ``axi_rresp[1:0]``
      - out, in, out, out
      -

@@ -541,3 +541,33 @@ The power grid has M1 and M2 rails, M5 and M6 straps (M5 crosses the SRAMs'
 M4 supply pins), vertical M7 straps that join M6 to M8, and M8 and M9 straps
 that carry power only. The block's supply pins are its M9 straps. Signals
 route on M2 to M7.
+
+Clock tree
+----------
+
+The ``clk`` tree starts at the ``clk`` pin in the middle of the north edge,
+with a ``BUFx24`` root and ``BUFx12f``, ``BUFx8`` and ``BUFx4`` buffers
+below it in sink clusters of at most 16 registers and 40 um. Clock wires are
+routed on M4 to M7 and estimated on M5 while the tree is built. Each clock
+gate starts a subtree of its own, and the tree builder balances those against
+the free registers. The SRAM clock pins are not sinks of the tree builder,
+because it would give them a separate tree clocked well ahead of the
+registers that talk to them. Each SRAM clock pin is instead connected to the
+nearest leaf net of the register tree of its clock (the free ``clk`` tree,
+or the engine's gated tree for the delay line), so an SRAM and its registers
+see nearly the same latency.
+
+``aclk`` reaches only about 200 registers, so its own tree is short. Every
+path between ``clk`` and ``aclk`` is timed in one ``clk`` period, so delay
+buffers go in ahead of the ``aclk`` root until its mean register latency at
+the slow corner is within 12 ps of ``clk``'s. In run route-1 that took eight
+``BUFx4`` and left 3.3 ps between the two means. The SDC is read again once
+the tree is built, so that the port budgets count from the tree's mean
+arrival, and timing is then repaired at both corners.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit ``21f2662``. Later RTL changes need a reason from
+a timing or sign-off report, a review finding or a failing test, named in the
+commit.

@@ -44,11 +44,28 @@ Records of the runs that decided something are beside this table.
      - not routed
      - 57.4% of 26,244 (core)
      - clone_controls.rst
+   * - route-a
+     - detailed routing, fill and GDS (trial-netlist RTL)
+     - -44.0 at global route
+     - -750.8 at global route
+     - met at global route
+     - 0
+     - 0 router violations
+     - not recorded
+     - route_first.rst
+   * - route-1
+     - GDS and full sign-off, after the product split
+     - -0.5 (sign-off, func SS)
+     - -0.9 (sign-off, func SS)
+     - -0.9 at FF on one scan input
+     - 0
+     - 0 router violations, sign-off DRC and LVS pass
+     - 59.3% of 27,304 (core)
+     - route_first.rst
 
-Mutants that survive the bench (sign-off's mutant check, 16 of 20 caught in
-control logic against a bar of 14): 93 writes one word into the held slot
-right after a core reset, which the next capture rewrites; 94 swaps a lane
-tag path that a proof once showed to change nothing; 95 loads the LMS step
+Mutants that survive the bench (sign-off's mutant check on the RTL of
+route-1, which passes its bar): 93 writes one word into the held slot right
+after a core reset, which the next capture rewrites; 95 loads the LMS step
 register every cycle, and with one lane the step changes only after the last
 beat of a pass has used it; 96 loads the input window flags every cycle,
 and their sources change only together with the step start. No test at the

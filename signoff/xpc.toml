@@ -117,3 +117,8 @@ reason = "core reset pin, synchronized for assertion and release in the clk doma
 scheme = "reset"
 from = ["aresetn"]
 reason = "AXI reset pin, synchronized for assertion and release in the aclk domain by xpc_reset_sync"
+
+[[allow]]
+what = "unread_input"
+names = ["axi_awaddr[0]", "axi_awaddr[1]", "axi_araddr[0]", "axi_araddr[1]", "axi_wstrb"]
+reason = "every register and table access is a whole 32-bit word, so the byte address bits and the write strobes are not used"
