@@ -92,9 +92,13 @@ cts: $(BUILD)/4_cts.odb
 $(BUILD)/4_1_cts.odb: $(BUILD)/3_place_repair.odb FORCE
 	@$(STAGE) cts $@ $< $(COMMON) flow/cts.tcl -- $(OPENROAD) flow/cts.tcl
 
-$(BUILD)/4_cts.odb: $(BUILD)/4_1_cts.odb FORCE
-	@$(STAGE) cts_repair $@ $< $(COMMON) flow/cts_repair.tcl -- \
+$(BUILD)/4_2_cts_func.odb: $(BUILD)/4_1_cts.odb FORCE
+	@$(STAGE) cts_repair $@ $< $(COMMON) flow/cts_repair.tcl flow/scan_restitch.tcl -- \
 		$(OPENROAD) flow/cts_repair.tcl
+
+$(BUILD)/4_cts.odb: $(BUILD)/4_2_cts_func.odb FORCE
+	@$(STAGE) cts_shift $@ $< $(COMMON) flow/cts_shift.tcl -- \
+		$(OPENROAD) flow/cts_shift.tcl
 
 # Routing
 
@@ -150,6 +154,7 @@ early: $(BUILD)/3_place_repair.odb
 
 flow-ci: $(BUILD)/3_place_global.odb
 	DB=$< $(OPENROAD) scripts/check_constraints.tcl
+	DB=$< SDC=constraints/shift.sdc $(OPENROAD) scripts/check_constraints.tcl
 	DB=$< $(OPENROAD) scripts/check_supplies.tcl
 	DB=$< $(OPENROAD) scripts/check_floorplan.tcl
 

@@ -486,13 +486,16 @@ until the core has nothing outstanding.
      - ``scan_en`` = 0
    * - ``shift``
      - ``clk`` and ``aclk`` 10 ns
-     - ``scan_en`` = 1
+     - None. ``scan_en`` is a timed input with a 3 ns budget, so shift and
+       capture cycles and the enable tree are all timed.
 
 Test structures
 ---------------
 
 Full scan uses eight chains. Chains 0 to 6 hold ``clk`` flip-flops and chain 7
-the ``aclk`` ones, stitched in placement order. Only the reset synchronizers
+the ``aclk`` ones. They are stitched in placement order and re-ordered once
+the clock tree is built, so that flops of one clock leaf follow each other and
+a chain steps to a later leaf as seldom as it can. Only the reset synchronizers
 stay out of the chains. Clock gates (``ICGx1``, behind ``xpc_clock_gate``,
 test enable on ``scan_en``) close the engine, each lane, the rotator and the
 LMS while they are idle.

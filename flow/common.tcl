@@ -33,13 +33,12 @@ proc read_physical_libraries {} {
     }
 }
 
-# Functional constraints with scan_en left free, so that repair sees the
-# shift paths as well. Sign-off holds scan_en by case analysis in each mode.
-# The fan-out limit makes repair_design build trees for scan_en and the
-# other wide nets.
-proc read_constraints {} {
-    set ::scan_en_free 1
-    read_sdc constraints/func.sdc
+# Constraints of one sign-off mode, func or shift. OpenROAD times one mode a
+# session, so the flow repairs the shift mode in a session of its own. The
+# fan-out limit makes repair_design build trees for scan_en and the other
+# wide nets.
+proc read_constraints {{mode func}} {
+    read_sdc constraints/$mode.sdc
     set_max_fanout 32 [current_design]
 }
 
@@ -66,4 +65,22 @@ proc set_cell_limits {} {
 proc write_stage {name} {
     global build_dir
     write_db $build_dir/$name.odb
+}
+
+# Setup and hold repair on placement parasitics, then legal placement again
+proc repair_placed {hold_margin} {
+    repair_timing -setup -repair_tns 100
+    repair_timing -hold -hold_margin $hold_margin
+    detailed_placement
+    check_placement -verbose
+    global_connect
+    estimate_parasitics -placement
+}
+
+proc report_corner_slack {} {
+    foreach corner {slow fast} {
+        puts [format "%s corner: setup WNS %.1f ps, TNS %.1f ps; hold WNS %.1f ps, TNS %.1f ps" $corner \
+            [worst_slack -max -corner $corner] [total_negative_slack -max -corner $corner] \
+            [worst_slack -min -corner $corner] [total_negative_slack -min -corner $corner]]
+    }
 }

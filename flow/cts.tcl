@@ -39,8 +39,15 @@ clock_tree_synthesis \
     -repair_clock_nets
 
 # SRAM clock pins back on the register tree
-# Each goes to the leaf net of its original net's tree whose driver lies
-# nearest to the pin. A leaf net is one that reaches a register clock pin.
+# Each SRAM gets a leaf buffer of its own beside its clock pin. Hung on a
+# register leaf directly, an SRAM pin 50 um from the leaf's driver slowed the
+# edge at the leaf's other pins to 73 ps. The buffer is driven from two
+# levels above the nearest register leaf, so the SRAM is clocked about 40 ps
+# ahead of the registers around it. Its inputs need 50 ps of hold, which
+# otherwise took two to four hold buffers a pin, and its outputs gain the
+# same time. The registers that write it launch straight into its pins and
+# have the period to spare.
+set macro_levels_up 2
 proc tree_nets {root} {
     set nets {}
     set queue [list $root]
@@ -71,15 +78,17 @@ proc drives_register {net} {
     return 0
 }
 
-proc driver_location {net} {
+proc driver_of {net} {
     foreach iterm [$net getITerms] {
         if {[$iterm isOutputSignal]} {
-            return [[$iterm getInst] getLocation]
+            return [$iterm getInst]
         }
     }
-    error "net [$net getName] has no driver"
+    return NULL
 }
 
+set leaf_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
+set macro_leaves 0
 foreach entry $macro_clocks {
     lassign $entry iterm net_name
     set root [$block findNet $net_name]
@@ -89,7 +98,7 @@ foreach entry $macro_clocks {
     set best_distance 1e18
     foreach net [tree_nets $root] {
         if {![drives_register $net]} continue
-        lassign [driver_location $net] x y
+        lassign [[driver_of $net] getLocation] x y
         set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
         if {$distance < $best_distance} {
             set best $net
@@ -99,10 +108,34 @@ foreach entry $macro_clocks {
     if {$best eq ""} {
         error "no leaf of $net_name's tree for [[$iterm getInst] getName]"
     }
-    $iterm connect $best
-    puts [format "%s/%s on %s, driver %.1f um away" [[$iterm getInst] getName] \
-        [[$iterm getMTerm] getName] [$best getName] [expr {$best_distance / 1000.0}]]
+    set parent [[[driver_of $best] findITerm A] getNet]
+    for {set level 1} {$level < $macro_levels_up} {incr level} {
+        set driver [driver_of $parent]
+        if {$driver eq "NULL" || ![string match BUF* [[$driver getMaster] getName]]} break
+        set parent [[$driver findITerm A] getNet]
+    }
+    set buffer [odb::dbInst_create $block $leaf_master "clkbuf_macro_$macro_leaves"]
+    set leaf [odb::dbNet_create $block "clknet_macro_$macro_leaves"]
+    $leaf setSigType CLOCK
+    [$buffer findITerm A] connect $parent
+    [$buffer findITerm Y] connect $leaf
+    $iterm connect $leaf
+    # The buffer stands 4 um outside the macro edge that holds the pin.
+    set macro_box [[$iterm getInst] getBBox]
+    if {$pin_x - [$macro_box xMin] < [$macro_box xMax] - $pin_x} {
+        set buffer_x [expr {[$macro_box xMin] - 4 * [$block getDbUnitsPerMicron]}]
+    } else {
+        set buffer_x [expr {[$macro_box xMax] + 4 * [$block getDbUnitsPerMicron]}]
+    }
+    $buffer setLocation $buffer_x $pin_y
+    $buffer setPlacementStatus PLACED
+    incr macro_leaves
+    puts [format "%s/%s on its own leaf from %s, nearest leaf driver %.1f um away" \
+        [[$iterm getInst] getName] [[$iterm getMTerm] getName] [$parent getName] \
+        [expr {$best_distance / 1000.0}]]
 }
 
+detailed_placement
+check_placement -verbose
 global_connect
 write_stage 4_1_cts

@@ -4,7 +4,7 @@
 source flow/common.tcl
 read_db $build_dir/4_1_cts.odb
 set ::clock_tree_built 1
-read_constraints
+read_constraints func
 set_parasitics
 set_cell_limits
 set_wire_rc -clock -layer M5
@@ -37,26 +37,22 @@ global_connect
 detailed_placement
 estimate_parasitics -placement
 
+source flow/scan_restitch.tcl
+detailed_placement
+estimate_parasitics -placement
+
 puts "after the tree, before repair"
 report_clock_skew
 report_worst_slack -max
 report_tns
 report_worst_slack -min
 
-repair_timing -setup -repair_tns 100
-repair_timing -hold -hold_margin 10
-
-detailed_placement
-check_placement -verbose
-global_connect
-estimate_parasitics -placement
+# The hold margin covers the step from placement parasitics to routed ones.
+# The shift mode is repaired in the next session.
+repair_placed 5
 
 puts "after repair"
 report_clock_skew
-foreach corner {slow fast} {
-    puts [format "%s corner: setup WNS %.1f ps, TNS %.1f ps; hold WNS %.1f ps, TNS %.1f ps" $corner \
-        [worst_slack -max -corner $corner] [total_negative_slack -max -corner $corner] \
-        [worst_slack -min -corner $corner] [total_negative_slack -min -corner $corner]]
-}
+report_corner_slack
 
-write_stage 4_cts
+write_stage 4_2_cts_func

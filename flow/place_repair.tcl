@@ -1,4 +1,4 @@
-# Timing repair at the slow and fast corners, then legal placement again
+# Setup repair at the slow corner, then legal placement again
 
 source flow/common.tcl
 read_db $build_dir/3_place_detail.odb
@@ -7,8 +7,8 @@ set_parasitics
 set_cell_limits
 
 estimate_parasitics -placement
+# Setup only: hold is repaired once the clock tree gives real latencies.
 repair_timing -setup -repair_tns 100
-repair_timing -hold -hold_margin 5
 
 detailed_placement
 check_placement -verbose

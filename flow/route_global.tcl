@@ -26,7 +26,7 @@ report_worst_slack -min
 # Repair on routed parasitics
 repair_design
 repair_timing -setup -repair_tns 100
-repair_timing -hold -hold_margin 8
+repair_timing -hold -hold_margin 5
 
 global_route -start_incremental
 detailed_placement
@@ -36,10 +36,6 @@ global_route -end_incremental -congestion_report_file $build_dir/reports/congest
 
 estimate_parasitics -global_routing
 puts "after repair"
-foreach corner {slow fast} {
-    puts [format "%s corner: setup WNS %.1f ps, TNS %.1f ps; hold WNS %.1f ps, TNS %.1f ps" $corner \
-        [worst_slack -max -corner $corner] [total_negative_slack -max -corner $corner] \
-        [worst_slack -min -corner $corner] [total_negative_slack -min -corner $corner]]
-}
+report_corner_slack
 
 write_stage 5_1_grt
