@@ -30,7 +30,7 @@ SDC := constraints/func.sdc constraints/shift.sdc $(wildcard constraints/*.tcl)
 COMMON := flow/common.tcl $(SDC)
 
 .PHONY: all model unit synth floorplan place-global place-detail place cts route-global route final early \
-	checks flow-ci ci ci-signoff ci-early report clean
+	checks flow-ci ci ci-signoff ci-early random-start report clean
 
 all: place checks
 
@@ -164,7 +164,13 @@ ci-signoff:
 ci-early: $(BUILD)/3_place_global.odb
 	$(SIGNOFF) --early $< --out build/signoff_early_ci
 
-ci: ci-signoff flow-ci ci-early
+# Reset runs of the bench from random and all-ones start states, and the
+# negative run that shows the check failing
+random-start:
+	bash tests/run_random_start.sh
+	bash tests/run_random_start_broken.sh
+
+ci: ci-signoff random-start flow-ci ci-early
 
 # Sign-off from a clean checkout: the flow to GDS, the sign-off command, and
 # the project's own checks on the final layout. make -k signoff runs them all;

@@ -73,7 +73,10 @@
       "+test=flow",
       "+test=lms",
       "+test=tables",
-      "+test=regs"
+      "+test=regs",
+      "+test=power_core",
+      "+test=power_axi",
+      "+test=crossing"
     ]
   },
   "spec": "doc/specification.rst",

@@ -846,6 +846,150 @@ def case_resets():
     return case
 
 
+def case_power(name, seed, first):
+    """Power-up with both resets released, then each reset alone at its least length, in the given order."""
+    case = Case(name, seed, released_start=True)
+    rng = case.rng
+    case.note('power-up with both resets released')
+    case.wait(40)
+    core = (OP_RESET_CORE, 16, 0, 0, 0, 'rst_n alone, least length')
+    axi = (OP_RESET_AXI, 8, 0, 0, 0, 'aresetn alone, least length')
+    if first == 'core':
+        steps = (core, axi)
+        idle = 'the core is idle while the AXI slave is still in its start state'
+        after = 'access in the first cycle after aresetn rises'
+    else:
+        steps = (axi, core)
+        idle = 'the AXI slave is idle while the core is still in its start state'
+        after = 'access in the first cycle after rst_n rises'
+    op, a, b, c, d, text = steps[0]
+    case.cmd(op, a, b, c, d, note=text)
+    case.wait(64, note=idle)
+    op, a, b, c, d, text = steps[1]
+    case.cmd(op, a, b, c, d, note=text)
+    case.clock += 40
+    case.cmd(OP_ID, note=after)
+    case.clock += AXI_REG_CYCLES
+    case.read(REG_CTRL, 0, note='CTRL after its reset')
+    case.read(REG_STEP, xm.STEP_RESET, note='STEP after its reset')
+    case.read(REG_STATUS, 0, note='STATUS after rst_n')
+    case.read(REG_FRAME, 0, note='FRAME after rst_n')
+
+    case.load_tables(skew_phasor(rng), crosstalk_coef(rng, 1000))
+    case.stream(noise(rng, 4, 8000), pacing='gappy', note='first stream after the two resets')
+    case.cmd(OP_LATENCY)
+    case.idle_status()
+    return case
+
+
+def case_power_core():
+    return case_power('power_core', 808, 'core')
+
+
+def case_power_axi():
+    return case_power('power_axi', 909, 'axi')
+
+
+def case_crossing():
+    """Each reset, alone and with the other, in every cycle of a transfer between the clocks.
+
+    The background access is issued, then the reset pin falls k clk cycles later. The synchronizer and the
+    reset copies take about four cycles, so k = 0 lands the reset before the slave takes the access and
+    the largest k lands it after the response. aresetn and the pair are sampled on aclk, so they step by
+    two clk cycles."""
+    case = Case('crossing', 1010)
+    rng = case.rng
+    m = case.model
+    case.prologue()
+    phasor = random_phasor(rng)
+    coef = random_coef(rng, 20000)
+    case.load_tables(phasor, coef)
+
+    kinds = ('phasor read', 'phasor write', 'coefficient read', 'coefficient write', 'flush')
+    resets = (('rst_n', range(0, 28)), ('aresetn', range(0, 28, 2)), ('both resets', range(0, 28, 2)))
+    either = (R_OKAY | R_SLVERR) << 8
+    for (reset, offsets) in resets:
+        for kind in kinds:
+            case.note('%s in each cycle of a %s' % (reset, kind))
+            for k in offsets:
+                c, kk, b = rng.randrange(4), rng.randrange(4), rng.randrange(64)
+                restore = None
+                if kind == 'phasor read':
+                    value = xm.pack(phasor[c][b])
+                    case.cmd(OP_READ2, xm.phasor_address(c, b), value, value, BG | either, 'phasor read')
+                elif kind == 'coefficient read':
+                    value = xm.pack(coef[c][kk][b])
+                    case.cmd(OP_READ2, xm.coef_address(c, kk, b), value, value, BG | either, 'coefficient read')
+                elif kind == 'phasor write':
+                    restore = (xm.phasor_address(c, b), xm.pack(phasor[c][b]))
+                    new = (rng.randint(-32768, 32767), rng.randint(-32768, 32767))
+                    case.cmd(OP_WRITE, restore[0], xm.pack(new), R_OKAY | R_SLVERR, BG, 'phasor write')
+                elif kind == 'coefficient write':
+                    restore = (xm.coef_address(c, kk, b), xm.pack(coef[c][kk][b]))
+                    new = (rng.randint(-32768, 32767), rng.randint(-32768, 32767))
+                    case.cmd(OP_WRITE, restore[0], xm.pack(new), R_OKAY | R_SLVERR, BG, 'coefficient write')
+                else:
+                    case.cmd(OP_WRITE, REG_CTRL, 4, R_OKAY, BG, 'FLUSH while idle')
+                case.cmd(OP_WAIT, k)
+                fall, rise = pin_phases(k)
+                if reset == 'rst_n':
+                    case.cmd(OP_RESET_CORE, 16, 0, fall, rise)
+                elif reset == 'aresetn':
+                    case.cmd(OP_RESET_AXI, 8, fall, rise)
+                else:
+                    case.cmd(OP_RESET_BOTH, 16, 8, 0, fall | (rise << 16))
+
+                # first access after the reset: another entry, so that no answer of the access before is left
+                if kind == 'phasor read':
+                    case.read(xm.phasor_address(c ^ 1, b ^ 7), xm.pack(phasor[c ^ 1][b ^ 7]), flags=QUICK,
+                              note='next phasor read')
+                elif kind == 'coefficient read':
+                    case.read(xm.coef_address(c ^ 2, kk, b ^ 9), xm.pack(coef[c ^ 2][kk][b ^ 9]),
+                              note='next coefficient read')
+                elif kind == 'flush':
+                    case.read(REG_CTRL, 0, mask=3, note='CTRL after the reset, FLUSH may still be pending')
+                    case.wait(40)
+                    case.read(REG_CTRL, 0, note='FLUSH answered')
+                else:
+                    case.read2(restore[0], restore[1], xm.pack(new), note='the write landed or was dropped')
+                    base = len(case.tables)
+                    case.tables.append(restore[1])
+                    case.cmd(OP_WRITE_BLOCK, restore[0], base, 1, 0, 'restore')
+                case.clock += k + 120
+    m.core_reset()
+    m.axi_reset()
+    case.read(REG_STEP, xm.STEP_RESET)
+    case.read(REG_STATUS, 0)
+    case.check_tables(4)
+    case.stream(noise(rng, 4, 8000), pacing='cadence', note='stream after the reset sweeps')
+    case.cmd(OP_LATENCY)
+    case.idle_status()
+
+    # A capture armed during pass p - 1 is taken at the start of pass p and answered a few cycles later.
+    # aresetn falls from 12 cycles before to 12 after that pass start. Whether the copy was taken is left
+    # open, so STATUS is read without its held fields and the LMS stays off.
+    events = []
+    offsets = range(-12, 14, 2)
+    for j, offset in enumerate(offsets):
+        p = j + 1
+        fall, rise = pin_phases(j)
+        events.append(Event(at_step(p + 1, 128 - 300), 'raw', op=OP_WRITE, a=REG_CTRL, b=2, c=R_OKAY, d=0,
+                            note='CAPTURE for the next pass'))
+        events.append(Event(at_step(p + 1, 128 + offset), 'raw', op=OP_RESET_AXI, a=8, b=fall, c=rise, d=0,
+                            busy=20, note='aresetn %d cycles from the start of pass %d' % (offset, p)))
+        events.append(Event(at_step(p + 1, 128 + offset + 20), 'raw', op=OP_READ, a=REG_CTRL, b=0,
+                            c=0xFFFFFFFF, d=R_OKAY << 8, note='CAPTURE cleared by aresetn'))
+        events.append(Event(at_step(p + 1, 128 + offset + 50), 'raw', op=OP_READ, a=REG_STATUS,
+                            b=status_word(1), c=0x0003FFFF, d=R_OKAY << 8, note='stream runs on'))
+    case.stream(noise(rng, len(offsets) + 3, 8000), events, pacing='cadence',
+                note='aresetn in each cycle of a capture crossing')
+    m.axi_reset()
+    case.cmd(OP_LATENCY)
+    case.read(REG_STATUS, 0, mask=0x0003FFFF, note='STATUS while idle, held fields left open')
+    case.read(REG_FRAME, m.frame_value(), note='FRAME while idle')
+    return case
+
+
 def case_flow():
     case = Case('flow', 404)
     rng = case.rng
@@ -1113,7 +1257,8 @@ def case_regs():
     return case
 
 
-RUNS = [case_workload, case_latency, case_resets, case_flow, case_lms, case_tables, case_regs]
+RUNS = [case_workload, case_latency, case_resets, case_flow, case_lms, case_tables, case_regs, case_power_core,
+        case_power_axi, case_crossing]
 
 
 def main():

@@ -70,3 +70,6 @@ register every cycle, and with one lane the step changes only after the last
 beat of a pass has used it; 96 loads the input window flags every cycle,
 and their sources change only together with the step start. No test at the
 ports can see these, so they stay listed.
+The reasoning and the directed tests for these three are in
+mutants_directed.rst, and the RTL's runs from random start states in
+reset_random_start.rst.
