@@ -85,7 +85,10 @@ test or run that covers it. Rows 11 to 16 come from the second review.
        stream have no inverse window.
      - bench ``test=latency`` after each reset (passes); sign-off's
        gate-level simulation of the bench on the routed netlist of run
-       route-1 (passes); starts from random and all-ones states (not run)
+       route-1 (passes); ``tests/run_random_start.sh``, all ten bench runs
+       on the RTL from zeros, three random starts and all ones (passes, 50
+       of 50); sign-off's gate-level runs from three random starts and all
+       ones on the routed netlist
    * - 9
      - The synchronized core reset drives at least 40 registers across the
        whole strip, against the limit of 24 sinks for a block-wide control.
@@ -134,8 +137,10 @@ test or run that covers it. Rows 11 to 16 come from the second review.
      - Both edges of each reset are synchronized, so ready and valid outputs
        change only at clock edges.
      - bench, every run: ready and valid outputs change only at their
-       clock's edges, with resets falling between edges (passes); crossing
-       check at sign-off (not run yet)
+       clock's edges, with resets falling between edges (passes); sign-off's
+       crossings check on run route-1 (passes); bench ``test=crossing``,
+       each reset at every clk offset of a transfer between the clocks
+       (passes)
    * - 15
      - A DAC that takes interleaved channels at the sample rate still reads
        a reorder half when the next step wants it, so steps slip and the

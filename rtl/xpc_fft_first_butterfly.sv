@@ -16,17 +16,14 @@ module xpc_fft_first_butterfly #(
     return value[22:0];
   endfunction
 
-  logic signed [22:0] line_i [DEPTH];
-  logic signed [22:0] line_q [DEPTH];
+  logic signed [22:0] entry_i;
+  logic signed [22:0] entry_q;
   logic signed [22:0] held_i;
   logic signed [22:0] held_q;
   logic signed [23:0] sum_i;
   logic signed [23:0] sum_q;
   logic signed [23:0] difference_i;
   logic signed [23:0] difference_q;
-
-  assign held_i = line_i[DEPTH - 1];
-  assign held_q = line_q[DEPTH - 1];
 
   assign sum_i = 24'(held_i) + 24'(in_i);
   assign sum_q = 24'(held_q) + 24'(in_q);
@@ -36,13 +33,31 @@ module xpc_fft_first_butterfly #(
   always_ff @(posedge clk) begin
     out_i <= second_half ? clamp(sum_i) : held_i;
     out_q <= second_half ? clamp(sum_q) : held_q;
+  end
 
-    line_i[0] <= second_half ? clamp(difference_i) : in_i;
-    line_q[0] <= second_half ? clamp(difference_q) : in_q;
-    for (int tap = 1; tap < DEPTH; tap++) begin
-      line_i[tap] <= line_i[tap - 1];
-      line_q[tap] <= line_q[tap - 1];
+  assign entry_i = second_half ? clamp(difference_i) : in_i;
+  assign entry_q = second_half ? clamp(difference_q) : in_q;
+
+  // Delay line, one named register per tap. An unpacked array here is
+  // inferred as a memory, and Yosys then widens and renumbers its words.
+  for (genvar tap = 0; tap < DEPTH; tap++) begin : g_tap
+    logic signed [22:0] line_i;
+    logic signed [22:0] line_q;
+
+    if (tap == 0) begin : g_first
+      always_ff @(posedge clk) begin
+        line_i <= entry_i;
+        line_q <= entry_q;
+      end
+    end else begin : g_next
+      always_ff @(posedge clk) begin
+        line_i <= g_tap[tap - 1].line_i;
+        line_q <= g_tap[tap - 1].line_q;
+      end
     end
   end
+
+  assign held_i = g_tap[DEPTH - 1].line_i;
+  assign held_q = g_tap[DEPTH - 1].line_q;
 
 endmodule

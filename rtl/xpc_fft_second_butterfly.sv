@@ -19,10 +19,8 @@ module xpc_fft_second_butterfly #(
     return rounded[22:0];
   endfunction
 
-  // The line keeps differences before the halving step, which takes the
-  // rounding out of the loop. That matters most at a depth of one.
-  logic signed [23:0] line_i [DEPTH];
-  logic signed [23:0] line_q [DEPTH];
+  logic signed [23:0] entry_i;
+  logic signed [23:0] entry_q;
   logic signed [23:0] held_i;
   logic signed [23:0] held_q;
   logic signed [22:0] operand_i;
@@ -35,9 +33,6 @@ module xpc_fft_second_butterfly #(
   logic signed [23:0] difference_q;
   logic signed [23:0] unrounded_i;
   logic signed [23:0] unrounded_q;
-
-  assign held_i = line_i[DEPTH - 1];
-  assign held_q = line_q[DEPTH - 1];
 
   // -j y is (yQ, -yI), so swap the operand and trade the Q add for a subtract
   assign operand_i = rotate ? in_q : in_i;
@@ -54,14 +49,34 @@ module xpc_fft_second_butterfly #(
   always_ff @(posedge clk) begin
     unrounded_i <= second_half ? plus_i : held_i;
     unrounded_q <= second_half ? sum_q : held_q;
+  end
 
-    line_i[0] <= second_half ? minus_i : 24'(in_i);
-    line_q[0] <= second_half ? difference_q : 24'(in_q);
-    for (int tap = 1; tap < DEPTH; tap++) begin
-      line_i[tap] <= line_i[tap - 1];
-      line_q[tap] <= line_q[tap - 1];
+  assign entry_i = second_half ? minus_i : 24'(in_i);
+  assign entry_q = second_half ? difference_q : 24'(in_q);
+
+  // The line keeps differences before the halving step, which takes the
+  // rounding out of the loop. That matters most at a depth of one. Each tap
+  // is its own register, since Yosys would take an unpacked array for a
+  // memory and renumber its words.
+  for (genvar tap = 0; tap < DEPTH; tap++) begin : g_tap
+    logic signed [23:0] line_i;
+    logic signed [23:0] line_q;
+
+    if (tap == 0) begin : g_first
+      always_ff @(posedge clk) begin
+        line_i <= entry_i;
+        line_q <= entry_q;
+      end
+    end else begin : g_next
+      always_ff @(posedge clk) begin
+        line_i <= g_tap[tap - 1].line_i;
+        line_q <= g_tap[tap - 1].line_q;
+      end
     end
   end
+
+  assign held_i = g_tap[DEPTH - 1].line_i;
+  assign held_q = g_tap[DEPTH - 1].line_q;
 
   // halving step
   always_ff @(posedge clk) begin

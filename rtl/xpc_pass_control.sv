@@ -279,9 +279,12 @@ module xpc_pass_control
 
   // table run
   logic       running;
+  // Kept binary: a one-hot recode in synthesis would rename the register.
+  (* fsm_encoding = "none" *)
   logic [2:0] run_kind;
   logic [4:0] timer;
   logic [4:0] timer_next;
+  logic [3:0] snoop_upper;
   logic [4:0] snoop_time;
 
   // busy spans of the lanes and the rotator
@@ -370,6 +373,10 @@ module xpc_pass_control
   end
 
   assign timer_next = launch ? '0 : timer + 1'b1;
+
+  // Snoop times are 2w + 3, so only the upper bits are stored. A register for
+  // bit 0 would hold a constant 1, which synthesis removes.
+  assign snoop_time = {snoop_upper, 1'b1};
 
   // Actions by timer value, counted from the cycle after the launch. A
   // coefficient read sees the data two cycles after its access, a modify
@@ -490,7 +497,7 @@ module xpc_pass_control
       phasor_write_data <= table_write_data;
     end
     if (launch)
-      snoop_time <= {request_word, 1'b0} + 5'd3;
+      snoop_upper <= {1'b0, request_word} + 4'd1;
     if (capture)
       table_read_data <= (run_kind == RUN_PHASOR_READ) ? phasor_read_data : coef_read_data;
   end
