@@ -120,7 +120,6 @@ $(BUILD)/5_2_route.odb: $(BUILD)/5_1_grt.odb FORCE
 
 final: $(BUILD)/6_final.gds
 
-$(BUILD)/6_final.odb: $(BUILD)/5_2_route.odb FORCE
 	@$(STAGE) finish $@ $< flow/common.tcl flow/finish.tcl -- \
 		$(OPENROAD) flow/finish.tcl
 
@@ -198,6 +197,78 @@ final-checks: $(BUILD)/6_final.odb
 
 clean:
 	rm -rf $(BUILD) build/signoff build/signoff_early build/signoff_early_ci build/signoff_ci build/signoff_design \
-		build/scan_shift build/four_state
+		build/scan_shift build/four_state build/handoff build/handoff_broken
 
 FORCE:
+
+# Views for chip integration, written from the final layout into build/handoff
+# and each read back; make -k handoff-checks reruns the read-backs alone.
+# HANDOFF_FROM=FOLDER takes the final layout of another run. Each step's wall
+# time goes to build/handoff/times.txt and its output to build/handoff/logs.
+
+HANDOFF ?= build/handoff
+HANDOFF_FROM ?= $(BUILD)
+HANDOFF_CORNERS ?= SS TT FF
+HANDOFF_MODES ?= func shift
+HANDOFF_STEP := bash flow/handoff/step.sh $(HANDOFF)
+HANDOFF_ENV := FINAL_DB=$(HANDOFF_FROM)/6_final.odb HANDOFF=$(HANDOFF) WORK=$(HANDOFF)/work \
+	SPEF=$(HANDOFF)/xpc.spef NETLIST=$(HANDOFF)/xpc.v
+HANDOFF_STA := sta -no_splash -exit
+HANDOFF_PYTHON := $(or $(PYTHON_EXE),python3)
+HANDOFF_CHECKS := handoff-check-gds handoff-check-lef handoff-check-lib handoff-check-sdc \
+	handoff-check-spef handoff-check-netlist
+.PHONY: handoff handoff-views handoff-checks $(HANDOFF_CHECKS)
+
+handoff: handoff-views
+	@$(MAKE) --no-print-directory -k handoff-checks
+
+handoff-views: $(HANDOFF_FROM)/6_final.gds $(HANDOFF_FROM)/6_final.odb
+	rm -rf $(HANDOFF)
+	mkdir -p $(HANDOFF)/work
+	@$(HANDOFF_STEP) gds cp $(HANDOFF_FROM)/6_final.gds $(HANDOFF)/xpc.gds
+	@$(HANDOFF_STEP) abstract env $(HANDOFF_ENV) $(OPENROAD) flow/handoff/abstract.tcl
+	@$(HANDOFF_STEP) spef env $(HANDOFF_ENV) $(OPENROAD) flow/handoff/extract.tcl
+	@for corner in $(HANDOFF_CORNERS); do \
+		$(HANDOFF_STEP) arrival_$$corner env $(HANDOFF_ENV) CORNER=$$corner \
+			ARRIVAL=$(HANDOFF)/work/arrival_$$corner.tsv $(OPENROAD) flow/handoff/arrival.tcl; \
+		for mode in $(HANDOFF_MODES); do \
+			$(HANDOFF_STEP) sdc_$${mode}_$$corner tclsh flow/handoff/sdc.tcl $$mode $$corner \
+				$(HANDOFF)/work/arrival_$$corner.tsv $(HANDOFF)/xpc_$${mode}_$$corner.sdc; \
+		done; \
+		$(HANDOFF_STEP) liberty_$$corner env $(HANDOFF_ENV) CORNER=$$corner SDC=$(HANDOFF)/xpc_func_$$corner.sdc \
+			LIBERTY=$(HANDOFF)/xpc_$$corner.lib $(OPENROAD) flow/handoff/model.tcl; \
+	done
+	cd $(HANDOFF) && sha256sum xpc* > SHA256SUMS
+
+handoff-checks: $(HANDOFF_CHECKS)
+
+handoff-check-gds:
+	@$(HANDOFF_STEP) check_gds $(HANDOFF_PYTHON) flow/handoff/check_gds.py $(HANDOFF)/xpc.gds \
+		$(HANDOFF_FROM)/6_final.gds $(HANDOFF_FROM)/6_final.def
+
+handoff-check-lef:
+	@$(HANDOFF_STEP) check_lef env LEF=$(HANDOFF)/xpc.lef DEF=$(HANDOFF_FROM)/6_final.def \
+		$(OPENROAD) flow/handoff/check_lef.tcl
+
+handoff-check-lib:
+	@status=0; for corner in $(HANDOFF_CORNERS); do \
+		$(HANDOFF_STEP) check_lib_$$corner env $(HANDOFF_ENV) CORNER=$$corner LIBERTY=$(HANDOFF)/xpc_$$corner.lib \
+			$(HANDOFF_STA) flow/handoff/check_lib.tcl || status=1; \
+	done; exit $$status
+
+handoff-check-sdc:
+	@status=0; for mode in $(HANDOFF_MODES); do \
+		$(HANDOFF_STEP) effective_$$mode env $(HANDOFF_ENV) MODE=$$mode EFFECTIVE=$(HANDOFF)/work/flow_$$mode.sdc \
+			$(HANDOFF_STA) flow/handoff/effective.tcl || { status=1; continue; }; \
+		for corner in $(HANDOFF_CORNERS); do \
+			$(HANDOFF_STEP) check_sdc_$${mode}_$$corner env $(HANDOFF_ENV) MODE=$$mode CORNER=$$corner \
+				SDC=$(HANDOFF)/xpc_$${mode}_$$corner.sdc ARRIVAL=$(HANDOFF)/work/arrival_$$corner.tsv \
+				EFFECTIVE=$(HANDOFF)/work/flow_$$mode.sdc $(HANDOFF_STA) flow/handoff/check_sdc.tcl || status=1; \
+		done; \
+	done; exit $$status
+
+handoff-check-spef:
+	@$(HANDOFF_STEP) check_spef env $(HANDOFF_ENV) $(HANDOFF_STA) flow/handoff/check_spef.tcl
+
+handoff-check-netlist:
+	@$(HANDOFF_STEP) check_netlist tclsh flow/handoff/check_netlist.tcl $(HANDOFF)/xpc.v $(HANDOFF)/xpc.pg.v
