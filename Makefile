@@ -114,12 +114,23 @@ $(BUILD)/5_2_route.odb: $(BUILD)/5_1_grt.odb FORCE
 	@$(STAGE) route_detail $@ $< flow/common.tcl flow/route_detail.tcl -- \
 		$(OPENROAD) flow/route_detail.tcl
 
+# Timing ECO on the routed database, judged in both modes with sign-off's
+# parasitics, libraries and constraints. The changes go to reports/eco.rpt.
+
+.PHONY: eco
+eco: $(BUILD)/5_3_eco.odb
+
+$(BUILD)/5_3_eco.odb: $(BUILD)/5_2_route.odb FORCE
+	@$(STAGE) eco $@ $< $(SDC) flow/eco.tcl flow/eco_report.tcl -- \
+		$(OPENROAD) flow/eco.tcl
+
 # Fill and final views; KLayout streams the GDS from the DEF with the
 # platform's layer map, through ORFS's own GDS target. The fakeram and
 # fakeregfile macros have a LEF but no layout.
 
 final: $(BUILD)/6_final.gds
 
+$(BUILD)/6_final.odb: $(BUILD)/5_3_eco.odb FORCE
 	@$(STAGE) finish $@ $< flow/common.tcl flow/finish.tcl -- \
 		$(OPENROAD) flow/finish.tcl
 

@@ -2,7 +2,7 @@
 # netlist. The GDS is streamed from the DEF by KLayout afterwards.
 
 source flow/common.tcl
-read_db $build_dir/5_2_route.odb
+read_db $build_dir/5_3_eco.odb
 
 # Gaps take the threshold implant of their neighbours, so both flavours of
 # filler are offered.

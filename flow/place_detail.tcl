@@ -11,7 +11,11 @@ set_cell_limits
 
 estimate_parasitics -placement
 buffer_ports -inputs -outputs
-repair_design
+# Later repairs run in the functional mode, where scan_en is constant and its
+# tree is left alone, so the tree is built here with a fifth of the slew and
+# load limits in hand. Without the margin its leaves reached 337 to 341 ps at
+# SS on the routed layout, against 320.
+repair_design -slew_margin 20 -cap_margin 20
 
 detailed_placement
 check_placement -verbose

@@ -1,0 +1,390 @@
+# Timing ECO on the routed database, judged with sign-off's parasitics,
+# libraries and constraints
+
+source flow/eco_report.tcl
+
+set input $build_dir/5_2_route.odb
+set output $build_dir/5_3_eco.odb
+set threads [ord::thread_count]
+set started [clock seconds]
+
+# Repair targets in ps. They sit above sign-off's zero because the new and
+# rewired nets are timed from global routes here, and from extracted detailed
+# routes at sign-off.
+set setup_margin 5
+set hold_margin 4
+set clock_slew_margin 4
+
+proc elapsed {} {
+    format "%d s" [expr {[clock seconds] - $::started}]
+}
+
+# Sessions beside this one, each a judge of one database and mode
+proc start_judge {db mode tag threads} {
+    global build_dir report_dir
+    file delete $report_dir/eco_${tag}_$mode.tcl
+    exec env XPC_BUILD=$build_dir ECO_DB=$db ECO_MODE=$mode ECO_TAG=$tag \
+        openroad -no_init -no_splash -exit -threads $threads flow/eco_report.tcl \
+        > $report_dir/eco_${tag}_$mode.log 2>@1 &
+}
+
+# Tcl reaps a detached child only at a later exec, so an ended judge stays
+# behind as a zombie until then.
+proc finish_judge {pid mode tag} {
+    global report_dir
+    while {![catch {open /proc/$pid/stat} stream]} {
+        set state [lindex [read $stream] 2]
+        close $stream
+        if {$state eq "Z"} break
+        after 5000
+    }
+    exec true
+    set file $report_dir/eco_${tag}_$mode.tcl
+    if {![file exists $file]} {
+        error "the $tag judgement of mode $mode failed; see $report_dir/eco_${tag}_$mode.log"
+    }
+    source $file
+    return $figures($mode)
+}
+
+proc extract {db threads} {
+    global build_dir report_dir
+    set log $report_dir/eco_extract_[file rootname [file tail $db]].log
+    if {[catch {exec env XPC_BUILD=$build_dir ECO_DB=$db \
+            openroad -no_init -no_splash -exit -threads $threads flow/eco_report.tcl > $log 2>@1}]} {
+        error "extraction of $db failed; see $log"
+    }
+}
+
+proc misses {figures} {
+    set count 0
+    foreach key {setup_count_SS setup_count_TT setup_count_FF hold_count_SS hold_count_TT hold_count_FF
+                 max_slew_count max_capacitance_count clock_slew_count} {
+        incr count [dict get $figures $key]
+    }
+    return $count
+}
+
+# Figures side by side, one column for each {heading figures} pair
+proc figure_table {stream columns} {
+    set line [format %-28s figure]
+    foreach {heading figures} $columns {
+        append line [format " %10s" $heading]
+    }
+    puts $stream $line
+    foreach {key label} {setup_wns_SS "setup WNS SS (ps)" setup_count_SS "setup misses SS"
+                         setup_wns_TT "setup WNS TT (ps)" setup_wns_FF "setup WNS FF (ps)"
+                         hold_wns_SS "hold WNS SS (ps)" hold_wns_TT "hold WNS TT (ps)"
+                         hold_wns_FF "hold WNS FF (ps)" hold_count_FF "hold misses FF"
+                         clock_slew_worst "clock-pin slew TT (ps)" clock_slew_count "clock pins over the limit"
+                         max_slew_count "max slew misses" max_capacitance_count "max capacitance misses"} {
+        set line [format %-28s $label]
+        foreach {heading figures} $columns {
+            set value [dict get $figures $key]
+            append line [format " %10s" [expr {[string is integer $value] ? $value : [format %.2f $value]}]]
+        }
+        puts $stream $line
+    }
+}
+
+# Every instance: master, location and signal nets by pin
+proc snapshot {} {
+    set found [dict create]
+    foreach inst [[ord::get_db_block] getInsts] {
+        set pins {}
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+                lappend pins [[$iterm getMTerm] getName] [$net getName]
+            }
+        }
+        dict set found [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] $pins]
+    }
+    return $found
+}
+
+# Threshold flavours share one layout, so a swap between them needs no new
+# placement or routing.
+proc same_layout {master other} {
+    expr {[regsub {_ASAP7_75t_S?L$} $master {}] eq [regsub {_ASAP7_75t_S?L$} $other {}]}
+}
+
+# A point 2 um outside the macro edge nearest to (x, y), in microns
+proc beside_macro {macro x y} {
+    set box [$macro getBBox]
+    set micron [[ord::get_db_block] getDbUnitsPerMicron]
+    set step [expr {2 * $micron}]
+    set sides [list \
+        [list [expr {$x - [$box xMin]}] [expr {[$box xMin] - $step}] $y] \
+        [list [expr {[$box xMax] - $x}] [expr {[$box xMax] + $step}] $y] \
+        [list [expr {$y - [$box yMin]}] $x [expr {[$box yMin] - $step}]] \
+        [list [expr {[$box yMax] - $y}] $x [expr {[$box yMax] + $step}]]]
+    lassign [lindex [lsort -real -index 0 $sides] 0] gap x y
+    list [expr {double($x) / $micron}] [expr {double($y) / $micron}]
+}
+
+file mkdir $eco_dir $report_dir
+
+# Parasitics of the routed database, and its shift mode beside this session
+puts "extracting parasitics of $input"
+extract $input $threads
+set shift_before [start_judge $input shift before 1]
+
+# Functional mode, as sign-off times it
+read_timing_view $input $eco_dir/5_2_route.spef func
+set func_before [report_view func before]
+print_figures $func_before
+puts "sign-off view read in [elapsed]"
+set shift_before [finish_judge $shift_before shift before]
+print_figures $shift_before
+
+if {[misses $func_before] + [misses $shift_before] == 0} {
+    puts "ECO: nothing to fix, $output is the routed database unchanged"
+    write_db $output
+    set stream [open $report_dir/eco.rpt w]
+    puts $stream "ECO on $input: nothing to fix, $output is the routed database unchanged"
+    puts $stream ""
+    figure_table $stream [list func $func_before shift $shift_before]
+    close $stream
+    return
+}
+if {[misses $shift_before] > 0 && [misses $func_before] == 0} {
+    puts "ECO: misses in shift mode only, which the functional view here does not see"
+}
+
+set block [ord::get_db_block]
+set original [snapshot]
+
+# Routing and estimation as in the flow's routing stages
+source $platform_dir/setRC.tcl
+set_layer_rc -layer M8 -resistance 8.4e-3
+set_layer_rc -layer M9 -resistance 8.9e-3
+set_routing_layers -signal M2-M7 -clock M4-M7
+set_global_routing_layer_adjustment M2-M7 0.25
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* ICG*}
+
+# Nets that an edit touches are timed from their global routes from here on;
+# the others keep their extracted parasitics.
+global_route -start_incremental
+est::set_parasitics_src global_routing
+
+# Clock-pin slew
+# The extracted nets are judged against the limit itself, the nets edited
+# here against the limit less the margin.
+# A macro's clock pin (25 fF) at the end of a leaf net slows every pin on it.
+# The macro pins get a leaf buffer of their own, placed beside them, and a
+# leaf driver that is still over the limit is upsized. The buffer is wired by
+# hand, because insert_buffer -load_pins crashed in its legalizer (DPL
+# pointOffMacro) on this database.
+set clock_edits {}
+set clock_buffers 0
+set upsized {}
+set slow_nets {}
+foreach miss [clock_slew_misses $clock_slew_limit] {
+    set net [get_full_name [get_nets -of_objects [get_pins [lindex $miss 0]]]]
+    if {$net ni $slow_nets} {
+        lappend slow_nets $net
+    }
+}
+set clock_nets $slow_nets
+foreach name $slow_nets {
+    set net [get_nets $name]
+    set driver [lindex [get_pins -of_objects $net -filter "direction == output"] 0]
+    set master [get_property [get_cells -of_objects $driver] ref_name]
+    set loads [get_pins -of_objects $net -filter "direction == input"]
+    set macro_pins {}
+    set x 0
+    set y 0
+    foreach pin $loads {
+        set iterm [sta::sta_to_db_pin $pin]
+        if {[[[$iterm getInst] getMaster] isBlock]} {
+            lappend macro_pins [get_full_name $pin]
+            set macro [$iterm getInst]
+            lassign [$iterm getAvgXY] found pin_x pin_y
+            set x [expr {$x + $pin_x}]
+            set y [expr {$y + $pin_y}]
+        }
+    }
+    if {[llength $macro_pins] == 0 || [llength $macro_pins] == [llength $loads]} continue
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] eco_macro_clock_[incr clock_buffers]]
+    set buffer_net [odb::dbNet_create $block [$buffer getName]_net]
+    $buffer_net setSigType CLOCK
+    [$buffer findITerm A] connect [sta::sta_to_db_net $net]
+    [$buffer findITerm Y] connect $buffer_net
+    foreach pin $macro_pins {
+        set iterm [sta::sta_to_db_pin [get_pins $pin]]
+        $iterm disconnect
+        $iterm connect $buffer_net
+    }
+    set micron [$block getDbUnitsPerMicron]
+    lassign [beside_macro $macro [expr {$x / [llength $macro_pins]}] [expr {$y / [llength $macro_pins]}]] buffer_x buffer_y
+    $buffer setLocation [expr {round($buffer_x * $micron)}] [expr {round($buffer_y * $micron)}]
+    $buffer setPlacementStatus PLACED
+    lappend clock_nets [$buffer_net getName]
+    lappend clock_edits "$name: [llength $macro_pins] macro clock pins onto a $master of their own"
+}
+set sizes {BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
+foreach step {1 2} {
+    foreach miss [clock_slew_misses [expr {$clock_slew_limit - $clock_slew_margin}]] {
+        lassign $miss name slew
+        set net [get_nets -of_objects [get_pins $name]]
+        if {[get_full_name $net] ni $clock_nets && $slew <= $clock_slew_limit} continue
+        set driver [get_cells -of_objects [lindex [get_pins -of_objects $net -filter "direction == output"] 0]]
+        set size [lsearch $sizes [get_property $driver ref_name]]
+        if {$size < 0 || $size == [llength $sizes] - 1 || [get_full_name $driver] in $upsized} continue
+        replace_cell $driver [lindex $sizes $size+1]
+        lappend upsized [get_full_name $driver]
+        lappend clock_nets [get_full_name $net]
+        lappend clock_edits "[get_full_name $driver]: [lindex $sizes $size+1] for $name at [format %.1f $slew] ps"
+    }
+    set upsized {}
+}
+foreach edit $clock_edits {
+    puts "clock edit: $edit"
+}
+
+# Slew and capacitance of the data nets, if sign-off finds any over
+if {[dict get $func_before max_slew_count] + [dict get $func_before max_capacitance_count] > 0} {
+    repair_design -slew_margin 10 -cap_margin 10
+}
+
+# Setup, then hold
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100
+repair_timing -hold -hold_margin $hold_margin
+set func_repaired [report_view func repaired]
+print_figures $func_repaired
+
+# Legal placement with every cell held but the new and resized ones
+set held {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $original $name] || [$inst getPlacementStatus] ne "PLACED"} continue
+    if {[same_layout [lindex [dict get $original $name] 0] [[$inst getMaster] getName]]} {
+        $inst setPlacementStatus LOCKED
+        lappend held $inst
+    }
+}
+detailed_placement
+foreach inst $held {
+    $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+global_connect
+
+# What changed, and the nets whose pins changed or moved
+set final [snapshot]
+set added {}
+set removed {}
+set resized {}
+set swapped {}
+set moved {}
+set rewired {}
+set reroute [dict create]
+dict for {name record} $final {
+    lassign $record master location pins
+    if {![dict exists $original $name]} {
+        lappend added "$name $master"
+        foreach {pin net} $pins { dict set reroute $net 1 }
+        continue
+    }
+    lassign [dict get $original $name] old_master old_location old_pins
+    set touched 0
+    if {$master ne $old_master} {
+        if {[same_layout $master $old_master]} {
+            lappend swapped "$name $old_master $master"
+        } else {
+            lappend resized "$name $old_master $master"
+            set touched 1
+        }
+    }
+    if {$location ne $old_location} {
+        lappend moved "$name $old_location $location"
+        set touched 1
+    }
+    if {$pins ne $old_pins} {
+        lappend rewired $name
+        foreach {pin net} $old_pins {
+            if {![dict exists $pins $pin] || [dict get $pins $pin] ne $net} {
+                dict set reroute $net 1
+            }
+        }
+        foreach {pin net} $pins {
+            if {![dict exists $old_pins $pin] || [dict get $old_pins $pin] ne $net} {
+                dict set reroute $net 1
+            }
+        }
+    }
+    if {$touched} {
+        foreach {pin net} $pins { dict set reroute $net 1 }
+    }
+}
+dict for {name record} $original {
+    if {![dict exists $final $name]} {
+        lappend removed "$name [lindex $record 0]"
+        foreach {pin net} [lindex $record 2] { dict set reroute $net 1 }
+    }
+}
+set rerouted {}
+foreach name [lsort [dict keys $reroute]] {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} continue
+    lappend rerouted $name
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+    }
+}
+puts [format "ECO: %d cells added, %d removed, %d resized, %d swapped in flavour, %d moved, %d rewired; %d nets rerouted" \
+    [llength $added] [llength $removed] [llength $resized] [llength $swapped] [llength $moved] \
+    [llength $rewired] [llength $rerouted]]
+
+# Routes for the touched nets
+global_route -end_incremental -congestion_report_file $report_dir/eco_congestion.rpt
+puts "global routing done in [elapsed]"
+detailed_route \
+    -output_drc $report_dir/eco_route_drc.rpt \
+    -drc_report_iter_step 5 \
+    -verbose 1
+if {![design_is_routed]} {
+    error "detailed routing left nets unrouted"
+}
+set stream [open $report_dir/eco_route_drc.rpt]
+set route_violations [regexp -all {violation type} [read $stream]]
+close $stream
+puts "detailed routing: $route_violations violations"
+write_db $output
+puts "$output written in [elapsed]"
+
+# Sign-off's view of the result
+extract $output $threads
+set func_pid [start_judge $output func after [expr {max(1, $threads / 2)}]]
+set shift_pid [start_judge $output shift after [expr {max(1, $threads / 2)}]]
+set func_after [finish_judge $func_pid func after]
+set shift_after [finish_judge $shift_pid shift after]
+
+# Change report
+set stream [open $report_dir/eco.rpt w]
+puts $stream "ECO on $input, written to $output"
+puts $stream "detailed routing: $route_violations violations"
+puts $stream ""
+figure_table $stream [list "func pre" $func_before "func est" $func_repaired "func post" $func_after \
+                            "shift pre" $shift_before "shift post" $shift_after]
+puts $stream ""
+puts $stream "pre: extracted from the routed database"
+puts $stream "est: after repair, with the edited nets timed from global routes"
+puts $stream "post: extracted from the ECO's detailed routes"
+puts $stream ""
+foreach {title list} [list "clock edits" $clock_edits "cells added" $added "cells removed" $removed \
+                          "cells resized" $resized "flavour swaps" $swapped "cells moved" $moved \
+                          "cells rewired" $rewired "nets rerouted" $rerouted] {
+    puts $stream "$title: [llength $list]"
+    foreach item $list {
+        puts $stream "  $item"
+    }
+}
+close $stream
+set remaining [expr {[misses $func_after] + [misses $shift_after]}]
+if {$remaining > 0} {
+    puts "ECO: $remaining misses remain in sign-off's view of $output"
+}
+puts "ECO done in [elapsed], changes and figures in $report_dir/eco.rpt"

@@ -1,0 +1,90 @@
+Hold buffers
+============
+
+Run route-1 carried about 10,000 hold buffers, and the baseline (base-1)
+8,804 at global route, a tenth of the placed cells. The count by endpoint
+(``scripts/report_hold_buffers.tcl``, which follows each ``hold*`` buffer
+through buffers and inverters to the pins it delays) showed two causes that
+together made up three quarters of them:
+
+=====================================  ==============  =================
+Endpoint class                         base-1, at GRT  route-2, at GRT
+=====================================  ==============  =================
+scan input                             3,892           328
+SRAM input                             2,764           10
+SRAM input and scan input              413             0
+logic or clock-gate input              500             129
+logic and scan input                   267             8
+register input from a port             407             384
+register input through logic           168             0
+register to register, between groups   66              66
+other mixes                            327             60
+total                                  8,804           985
+=====================================  ==============  =================
+
+Scan inputs
+-----------
+
+Placement stitched each chain by location, cutting the flops into bands and
+running a serpentine through each. Neighbours in a chain therefore often sat
+on different leaves of the tree, or on different trees, since the free tree
+and each clock gate's tree reach one area. A path from QN to the next SI has
+almost no delay, so any latency step from an early launch leaf to a late
+capture leaf is a hold miss. One example after the tree of route-1, at FF::
+
+    launch  clkbuf_leaf_37_u_engine/gated_clk     217.80  (u_span16 line flop)
+    capture clkbuf_leaf_37_clk_regs              245.64  (u_input space flop)
+    slack                                        -11.19
+
+``flow/scan_restitch.tcl`` now walks every chain again once the tree is
+built. A chain keeps its flops and its ends, so the chains stay balanced
+(1,370 or 1,371 clk flops each and 208 aclk flops in route-2) and keep their
+clocks. It takes all flops of one leaf in a row, in nearest-neighbour order,
+and picks the next leaf by distance plus 4 um for every ps by which that leaf
+is later than the one before (3 ps are free). In base-1 a clk chain changed
+leaf 859 to 946 times. In route-2 it changes leaf 106 to 134 times, once per
+leaf, and only 10 to 21 of those steps go to a later leaf (chain 7: 13
+changes, 2 later).
+
+SRAM inputs
+-----------
+
+The SRAM views need 50 ps of hold on every input. The tree builder had put
+each SRAM clock pin on the nearest register leaf, so an SRAM was clocked
+with the registers that write it, and every input needed two to four
+buffers. Each SRAM clock pin now gets a BUFx12f of its own beside the pin,
+driven two levels above the nearest register leaf (``flow/cts.tcl``). The
+SRAMs are then clocked about one buffer stage ahead of their registers, which
+the write paths can spare and the read paths gain.
+
+Margins and ideal clocks
+------------------------
+
+Placement repaired hold on ideal clocks with a 5 ps margin, before any
+latency was known: 1,106 buffers in route-1, many on paths that the tree
+later made safe. Placement now repairs setup only. The margins after the
+tree and at global route, stacked on the SDC's 8 ps uncertainty, were 10 and
+8 ps, and are now 5 ps each. The ECO stage on the routed database then
+repairs what sign-off's parasitics still show.
+
+Results
+-------
+
+Counts from ``scripts/report_hold_buffers.tcl``; hold repair of the tree
+stage from the repair log (``RSZ-0032``):
+
+==========================  ========  ========
+Figure                      base-1    route-2
+==========================  ========  ========
+hold buffers after the tree 7,489     897
+hold buffers at GRT         8,804     985
+setup WNS at GRT (slow)     -1.3 ps   +0.1 ps
+GRT wire length             582,511   564,138 um
+==========================  ========  ========
+
+The scan-input count that is left is in the chains' later-leaf steps and at
+the chain heads, where the scan-in port's budget starts at the mean arrival.
+The port class (384) comes from the port budgets, whose minimum input delay
+of 0 at the mean arrival leaves registers that sit late in the tree short of
+hold. Hold at FF in both modes on the final layout is in the sign-off record
+of route-2.
