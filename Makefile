@@ -186,7 +186,7 @@ ci: ci-signoff random-start flow-ci ci-early
 # the project's own checks on the final layout. make -k signoff runs them all;
 # SIGNOFF_ARGS=--record renews runs/signoff.csv.
 
-OWN_CHECKS := scan-shift four-state lane-bound final-checks
+OWN_CHECKS := scan-shift four-state lane-bound random-start final-checks
 .PHONY: signoff signoff-run $(OWN_CHECKS)
 
 signoff: signoff-run $(OWN_CHECKS)
