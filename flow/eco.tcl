@@ -81,7 +81,10 @@ proc figure_table {stream columns} {
         set line [format %-28s $label]
         foreach {heading figures} $columns {
             set value [dict get $figures $key]
-            append line [format " %10s" [expr {[string is integer $value] ? $value : [format %.2f $value]}]]
+            if {![string is integer $value]} {
+                set value [format %.2f $value]
+            }
+            append line [format " %10s" $value]
         }
         puts $stream $line
     }
@@ -243,10 +246,11 @@ foreach edit $clock_edits {
     puts "clock edit: $edit"
 }
 
-# Slew and capacitance of the data nets, if sign-off finds any over
-if {[dict get $func_before max_slew_count] + [dict get $func_before max_capacitance_count] > 0} {
-    repair_design -slew_margin 10 -cap_margin 10
-}
+# Slew and load of the data nets are not repaired here. repair_design on
+# this mix of extracted and global-route parasitics stopped with RSZ-0074 on
+# a net with a partial global route, and the one net class that missed (the
+# scan-enable tree, constant in this mode) gets its margin at placement.
+# Misses of that kind are reported and left standing.
 
 # Setup, then hold
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100
