@@ -555,10 +555,18 @@ routed on M4 to M7 and estimated on M5 while the tree is built. Each clock
 gate starts a subtree of its own, and the tree builder balances those against
 the free registers. The SRAM clock pins are not sinks of the tree builder,
 because it would give them a separate tree clocked well ahead of the
-registers that talk to them. Each SRAM clock pin is instead connected to the
-nearest leaf net of the register tree of its clock (the free ``clk`` tree,
-or the engine's gated tree for the delay line), so an SRAM and its registers
-see nearly the same latency.
+registers that talk to them. Each SRAM clock pin instead gets a ``BUFx12f``
+of its own beside the pin, driven two levels above the nearest register leaf
+of its clock (the free ``clk`` tree, or the engine's gated tree for the delay
+line). An SRAM is then clocked about one buffer stage ahead of its
+registers, which eases the 50 ps hold of its inputs and gives its read paths
+the same time, and no SRAM pin loads a register leaf.
+
+Once the tree is built, the scan chains are re-stitched leaf by leaf (see
+Test structures), and hold is repaired only from then on, with a 5 ps margin
+after the tree and at global routing, in the functional mode and then in the
+shift mode. An ECO stage on the routed database repairs what sign-off's
+extracted view still shows.
 
 ``aclk`` reaches only about 200 registers, so its own tree is short. Every
 path between ``clk`` and ``aclk`` is timed in one ``clk`` period, so delay
@@ -573,4 +581,9 @@ RTL freeze
 
 The RTL is frozen at commit ``21f2662``. Later RTL changes need a reason from
 a timing or sign-off report, a review finding or a failing test, named in the
-commit.
+commit. One such change followed, at ``e7b4d57``: sign-off's RTL-to-netlist
+proof found registers that synthesis renamed or dropped, so the butterflies'
+delay lines became one register per tap, the pass control stores only the
+upper bits of ``snoop_time`` (bit 0 is always 1) and keeps ``run_kind`` in
+binary. The function is unchanged, and every bench run gives the same
+results.
