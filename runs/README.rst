@@ -62,6 +62,33 @@ Records of the runs that decided something are beside this table.
      - 0 router violations, sign-off DRC and LVS pass
      - 59.3% of 27,304 (core)
      - route_first.rst
+   * - base-1
+     - make signoff from a clean clone of the frozen RTL (closure baseline)
+     - +3.7 (sign-off, func SS)
+     - 0
+     - -5.2 at FF on 5 scan inputs
+     - 0
+     - 0 router violations, sign-off DRC and LVS pass
+     - 58.9% of 27,304 (core)
+     - closure_baseline.rst
+   * - route-2a
+     - global routing (stopped): new flow on the RTL of route-1
+     - not timed
+     - not timed
+     - shift mode -56 ns setup, scan_en without a buffer tree
+     - not routed
+     - not routed
+     - not recorded
+     - scan_enable_timing.rst
+   * - route-2
+     - GDS and full sign-off: RTL names kept, chains re-ordered, SRAM clock leaves
+     - +12.9 (sign-off, func SS)
+     - 0
+     - -8.7 at FF on 10 scan inputs
+     - 0
+     - 0 router violations, sign-off DRC and LVS pass
+     - 56.7% of 27,304 (core)
+     - closure_route2.rst
 
 Mutants that survive the bench (sign-off's mutant check on the RTL of
 route-1, which passes its bar): 93 writes one word into the held slot right
