@@ -345,10 +345,67 @@ puts [format "ECO: %d cells added, %d removed, %d resized, %d swapped in flavour
 # Routes for the touched nets
 global_route -end_incremental -congestion_report_file $report_dir/eco_congestion.rpt
 puts "global routing done in [elapsed]"
-detailed_route \
-    -output_drc $report_dir/eco_route_drc.rpt \
-    -drc_report_iter_step 5 \
-    -verbose 1
+# The router can stop with DRT-1231 on a pin that lost its access point
+# beside a new cell, on a net that the ECO did not touch (seen on route-2's
+# database, at u_engine/input_i[0] SE). That pin's net then loses its wires
+# too, and routing starts again. If routing still fails, the stage writes the
+# routed database unchanged and says so, so that sign-off judges the layout
+# without the ECO; any error other than DRT-1231 stops the stage.
+proc find_pin_net {pin_name} {
+    set block [ord::get_db_block]
+    set slash [string last / $pin_name]
+    set inst_name [string range $pin_name 0 [expr {$slash - 1}]]
+    set inst [$block findInst $inst_name]
+    if {$inst eq "NULL"} {
+        set inst [$block findInst [string map {\\ {}} $inst_name]]
+    }
+    if {$inst eq "NULL"} {
+        return NULL
+    }
+    set iterm [$inst findITerm [string range $pin_name [expr {$slash + 1}] end]]
+    if {$iterm eq "NULL"} {
+        return NULL
+    }
+    return [$iterm getNet]
+}
+
+set route_attempts 0
+set route_failure ""
+while {1} {
+    incr route_attempts
+    utl::teeStringBegin
+    set failed [catch {detailed_route \
+        -output_drc $report_dir/eco_route_drc.rpt \
+        -drc_report_iter_step 5 \
+        -verbose 1} message]
+    set route_log [utl::teeStringEnd]
+    if {!$failed} break
+    if {![regexp {DRT-1231\] Pin (\S+) does not have access point} $route_log -> pin_name]} {
+        error "ECO detailed routing failed: $message"
+    }
+    set net [find_pin_net $pin_name]
+    if {$route_attempts >= 3 || $net eq "NULL"} {
+        set route_failure "DRT-1231 at $pin_name after $route_attempts attempts"
+        break
+    }
+    puts "ECO: DRT-1231 at $pin_name, rerouting [$net getName] as well"
+    if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+    }
+    lappend rerouted [$net getName]
+}
+if {$route_failure ne ""} {
+    puts "ECO NOT APPLIED: detailed routing failed ($route_failure); $output is the routed database unchanged"
+    file copy -force $input $output
+    set stream [open $report_dir/eco.rpt w]
+    puts $stream "ECO on $input NOT APPLIED: detailed routing failed ($route_failure)."
+    puts $stream "$output is the routed database unchanged, and the misses below stand."
+    puts $stream ""
+    figure_table $stream [list func $func_before shift $shift_before]
+    close $stream
+    return
+}
+puts "detailed routing attempts: $route_attempts"
 if {![design_is_routed]} {
     error "detailed routing left nets unrouted"
 }
