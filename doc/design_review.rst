@@ -88,7 +88,7 @@ test or run that covers it. Rows 11 to 16 come from the second review.
        route-1 (passes); ``tests/run_random_start.sh``, all ten bench runs
        on the RTL from zeros, three random starts and all ones (passes, 50
        of 50); sign-off's gate-level runs from three random starts and all
-       ones on the routed netlist
+       ones on the routed netlist of run rel-1 (passes)
    * - 9
      - The synchronized core reset drives at least 40 registers across the
        whole strip, against the limit of 24 sinks for a block-wide control.

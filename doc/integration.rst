@@ -8,8 +8,8 @@ each. A slice is a flat ASAP7 hard macro with ten SRAM macros, clocked at
 the DAC serializer, takes loopback spectra from the capture path and is set
 up over AXI4-Lite.
 
-Every figure here comes from run ``route-1``, the first routed layout, and
-carries the run's name. The figures will be renewed from the release run.
+Every figure here carries the name of the run that made it: ``route-1``, the
+first routed layout, or ``rel-1``, the release run.
 
 Outline
 -------
@@ -346,22 +346,20 @@ cells' pins and extracted no devices.
 Open items
 ----------
 
-The block is not signed off. These items were still open after sign-off of
-``route-1``, and every figure in these notes is from that run. An ECO stage
-on the routed database is the planned fix for the timing and clock items.
+The block is not signed off. Sign-off of the release run ``rel-1`` (commit
+``75244da``) leaves one item open, listed in ``signoff/pending``:
 
-* Setup in functional mode misses by 0.5 ps at SS on 2 of 20,319 endpoints,
-  in the lane's nibble products (``route-1``).
-* Hold misses by 0.9 ps at FF on one scan input, in both modes
-  (``route-1``).
-* Clock slew at TT is 72.8 ps against 60 ps on 16 of 9,816 clock pins, on one
-  leaf net of the rotator's gated tree, in both modes (``route-1``).
-* 250 of 9,693 registers are not yet proved equal to the RTL (``route-1``).
-  Sign-off's equivalence check from synthesis to layout and the gate-level
-  bench pass.
+* Hold at FF misses by 3.1 ps on one scan input, from
+  ``u_engine/u_span32/out_q[13]`` to ``u_input/forward_data[8]`` SI, in both
+  modes (``rel-1``). It matters only for scan shift at the fast corner.
 
-Three things in the flow have changed since ``route-1``. That run timed the
-shift mode with ``scan_en`` held at 1 rather than as a timed input, and its
-chains are in placement order. Its five north macros also sit 12 nm above the
-core, which the current floorplan corrects. The release run will carry all
-three changes, and its figures can differ from these.
+Every other sign-off item passes on ``rel-1``: setup +14.2 ps at SS, hold at
+TT and SS, clock-pin slew 54.3 ps at TT, electrical limits, the RTL proof,
+DRC and LVS. The figures above this section are from ``route-1`` where they
+say so. ``rel-1`` differs from it in the flow: the shift mode times
+``scan_en`` with its 3 ns budget, the chains are re-ordered on the clock tree,
+each SRAM clock has a leaf buffer of its own, the north macros sit inside
+the core, and an ECO stage repairs hold on the routed layout. Its layout
+has 77,558 cells without fill at 57.2% utilization, 79.4 mW at TT on the
+workload and 2.04% static IR drop (``rel-1``, estimates where they rest on the
+SRAM views).

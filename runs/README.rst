@@ -89,6 +89,15 @@ Records of the runs that decided something are beside this table.
      - 0 router violations, sign-off DRC and LVS pass
      - 56.7% of 27,304 (core)
      - closure_route2.rst
+   * - rel-1
+     - release: make signoff from a clean clone with the ECO stage, then make handoff
+     - +14.2 (sign-off, func SS)
+     - 0
+     - -3.1 at FF on 1 scan input
+     - 0
+     - 0 router violations, sign-off DRC and LVS pass
+     - 57.2% of 27,304 (core)
+     - release_run.rst, eco_stage.rst
 
 Mutants that survive the bench (sign-off's mutant check on the RTL of
 route-1, which passes its bar): 93 writes one word into the held slot right

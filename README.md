@@ -8,89 +8,123 @@ each channel by a skew phasor and transforms back. An LMS unit adapts the
 matrices from loopback spectra. The block is a flat ASAP7 hard macro at
 1.125 GHz with ten SRAM macros.
 
-![routed layout](runs/final_route1.png)
+![routed layout](runs/final_rel1.png)
 
-The picture is the routed layout of run `route-1` (see `runs/`), with filler
-and decap cells counted in the cell density.
+The picture is the final layout of run `rel-1`: signal wiring on M2 to M7 as
+a heat map per layer, the power straps on M6 to M9 and the ten SRAM macros.
 
 ## Targets and results
 
-Figures come from the run named beside them. Timing is sign-off's, on the
-routed layout with extracted parasitics, 5% OCV and each mode and corner in a
-session of its own. Figures that rest on the SRAMs' typical-only views are
-estimates.
+All figures come from run `rel-1`, one `make signoff` from a clean checkout
+of commit `75244da` (see `runs/release_run.rst`), unless another run is
+named. Timing is sign-off's, on the routed layout with extracted parasitics,
+5% OCV and each mode and corner in a session of its own. Figures that rest on
+the SRAMs' typical-only views are estimates.
 
-| Target | Requirement | Measured | Run |
-|---|---|---|---|
-| Core clock | 889 ps at SS, 0.63 V, 100 C | setup -0.5 ps on 2 of 20,319 endpoints in `func` at SS; every other mode and corner met | `route-1`, `runs/route_first.rst` |
-| Hold | 8 ps uncertainty, also at FF | -0.9 ps on one scan input at FF in both modes; SS met | `route-1` |
-| Cells | about 52,000 | 76,339 after synthesis, 86,182 routed without fill (8,794 hold buffers) | `route-1` |
-| Outline | 4:1 at 53% starting utilization | core 330.48 x 82.62 um, 52.3% at the floorplan, 59.3% routed | `scripts/check_outline.tcl` on `route-1` |
-| Throughput | 512 cycles a frame with two lanes, 1,024 accepted with one | `FIGURE frame_cycles 1024`, `FIGURE lanes 1` (52.7 MS/s per channel) | bench `test=workload` |
-| Latency | one constant for every block, reset and slice | 4,544 cycles from the common start pulse in every frame of every run | bench, all runs |
-| Lane path | at most 17 cycles | 16 cycles for every bin | `tests/run_bound_check.sh` |
-| SLVT share | at most 32% of cells | 14.2% | `scripts/check_vt.tcl` on `route-1` |
-| Control fan-out | at most 24 sinks a copy | at most 22 (reset copies) | `scripts/check_fanout.tcl` on `route-1` |
-| Signal layers | M2 to M7, M8 and M9 power only | sign-off's routing check passes | `route-1` |
-| Clock slew | 60 ps at TT on clock pins | 72.8 ps on 16 of 9,816 pins, one leaf of the rotator's gated tree | `route-1` |
-| IR drop | 3% per rail | 2.04% VDD, 1.95% VSS (static, with the specification's SRAM powers) | `route-1` |
-| DRC, LVS | no class of error beyond a stock block's | pass | `route-1` |
-| Function | bit-exact against the model | 7 runs pass on RTL and on the routed netlist, line and branch coverage 100% with 3 reasoned exclusions, mutants pass (3 control survivors listed) | `route-1` |
-| Scan | eight chains, shift through each | 1,372 x 7 and 208 flops, every chain shifts with the right length and polarity | `scripts/scan_shift.sh` on `route-1` |
-| Reset state | no control output unknown after reset | none unknown (Icarus, from all-X) | `tests/run_four_state.sh` |
+| Target | Requirement | Measured |
+|---|---|---|
+| Core clock | 889 ps at SS, 0.63 V, 100 C | setup WNS +14.2 ps in `func` at SS |
+| Hold | 8 ps uncertainty, also at FF | hold WNS -3.1 at FF on one scan input in both modes; +7.5 at TT, +15.7 at SS ps (worst mode and corner) |
+| Scan shift | 100 MHz | setup WNS +843.0 ps, hold as above |
+| Cells | about 52,000 | 76,374 after synthesis, 77,558 placed without fill (1,014 hold buffers) |
+| Outline | 4:1 at 53% starting utilization, die at most 28,202 um2 | die 332.64 x 84.78 um (28,201 um2), core 330.48 x 82.62 um, 57.2% routed |
+| Throughput | 512 cycles a frame with two lanes, 1,024 accepted with one | 1,024 cycles a frame with one lane (52.7 MS/s per channel), bench `test=workload` |
+| Latency | one constant for every block, reset and slice | 4,544 cycles from the common start pulse in every frame of every run |
+| Lane path | at most 17 cycles | 16 cycles for every bin (`tests/run_bound_check.sh`) |
+| SLVT share | at most 32% of cells | 15.1% (`scripts/check_vt.tcl`) |
+| Control fan-out | at most 24 sinks a copy | at most 22 sinks (27 reset copies) (`scripts/check_fanout.tcl`) |
+| Signal layers | M2 to M7, M8 and M9 power only | sign-off's routing check passes |
+| Clock slew | 60 ps at TT on clock pins | 54.3 ps worst |
+| IR drop | 3% per rail | 2.04% (static, with the specification's SRAM powers; an estimate) |
+| Power | | 79.4 mW at TT on the workload (an estimate, SRAM views typical only) |
+| DRC, LVS | no class of error beyond a stock block's | pass, 0 router violations |
+| Function | bit-exact against the model | 10 bench runs on RTL and on the routed netlist (sign-off gatesim passes from three random starts and all ones), lines and branches 100% with 3 reasoned exclusions, mutants pass (3 control survivors, reasoned in `runs/mutants_directed.rst`) |
+| Resets | minimum length, alone and together, from random starts, in every cycle of a transfer | all bench runs from zeros, three random starts and all ones (`tests/run_random_start.sh`, 50 of 50) |
+| RTL to netlist | every register proved | sign-off's rtl check passes: every register proved |
+| Scan | eight chains, shift through each | 7 chains of 1,370 or 1,371 clk flops and one of 208 aclk flops, each shifts with the right length and polarity (`scripts/scan_shift.sh`) |
+| Reset state | no control output unknown after reset | none unknown (Icarus, from all-X, `tests/run_four_state.sh`) |
 
-## What is closed and what is open
+## What is signed off and what is open
 
-The design is not signed off. The first routed layout (`route-1`) misses
-sign-off by three small timing items and one clock slew item, each listed in
-`signoff/pending` with its figure: setup by 0.5 ps at SS, hold by 0.9 ps at
-FF, and 16 clock pins at 72.8 ps against 60. Everything else that sign-off
-judged on that layout passes. An ECO stage on the routed database is the next
-step.
+The block is not signed off. The release run `rel-1` ended `SIGNOFF FAIL`:
+every check passes except hold at FF, which misses by 3.1 ps on one scan input
+(`u_engine/u_span32/out_q[13]` on the engine's gated tree to
+`u_input/forward_data[8]` SI on the free tree), in both modes, and four
+pending rows of the run's own list that had nothing under them any more
+(hold at TT and the scan-enable slew, both met in `rel-1`) and are now
+removed. `signoff/pending` holds the one open item in both modes with its
+figure and cause. Four runs in a row missed hold at FF on scan inputs, each
+after a different fix (route-1 -0.9 ps, base-1 -5.2 ps, route-2 -8.7 ps,
+rel-1 -3.1 ps): the ECO stage repaired the last endpoint to +4.1 ps on
+global-route parasitics, and its rerouted net came out 7 ps slower once
+extracted (`runs/eco_stage.rst`). `signoff run --release` was not run,
+because the block did not pass.
 
-The RTL is frozen at commit `21f2662`, the last RTL change. From there an RTL
-change needs a reason from a report, a review or a failing test, named in its
-commit.
+Everything else that sign-off judges passes on `rel-1`: setup in both modes
+at every corner, clock slew and skew, port skew, electrical limits,
+crossings, constraints, RTL-to-netlist proof, equivalence, gate-level
+simulation from random starts, coverage, mutants, placement, macros, power
+grid, IR drop, routing, DRC and LVS (metal and via trace; the kit has no
+device deck). The project's own checks all pass on it.
 
-Other weaknesses: three control-logic mutants survive, because what they
-change reaches no output in any test that the bench can make (listed in
-`runs/README.rst`). The cell count is 47% above the requirements' estimate,
-because each 16-bit product costs about twice what the plan allowed and the
-products were split further to meet the clock. The layout of `route-1` was
-built before `flow/macros.tcl` kept the north macros' top edge inside the
-core (it was 12 nm over), so a fresh build differs from it by that move.
+The RTL was frozen at commit `21f2662`. One change followed at `e7b4d57`,
+from sign-off's RTL-to-netlist proof: registers that synthesis renamed or
+dropped now keep their names, and the function is unchanged. Three
+control-logic mutants survive, because what they change reaches no output in
+any test the bench can make. The cell count is about 47% above the
+requirements' estimate, because each 16-bit product costs about twice what
+the plan allowed and the products were split further to meet the clock.
+
+## Hand-off views
+
+`make handoff` writes the views from the final layout into `build/handoff/`
+and reads each one back (`runs/handoff_views.rst`). Nothing it writes is
+committed.
+
+| View | File | Read back by |
+|---|---|---|
+| GDS, as sign-off judged it (the SRAMs are empty abstracts in it, since the kit has no layout for them) | `xpc.gds` | KLayout: cells and SRAM instances against the final GDS and DEF |
+| LEF abstract: outline, signal pins on their edges, M9 supply pins, obstructions on M1 to M8 | `xpc.lef` | an empty OpenROAD database: pins, layers and size against the DEF |
+| Liberty of the functional mode at SS, TT and FF (nominal delays; SRAM views typical only) | `xpc_SS.lib`, `xpc_TT.lib`, `xpc_FF.lib` | OpenSTA: port paths against the block's own timing, 1 ps |
+| Netlist without fill, and with supply pins for chip-level LVS | `xpc.v`, `xpc.pg.v` | structure against the final netlist |
+| SPEF (one extraction serves all three corners) | `xpc.spef` | OpenSTA: every loaded net annotated |
+| SDC for each mode and corner, standing alone with the clock arrivals as numbers | `xpc_func_SS.sdc` and the others | OpenSTA with the netlist: no warning, no unmatched object, same constraints as the flow's |
+
+`doc/integration.rst` gives the chip team the pins, clocks, resets, budgets,
+power, scan and the open items, and `doc/release.rst` the release.
 
 ## Layout of the repository
 
 | Folder | Contents |
 |---|---|
-| `doc/` | specification, interface, design review |
+| `doc/` | specification, interface, design review, integration notes, release |
 | `rtl/` | SystemVerilog, one module per file |
 | `tb/` | top-level testbench, unit benches, SRAM simulation models |
 | `model/` | bit-exact reference model and vector generator |
-| `tests/` | generated vectors (`tests/cases/`), unit test scripts |
-| `constraints/` | SDC by mode (`func`, `shift`) |
-| `flow/` | ORFS synthesis settings and the OpenROAD stages |
-| `scripts/` | checks of the targets that sign-off does not measure |
-| `signoff/` | sign-off configuration and the specification's limits |
+| `tests/` | generated vectors (`tests/cases/`), unit and reset test scripts |
+| `constraints/` | SDC by mode (`func`, `shift`), templates of the stand-alone SDCs |
+| `flow/` | ORFS synthesis settings, the OpenROAD stages, the ECO and the hand-off views |
+| `scripts/` | checks of the targets that sign-off does not measure, reports and the layout picture |
+| `signoff/` | sign-off configuration, the specification's limits and the open items |
 | `runs/` | table of runs, run records, layout pictures |
 
 ## Tools
 
 The project needs the machine's `signoff` command, which is its sign-off:
 only `SIGNOFF PASS` from `signoff run signoff/xpc.toml` signs the block off.
-It also needs OpenROAD and OpenROAD-flow-scripts (`$FLOW_HOME`), Yosys with
-the slang front end, Verilator, Icarus Verilog, KLayout, Python 3 and the
-ASAP7 platform of ORFS.
+It also needs OpenROAD with OpenSTA and OpenROAD-flow-scripts (`$FLOW_HOME`),
+Yosys with the slang front end, Verilator, Icarus Verilog, KLayout, Python 3
+and the ASAP7 platform of ORFS.
 
 ## Commands
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command (about 15 minutes from an empty build folder on 8 threads): sign-off's lock, design, bench, coverage and mutant checks, the flow through global placement with its checks, and the early sign-off of that database |
+| `make ci` | the test command: sign-off's lock, design, bench, coverage and mutant checks, the reset runs from random starts, the flow through global placement with its checks, and the early sign-off of that database |
 | `make model` | regenerates the vectors in `tests/cases/` from the model |
 | `make unit` | the unit tests of the engine, the lane pass, the control units and the lane-path bound |
 | `make synth`, `make floorplan`, `make place` | the flow up to each stage; a stage reruns when its inputs' content changes |
 | `make early` | `signoff run --early` on the placed database |
-| `make cts`, `make route-global`, `make route`, `make final` | the flow on to the clock tree, global and detailed routing, and fill with DEF, netlist and GDS |
-| `make signoff` | the flow from a clean checkout to GDS (63 minutes of stages on 8 threads in `route-1`, 26 GB at the peak in detailed routing), then `signoff run signoff/xpc.toml` and the project's own checks: scan shift simulation, four-state reset simulation, lane-path bound, outline and utilization, SLVT share, control fan-out, floorplan and scan |
+| `make cts`, `make route-global`, `make route`, `make eco`, `make final` | the clock tree (functional and shift repair), global and detailed routing, the ECO on the routed database, and fill with DEF, netlist and GDS |
+| `make signoff` | the flow from a clean checkout to GDS, then `signoff run signoff/xpc.toml` and the project's own checks: scan shift, four-state reset, lane-path bound, random-start resets, outline and utilization, SLVT share, control fan-out, floorplan and scan (about 2 h in `rel-1` on 8 threads, stage and check times added up since that run was resumed once, 30.0 GB at the peak in the ECO stage) |
+| `make handoff` | the hand-off views and their read-backs, from the final layout |
