@@ -15,16 +15,16 @@ a heat map per layer, the power straps on M6 to M9 and the ten SRAM macros.
 
 ## Targets and results
 
-All figures come from run `rel-1`, one `make signoff` from a clean checkout
-of commit `75244da` (see `runs/release_run.rst`), unless another run is
-named. Timing is sign-off's, on the routed layout with extracted parasitics,
+All figures come from run `rel-1`, `make signoff` from a clean checkout that
+builds commit `75244da` (resumed once after the ECO stage was killed for
+memory, see `runs/release_run.rst`), unless another run is named. Timing is sign-off's, on the routed layout with extracted parasitics,
 5% OCV and each mode and corner in a session of its own. Figures that rest on
 the SRAMs' typical-only views are estimates.
 
 | Target | Requirement | Measured |
 |---|---|---|
 | Core clock | 889 ps at SS, 0.63 V, 100 C | setup WNS +14.2 ps in `func` at SS |
-| Hold | 8 ps uncertainty, also at FF | hold WNS -3.1 at FF on one scan input in both modes; +7.5 at TT, +15.7 at SS ps (worst mode and corner) |
+| Hold | 8 ps uncertainty, also at FF | -3.1 ps at FF on one scan input in both modes (open); +7.5 ps at TT, +15.7 ps at SS |
 | Scan shift | 100 MHz | setup WNS +843.0 ps, hold as above |
 | Cells | about 52,000 | 76,374 after synthesis, 77,558 placed without fill (1,014 hold buffers) |
 | Outline | 4:1 at 53% starting utilization, die at most 28,202 um2 | die 332.64 x 84.78 um (28,201 um2), core 330.48 x 82.62 um, 57.2% routed |
