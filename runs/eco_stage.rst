@@ -6,7 +6,7 @@ runs between detailed routing and fill. It extracts the routed database with
 the same OpenRCX rules and via resistances that sign-off uses, and times each
 mode at SS, TT and FF in a session of its own, with sign-off's SDCs and
 derates. With those parasitics it repairs clock-pin slew, setup and hold
-(margins of 4, 5 and 5 ps), legalizes the new cells with every old cell
+(margins of 4, 5 and 4 ps), legalizes the new cells with every old cell
 locked, destroys the wires of each net whose pins changed and routes only
 those again. It then extracts and judges the result and writes
 ``reports/eco.rpt`` with the figures before and after and every change.
@@ -59,3 +59,75 @@ Its detailed routing went through the whole block again: the first pass
 ended with 133 violations, and each later pass took about 8 minutes on 8
 threads. The result and sign-off's view of it are in
 ``release_run.rst``.
+
+Trials on route-1's database
+----------------------------
+
+Before route-2 the stage was tried on a copy of route-1's routed database
+(``build/eco``, 4 threads). The stage's view before repair was the same as
+sign-off's. Both SPEF files had the same total capacitance on all 86,822
+nets, and every slack agreed to the femtosecond except on one port path
+(``lpb_valid`` to ``u_loopback.slot[3]``). There the stage read setup at TT
+0.9 ps worse than sign-off, because the port budget's reference register is
+chosen over three corners in one session and over one corner in sign-off's.
+
+The clock-pin slew miss was on three leaf nets, not one. Each carried an SRAM
+or register-file clock pin (25 fF) at the far end of its wire:
+
+========================================  ==========  ====================
+Leaf net                                  Sinks       Worst at TT (ps)
+========================================  ==========  ====================
+``clknet_leaf_160_clk_regs``              17          74.45 (rotator RAM)
+``clknet_leaf_150_clk_regs``              17          70.58
+``clknet_leaf_86_u_engine/gated_clk``     18          63.78
+========================================  ==========  ====================
+
+The stage moved the macro pins of each net onto a ``BUFx12f`` of their own,
+in series after the leaf driver. The flops on those leaves were then clocked
+earlier, which put 29 endpoints under the hold margin. Repair swapped 12
+cells to SLVT for setup and reported 7 hold buffers (RSZ-0032), although the
+database held 27 new ``BUFx2`` afterwards. Two runs gave the same result:
+
+::
+
+   ECO: 30 cells added, 0 removed, 0 resized, 12 swapped in flavour, 0 moved, 30 rewired; 57 nets rerouted
+   [INFO DRT-0199]   Number of violations = 0.
+   fail hold/func/FF: -0.000924 ns (at least 0), u_rotator/ram_address[3]$_DFF_P_/QN
+        to u_rotator/u_ram/u_macro/addr_in[3]; 3 of 20317 endpoints miss, by 0.001304 ns in all
+
+=============================  =========  ===========  ==========  ==========
+Figure                         Before     Repaired     After       Sign-off
+                                          (estimate)               after
+=============================  =========  ===========  ==========  ==========
+setup WNS SS, func (ps)        -0.54      6.12         7.11        7.82
+setup misses SS                2          0            0           0
+hold WNS FF, func/shift (ps)   -0.89      4.56         -0.92       -0.92
+hold misses FF                 1          0            3           3
+hold WNS SS (ps)               4.70       4.70         5.66        5.66
+clock-pin slew TT (ps)         74.45      58.75        58.56       58.56
+clock pins over 60 ps          17         0            0           0
+=============================  =========  ===========  ==========  ==========
+
+Sign-off ran with ``--only timing`` on the result after fill (the GDS in that
+folder was route-1's and was not judged). Its 7.82 ps is the port path above.
+
+Setup and clock slew were fixed, but the series buffer clocked the rotator
+RAM 28 ps later, and the SRAM needs 50 ps of hold. The repair brought its
+address inputs to +4.6 ps on global-route parasitics, and they came out at
+-0.9 ps once extracted. Feeding the macro's buffer from the leaf driver's
+input net instead keeps the macro at its depth in the tree and removes that
+hazard. It was tried once and got through repair (13 hold buffers, 69 nets),
+but its detailed route was killed for memory, so it is not in the stage.
+Since then ``flow/cts.tcl`` gives the SRAM clocks leaves of their own, and
+route-2 and rel-1 had no slew miss for the stage to mend.
+
+A full stage took 57 min on 4 threads, with a peak of 29.4 GB: 4 min to
+extract and read sign-off's view, 1 min of edits and repair, 48 min of
+detailed routing and 4 min to judge the result. The router went over the
+whole block again. Of the 86,795 nets that the ECO did not touch, 2,726 came
+out with a different total capacitance, 836 of them by more than 1%, mostly
+through coupling to the rerouted nets.
+
+Not checked here: the ECO session keeps the router's 27 GB while the result
+is judged, so one of these runs was killed at that point. Judging the result
+in a session of its own after the ECO session ends would avoid that.
