@@ -2,9 +2,11 @@
 # with propagated clocks and port budgets from the tree's mean arrival
 
 source flow/common.tcl
+source flow/hold_margins.tcl
 read_db $build_dir/4_1_cts.odb
 set ::clock_tree_built 1
 read_constraints func
+set_scan_hold_margin
 set_parasitics
 set_cell_limits
 set_wire_rc -clock -layer M5
@@ -47,9 +49,8 @@ report_worst_slack -max
 report_tns
 report_worst_slack -min
 
-# The hold margin covers the step from placement parasitics to routed ones.
 # The shift mode is repaired in the next session.
-repair_placed 5
+repair_placed $hold_margin_placed
 
 puts "after repair"
 report_clock_skew

@@ -2,9 +2,11 @@
 # 10 ns, repaired in a session of their own
 
 source flow/common.tcl
+source flow/hold_margins.tcl
 read_db $build_dir/4_2_cts_func.odb
 set ::clock_tree_built 1
 read_constraints shift
+set_scan_hold_margin
 set_parasitics
 set_cell_limits
 set_wire_rc -clock -layer M5
@@ -14,7 +16,7 @@ puts "shift mode, before repair"
 report_worst_slack -max
 report_worst_slack -min
 
-repair_placed 5
+repair_placed $hold_margin_placed
 
 puts "shift mode, after repair"
 report_corner_slack

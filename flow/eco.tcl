@@ -3,16 +3,21 @@
 
 source flow/eco_report.tcl
 
-set input $build_dir/5_2_route.odb
-set output $build_dir/5_3_eco.odb
+# One round of the stage (flow/eco.sh) takes ECO_INPUT to ECO_OUTPUT. With
+# ECO_JUDGE set, the session only extracts ECO_INPUT and judges it.
+set input [expr {[info exists ::env(ECO_INPUT)] ? $::env(ECO_INPUT) : "$build_dir/5_2_route.odb"}]
+set output [expr {[info exists ::env(ECO_OUTPUT)] ? $::env(ECO_OUTPUT) : "$build_dir/5_3_eco.odb"}]
+set round [expr {[info exists ::env(ECO_ROUND)] ? $::env(ECO_ROUND) : 1}]
 set threads [ord::thread_count]
 set started [clock seconds]
 
 # Repair targets in ps. They sit above sign-off's zero because the new and
 # rewired nets are timed from global routes here, and from extracted detailed
-# routes at sign-off.
+# routes at sign-off. The hold margin is the error measured on rel-1, where
+# the one endpoint repaired to +4.1 ps on global routes came out at -3.1 ps
+# extracted (7.2 ps).
 set setup_margin 5
-set hold_margin 4
+set hold_margin 8
 set clock_slew_margin 4
 
 proc elapsed {} {
@@ -127,28 +132,58 @@ proc beside_macro {macro x y} {
 }
 
 file mkdir $eco_dir $report_dir
+set round_report $report_dir/eco_round$round.rpt
+
+proc write_status {name status} {
+    set stream [open $::report_dir/$name.status w]
+    puts $stream $status
+    close $stream
+}
+
+# Judgement of a finished round, in a session of its own after the router's
+# session has ended
+if {[info exists ::env(ECO_JUDGE)]} {
+    puts "extracting parasitics of $input"
+    extract $input $threads
+    set func_pid [start_judge $input func final [expr {max(1, $threads / 2)}]]
+    set shift_pid [start_judge $input shift final [expr {max(1, $threads / 2)}]]
+    set func_final [finish_judge $func_pid func final]
+    set shift_final [finish_judge $shift_pid shift final]
+    print_figures $func_final
+    print_figures $shift_final
+    set remaining [expr {[misses $func_final] + [misses $shift_final]}]
+    set stream [open $report_dir/eco_final.rpt w]
+    puts $stream "Sign-off's view of $input, extracted after the last ECO round: $remaining misses"
+    puts $stream ""
+    figure_table $stream [list func $func_final shift $shift_final]
+    close $stream
+    write_status eco_final [expr {$remaining ? "misses $remaining" : "clean"}]
+    return
+}
 
 # Parasitics of the routed database, and its shift mode beside this session
+puts "ECO round $round on $input"
 puts "extracting parasitics of $input"
 extract $input $threads
-set shift_before [start_judge $input shift before 1]
+set shift_before [start_judge $input shift round${round}_before 1]
 
 # Functional mode, as sign-off times it
-read_timing_view $input $eco_dir/5_2_route.spef func
-set func_before [report_view func before]
+read_timing_view $input $eco_dir/[file rootname [file tail $input]].spef func
+set func_before [report_view func round${round}_before]
 print_figures $func_before
 puts "sign-off view read in [elapsed]"
-set shift_before [finish_judge $shift_before shift before]
+set shift_before [finish_judge $shift_before shift round${round}_before]
 print_figures $shift_before
 
 if {[misses $func_before] + [misses $shift_before] == 0} {
-    puts "ECO: nothing to fix, $output is the routed database unchanged"
+    puts "ECO: nothing to fix, $output is $input unchanged"
     write_db $output
-    set stream [open $report_dir/eco.rpt w]
-    puts $stream "ECO on $input: nothing to fix, $output is the routed database unchanged"
+    set stream [open $round_report w]
+    puts $stream "ECO round $round on $input: nothing to fix, $output is that database unchanged"
     puts $stream ""
     figure_table $stream [list func $func_before shift $shift_before]
     close $stream
+    write_status eco_round$round clean
     return
 }
 if {[misses $shift_before] > 0 && [misses $func_before] == 0} {
@@ -255,7 +290,7 @@ foreach edit $clock_edits {
 # Setup, then hold
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100
 repair_timing -hold -hold_margin $hold_margin
-set func_repaired [report_view func repaired]
+set func_repaired [report_view func round${round}_repaired]
 print_figures $func_repaired
 
 # Legal placement with every cell held but the new and resized ones
@@ -375,7 +410,7 @@ while {1} {
     incr route_attempts
     utl::teeStringBegin
     set failed [catch {detailed_route \
-        -output_drc $report_dir/eco_route_drc.rpt \
+        -output_drc $report_dir/eco_round${round}_drc.rpt \
         -drc_report_iter_step 5 \
         -verbose 1} message]
     set route_log [utl::teeStringEnd]
@@ -395,45 +430,39 @@ while {1} {
     lappend rerouted [$net getName]
 }
 if {$route_failure ne ""} {
-    puts "ECO NOT APPLIED: detailed routing failed ($route_failure); $output is the routed database unchanged"
+    puts "ECO NOT APPLIED: detailed routing failed ($route_failure); $output is $input unchanged"
     file copy -force $input $output
-    set stream [open $report_dir/eco.rpt w]
-    puts $stream "ECO on $input NOT APPLIED: detailed routing failed ($route_failure)."
-    puts $stream "$output is the routed database unchanged, and the misses below stand."
+    set stream [open $round_report w]
+    puts $stream "ECO round $round on $input NOT APPLIED: detailed routing failed ($route_failure)."
+    puts $stream "$output is that database unchanged, and the misses below stand."
     puts $stream ""
     figure_table $stream [list func $func_before shift $shift_before]
     close $stream
+    write_status eco_round$round not_applied
     return
 }
 puts "detailed routing attempts: $route_attempts"
 if {![design_is_routed]} {
     error "detailed routing left nets unrouted"
 }
-set stream [open $report_dir/eco_route_drc.rpt]
+set stream [open $report_dir/eco_round${round}_drc.rpt]
 set route_violations [regexp -all {violation type} [read $stream]]
 close $stream
 puts "detailed routing: $route_violations violations"
 write_db $output
 puts "$output written in [elapsed]"
 
-# Sign-off's view of the result
-extract $output $threads
-set func_pid [start_judge $output func after [expr {max(1, $threads / 2)}]]
-set shift_pid [start_judge $output shift after [expr {max(1, $threads / 2)}]]
-set func_after [finish_judge $func_pid func after]
-set shift_after [finish_judge $shift_pid shift after]
-
 # Change report
-set stream [open $report_dir/eco.rpt w]
-puts $stream "ECO on $input, written to $output"
-puts $stream "detailed routing: $route_violations violations"
+# The result is judged by the next session, once this one and its router's
+# memory are gone.
+set stream [open $round_report w]
+puts $stream "ECO round $round on $input, written to $output"
+puts $stream "detailed routing: $route_violations violations, $route_attempts attempts"
 puts $stream ""
-figure_table $stream [list "func pre" $func_before "func est" $func_repaired "func post" $func_after \
-                            "shift pre" $shift_before "shift post" $shift_after]
+figure_table $stream [list "func pre" $func_before "func est" $func_repaired "shift pre" $shift_before]
 puts $stream ""
-puts $stream "pre: extracted from the routed database"
+puts $stream "pre: extracted from $input"
 puts $stream "est: after repair, with the edited nets timed from global routes"
-puts $stream "post: extracted from the ECO's detailed routes"
 puts $stream ""
 foreach {title list} [list "clock edits" $clock_edits "cells added" $added "cells removed" $removed \
                           "cells resized" $resized "flavour swaps" $swapped "cells moved" $moved \
@@ -444,8 +473,5 @@ foreach {title list} [list "clock edits" $clock_edits "cells added" $added "cell
     }
 }
 close $stream
-set remaining [expr {[misses $func_after] + [misses $shift_after]}]
-if {$remaining > 0} {
-    puts "ECO: $remaining misses remain in sign-off's view of $output"
-}
-puts "ECO done in [elapsed], changes and figures in $report_dir/eco.rpt"
+write_status eco_round$round applied
+puts "ECO round $round done in [elapsed], changes and figures in $round_report"

@@ -2,9 +2,11 @@
 # routes again for what repair moved
 
 source flow/common.tcl
+source flow/hold_margins.tcl
 read_db $build_dir/4_cts.odb
 set ::clock_tree_built 1
 read_constraints
+set_scan_hold_margin
 set_parasitics
 set_cell_limits
 set_layers
@@ -26,7 +28,7 @@ report_worst_slack -min
 # Repair on routed parasitics
 repair_design
 repair_timing -setup -repair_tns 100
-repair_timing -hold -hold_margin 5
+repair_timing -hold -hold_margin $hold_margin_routed
 
 global_route -start_incremental
 detailed_placement
