@@ -158,7 +158,7 @@ if {[info exists ::env(ECO_JUDGE)]} {
     figure_table $stream [list func $func_final shift $shift_final]
     close $stream
     write_status eco_final [expr {$remaining ? "misses $remaining" : "clean"}]
-    return
+    exit 0
 }
 
 # Parasitics of the routed database, and its shift mode beside this session
@@ -184,7 +184,7 @@ if {[misses $func_before] + [misses $shift_before] == 0} {
     figure_table $stream [list func $func_before shift $shift_before]
     close $stream
     write_status eco_round$round clean
-    return
+    exit 0
 }
 if {[misses $shift_before] > 0 && [misses $func_before] == 0} {
     puts "ECO: misses in shift mode only, which the functional view here does not see"
@@ -439,7 +439,7 @@ if {$route_failure ne ""} {
     figure_table $stream [list func $func_before shift $shift_before]
     close $stream
     write_status eco_round$round not_applied
-    return
+    exit 0
 }
 puts "detailed routing attempts: $route_attempts"
 if {![design_is_routed]} {
