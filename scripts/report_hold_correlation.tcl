@@ -12,6 +12,8 @@
 #   VIEW=estimate DB=5_1_grt.odb ENDPOINTS=x.tsv OUT=y.tsv
 #       openroad -no_init -exit scripts/report_hold_correlation.tcl
 #
+# CLOCK_CAPS=file also lists the wire capacitance of every clock net.
+#
 # Without ENDPOINTS the session lists every endpoint under SLACK ps (hold, FF);
 # with it, it reports the endpoints in the first column of that file. Each
 # row: endpoint, startpoint, slack, launch clock arrival, capture clock
@@ -151,6 +153,24 @@ if {[info exists ::env(ENDPOINTS)]} {
             -group_path_count 100000 -endpoint_path_count 1] {
         lappend rows [row $path_end]
     }
+}
+
+# Wire capacitance of every clock net, by the tree that it belongs to
+if {[info exists ::env(CLOCK_CAPS)]} {
+    set scene [sta::find_scene $corner]
+    set caps [open $::env(CLOCK_CAPS).part w]
+    puts $caps "# view $view, corner $corner, database $::env(DB)"
+    puts $caps "# net\ttree\twire_capacitance_fF"
+    foreach db_net [$block getNets] {
+        if {[$db_net getSigType] ne "CLOCK"} continue
+        set net [get_nets -quiet [$db_net getName]]
+        set loads [get_pins -quiet -of_objects $net -filter "direction == input"]
+        if {[llength $net] == 0 || [llength $loads] == 0} continue
+        set tree [lindex [clock_source [lindex $loads 0]] 1]
+        puts $caps [format "%s\t%s\t%.3f" [$db_net getName] $tree [expr {[$net wire_capacitance $scene max] * 1e15}]]
+    }
+    close $caps
+    file rename -force $::env(CLOCK_CAPS).part $::env(CLOCK_CAPS)
 }
 
 set stream [open $::env(OUT).part w]
