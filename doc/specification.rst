@@ -563,10 +563,19 @@ registers, which eases the 50 ps hold of its inputs and gives its read paths
 the same time, and no SRAM pin loads a register leaf.
 
 Once the tree is built, the scan chains are re-stitched leaf by leaf (see
-Test structures), and hold is repaired only from then on, with a 5 ps margin
-after the tree and at global routing, in the functional mode and then in the
-shift mode. An ECO stage on the routed database repairs what sign-off's
-extracted view still shows.
+Test structures), and hold is repaired only from then on, in the functional
+mode and then in the shift mode. The margins are 5 ps after the tree and
+8 ps at global routing, and scan inputs get 6 ps more at both steps. They
+come from the error between the flow's view at global routing and sign-off's
+extracted view, measured endpoint by endpoint on run rel-1: global routing
+overestimates the clock wires' capacitance, by 1.46 times on the engine's
+gated tree and 1.3 times on the free tree, so a step from the engine's tree
+to the free tree loses about 11 ps of hold by sign-off
+(``runs/hold_correlation.rst``). The scan inputs' extra margin is a
+flow-only minimum delay on every SI pin, which the sign-off constraints do
+not contain. An ECO stage on the routed database then repairs what sign-off's
+extracted view still shows, with an 8 ps margin, judges the result in a
+session of its own and repairs once more if a miss is left.
 
 ``aclk`` reaches only about 200 registers, so its own tree is short. Every
 path between ``clk`` and ``aclk`` is timed in one ``clk`` period, so delay
