@@ -194,7 +194,8 @@ OWN_CHECKS := scan-shift four-state lane-bound random-start final-checks
 
 signoff: signoff-run $(OWN_CHECKS)
 
-signoff-run: $(BUILD)/6_final.gds
+# The committed views under views/ are judged against the ones built here.
+signoff-run: $(BUILD)/6_final.gds handoff-views
 	$(SIGNOFF) $(SIGNOFF_ARGS) --out build/signoff
 
 scan-shift: $(BUILD)/6_final.odb
@@ -219,6 +220,7 @@ FORCE:
 # and each read back; make -k handoff-checks reruns the read-backs alone.
 # HANDOFF_FROM=FOLDER takes the final layout of another run. Each step's wall
 # time goes to build/handoff/times.txt and its output to build/handoff/logs.
+# make views copies the small views into views/, where they are committed.
 
 HANDOFF ?= build/handoff
 HANDOFF_FROM ?= $(BUILD)
@@ -231,7 +233,9 @@ HANDOFF_STA := sta -no_splash -exit
 HANDOFF_PYTHON := $(or $(PYTHON_EXE),python3)
 HANDOFF_CHECKS := handoff-check-gds handoff-check-lef handoff-check-lib handoff-check-sdc \
 	handoff-check-spef handoff-check-netlist
-.PHONY: handoff handoff-views handoff-checks $(HANDOFF_CHECKS)
+HANDOFF_SMALL := xpc.lef $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),\
+	xpc_$(mode)_$(corner).lib xpc_$(mode)_$(corner)_min.lib xpc_$(mode)_$(corner).sdc))
+.PHONY: handoff handoff-views handoff-checks views $(HANDOFF_CHECKS)
 
 handoff: handoff-views
 	@$(MAKE) --no-print-directory -k handoff-checks
@@ -248,9 +252,10 @@ handoff-views: $(HANDOFF_FROM)/6_final.gds $(HANDOFF_FROM)/6_final.odb
 		for mode in $(HANDOFF_MODES); do \
 			$(HANDOFF_STEP) sdc_$${mode}_$$corner tclsh flow/handoff/sdc.tcl $$mode $$corner \
 				$(HANDOFF)/work/arrival_$$corner.tsv $(HANDOFF)/xpc_$${mode}_$$corner.sdc; \
+			$(HANDOFF_STEP) liberty_$${mode}_$$corner env $(HANDOFF_ENV) MODE=$$mode CORNER=$$corner \
+				SDC=$(HANDOFF)/xpc_$${mode}_$$corner.sdc LIBERTY=$(HANDOFF)/xpc_$${mode}_$$corner.lib \
+				LIBERTY_MIN=$(HANDOFF)/xpc_$${mode}_$${corner}_min.lib $(OPENROAD) flow/handoff/model.tcl; \
 		done; \
-		$(HANDOFF_STEP) liberty_$$corner env $(HANDOFF_ENV) CORNER=$$corner SDC=$(HANDOFF)/xpc_func_$$corner.sdc \
-			LIBERTY=$(HANDOFF)/xpc_$$corner.lib $(OPENROAD) flow/handoff/model.tcl; \
 	done
 	cd $(HANDOFF) && sha256sum xpc* > SHA256SUMS
 
@@ -265,9 +270,12 @@ handoff-check-lef:
 		$(OPENROAD) flow/handoff/check_lef.tcl
 
 handoff-check-lib:
-	@status=0; for corner in $(HANDOFF_CORNERS); do \
-		$(HANDOFF_STEP) check_lib_$$corner env $(HANDOFF_ENV) CORNER=$$corner LIBERTY=$(HANDOFF)/xpc_$$corner.lib \
-			$(HANDOFF_STA) flow/handoff/check_lib.tcl || status=1; \
+	@status=0; for mode in $(HANDOFF_MODES); do \
+		for corner in $(HANDOFF_CORNERS); do \
+			$(HANDOFF_STEP) check_lib_$${mode}_$$corner env $(HANDOFF_ENV) MODE=$$mode CORNER=$$corner \
+				LIBERTY=$(HANDOFF)/xpc_$${mode}_$$corner.lib LIBERTY_MIN=$(HANDOFF)/xpc_$${mode}_$${corner}_min.lib \
+				$(HANDOFF_STA) flow/handoff/check_lib.tcl || status=1; \
+		done; \
 	done; exit $$status
 
 handoff-check-sdc:
@@ -286,3 +294,7 @@ handoff-check-spef:
 
 handoff-check-netlist:
 	@$(HANDOFF_STEP) check_netlist tclsh flow/handoff/check_netlist.tcl $(HANDOFF)/xpc.v $(HANDOFF)/xpc.pg.v
+
+views: $(HANDOFF)/SHA256SUMS
+	mkdir -p views
+	cp $(addprefix $(HANDOFF)/,$(HANDOFF_SMALL)) views/

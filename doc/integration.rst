@@ -321,23 +321,33 @@ Hand-off views
 --------------
 
 ``make handoff`` builds the views from the last routed database into
-``build/handoff/``.
+``build/handoff/``. The LEF, Liberty and SDC files are also committed under
+``views/``, and sign-off checks that they equal the ones just built.
 
-=====================  ======================================================
-View                   Contents
-=====================  ======================================================
-GDS                    the routed block, with the SRAMs as abstracts, since
-                       the kit has no layout for them
-LEF                    abstract of the block for placement and routing
-Liberty                the functional mode at SS, TT and FF, with nominal
-                       delays, without on-chip variation, clock uncertainty
-                       or port drivers
-Netlist                with and without supply pins
-SPEF                   one, which serves SS, TT and FF (the kit has one set
-                       of extraction rules)
-SDC                    one for each mode and corner, standing alone, with
-                       that corner's clock arrivals as numbers
-=====================  ======================================================
+======================================  ==================================================
+File                                    Contents
+======================================  ==================================================
+``xpc.gds``                             the routed block, with the SRAMs as abstracts,
+                                        since the kit has no layout for them
+``xpc.lef``                             abstract of the block for placement and routing
+``xpc_func_SS.lib``, TT, FF             functional mode, for ``-max`` analysis
+``xpc_func_SS_min.lib``, TT, FF         functional mode, for ``-min`` analysis
+``xpc_shift_SS.lib``, TT, FF            scan mode, for ``-max`` analysis
+``xpc_shift_SS_min.lib``, TT, FF        scan mode, for ``-min`` analysis
+``xpc.v``                               netlist without supply pins
+``xpc.pg.v``                            netlist with supply pins, for LVS
+``xpc.spef``                            one, which serves SS, TT and FF (the kit has one
+                                        set of extraction rules)
+``xpc_func_SS.sdc``, TT, FF             functional mode, standing alone, with that
+                                        corner's clock arrivals as numbers
+``xpc_shift_SS.sdc``, TT, FF            scan mode, likewise
+``SHA256SUMS``                          SHA-256 digests of every file above
+======================================  ==================================================
+
+The two Liberty files of a mode and corner are read as a pair, for example
+``read_liberty -max xpc_func_SS.lib`` and ``read_liberty -min
+xpc_func_SS_min.lib``. Both carry the block's own on-chip variation, so the
+chip must not derate the ``xpc`` cell again.
 
 DRC and LVS of ``route-1`` took the SRAMs as black boxes with their LEF
 pins. The kit has no LVS deck, so the check traced the metal and vias to the

@@ -1,13 +1,20 @@
-Hand-off views of route-1
-=========================
+Hand-off views
+==============
 
 Chip integration receives the routed ``xpc`` block as a GDS, a LEF abstract,
-Liberty models of the functional mode at SS, TT and FF, two netlists, the
-extracted parasitics and stand-alone SDCs. ``make handoff`` writes them into
-``build/handoff`` from the final layout and reads each one back, and a
-read-back that fails stops the target. None of it is committed. We ran it on
-the final layout of run route-1 (``HANDOFF=build/handoff_dev``, 2 threads),
-and views and read-backs together took 10 min 16 s.
+Liberty models of the functional and scan modes at SS, TT and FF, two
+netlists, the extracted parasitics and stand-alone SDCs. ``make handoff``
+writes them into ``build/handoff`` from the final layout and reads each one
+back, and a read-back that fails stops the target. The LEF, the Liberty files
+and the SDCs are also committed under ``views/``, and sign-off checks that
+they equal the ones just built.
+
+The first version ran on the final layout of run route-1. For release 1.1 the
+models carry the block's own derates, the scan mode has models of its own and
+the small views are committed. We ran the new version on the final layout of
+``rel-1`` (``HANDOFF=build/handoff_dev``, 4 threads), and views and
+read-backs together took 14 min 34 s. Figures below are of ``rel-1`` unless
+they say route-1.
 
 Views
 -----
@@ -24,24 +31,30 @@ File                                Contents
                                     24 nm wide and 192 nm deep at the edge. 15 ``VDD`` and 16
                                     ``VSS`` M9 straps as ``POWER`` and ``GROUND`` pins. One
                                     obstruction over the whole block on each of M1 to M8.
-``xpc.v``                           the final netlist without taps, fillers and decaps, 86,192
+``xpc.v``                           the final netlist without taps, fillers and decaps, 77,568
                                     instances, equal to the flow's ``6_final.v``
 ``xpc.pg.v``                        ``VDD`` and ``VSS`` on every instance, for LVS. It keeps the
-                                    3,941 taps and 54,601 decaps (well ties and transistors) and
+                                    3,941 taps and 56,996 decaps (well ties and transistors) and
                                     leaves out the fillers, which hold no active area.
-``xpc.spef``                        86,890 nets, one extraction for SS, TT and FF
-``xpc_SS.lib`` and TT, FF           functional mode, from ``write_timing_model``
+``xpc.spef``                        78,268 nets, one extraction for SS, TT and FF
+``xpc_func_SS.lib`` and TT, FF      functional mode, for ``-max`` analysis
+``xpc_func_SS_min.lib`` and TT, FF  functional mode, for ``-min`` analysis
+``xpc_shift_SS.lib`` and TT, FF     scan mode, for ``-max`` analysis
+``xpc_shift_SS_min.lib`` and TT,    scan mode, for ``-min`` analysis
+FF
 ``xpc_func_SS.sdc`` and TT, FF      functional mode, standing alone
 ``xpc_shift_SS.sdc`` and TT, FF     scan mode, standing alone
-``SHA256SUMS``                      digests of the views
+``SHA256SUMS``                      SHA-256 digests of the views
 ==================================  ============================================================
 
 The parasitics are extracted as sign-off extracts them: the kit's one set of
-OpenRCX rules and the platform's via resistance per cut. The file equals
-sign-off's ``SS.spef`` of route-1 except for its date and for the form of
-flat names that hold a slash (``clknet_leaf_14_u_lms\/g_held\[1\]\.held_clk``).
+OpenRCX rules and the platform's via resistance per cut. On route-1 the file
+equalled sign-off's ``SS.spef`` except for its date and for the form of flat
+names that hold a slash (``clknet_leaf_14_u_lms\/g_held\[1\]\.held_clk``).
 Sign-off rewrites these with ``|`` as the divider. OpenROAD's own form reads
-onto ``xpc.v`` with every loaded net annotated, so we keep it.
+onto ``xpc.v`` with every loaded net annotated, so we keep it. The writer's
+``*DATE`` is now replaced by an empty string, so that the same layout gives
+the same digest in every run.
 
 Stand-alone constraints
 -----------------------
@@ -55,7 +68,7 @@ from SS to FF, so one number cannot serve all corners, and the hand-off
 carries one SDC for each mode and corner. Each is written from a template
 (``constraints/handoff/func.sdc`` and ``shift.sdc``, with ``derates.sdc`` and
 ``ports.sdc``) with the arrivals of that corner worked in. For example, at
-SS the ``smp_*`` budget of 310 ps becomes::
+SS in route-1 the ``smp_*`` budget of 310 ps became::
 
    set_input_delay -clock clk -max 670.390 [get_ports {smp_chan[*] smp_data[*] smp_start smp_valid}]
    set_input_delay -clock clk -min 307.618 [get_ports {smp_chan[*] smp_data[*] smp_start smp_valid}]
@@ -87,54 +100,159 @@ budget. Route-1's sign-off still held ``scan_en`` at 1 in that mode.
 Liberty models
 --------------
 
-Each model is written in a session of its own, from the extracted layout and
-that corner's functional SDC, with two things held back. The ports' drivers
-are left out, because ``write_timing_model`` counts the clock port's driver
-into every arc. The derates are left out too, because it ignores them: the
-setup and hold values of a model written with the block's derates in the
-session matched the block timed without them to 0.001 ps. The model must also be written before
-anything in the session is timed. Once arrivals are known, the timer keeps
-each net's reduced parasitics, and the load sweep behind the output tables
-then misses them, which put 11 to 12 ps on every output arc of our first
-model.
+Each mode and corner has two models, written in a session of their own from
+the extracted layout and that mode's stand-alone SDC. ``xpc_func_SS.lib`` is
+for ``-max`` analysis and ``xpc_func_SS_min.lib`` for ``-min``, and the chip
+reads them as a pair::
 
-The read-back wraps the model alone in a netlist with the block's ports,
-gives it the clocks and the budget and load of each reference port, and
-times the worst input and output path of each kind against the flat block
-under the same constraints. The tolerance is 1 ps. The model's setup and
-hold values are single numbers at zero input slew, and its output arcs are
-tables over load, so only the five decimals of the file and the
-interpolation at 4 fF can differ. Hold to an output is shown but not judged:
-each output has a single table, which serves hold as well.
+   read_liberty -max xpc_func_SS.lib
+   read_liberty -min xpc_func_SS_min.lib
 
-======  ==============  ===============  ============  ============  =======  ==========
-Corner  Path            Port             Flat (ps)     Model (ps)    Diff     With OCV
-======  ==============  ===============  ============  ============  =======  ==========
-SS      input setup     ``lpb_valid``    16.701        16.701        0.000    -11.062
-SS      output setup    ``lpb_ready``    240.333       240.496       +0.163   215.730
-SS      input hold      ``axi_rready``   56.921        56.921        0.000    35.917
-SS      output hold     ``scan_out[0]``  92.856        115.913       +23.057  72.432
-TT      input setup     ``lpb_valid``    124.540       124.541       +0.001   104.004
-TT      output setup    ``lpb_ready``    280.016       280.181       +0.165   261.947
-TT      input hold      ``axi_rready``   32.919        32.919        0.000    17.256
-TT      output hold     ``scan_out[1]``  69.694        83.411        +13.717  54.121
-FF      input setup     ``lpb_valid``    180.534       180.534       0.000    164.008
-FF      output setup    ``lpb_ready``    305.077       305.235       +0.158   290.690
-FF      input hold      ``axi_rready``   19.708        19.708        0.000    7.135
-FF      output hold     ``scan_out[1]``  54.705        65.527        +10.822  42.081
-======  ==============  ===============  ============  ============  =======  ==========
+Both carry the block's on-chip variation derates (``constraints/derates.tcl``,
+0.95 early and 1.05 late on cells and nets, 0.90 and 1.10 on the SRAM and
+register-file macros), so the chip must not derate the ``xpc`` cell again. The
+two files differ only in the clock-to-output tables.
 
-The last column is the flat block with its derates, still without port
-drivers. The ``-11.062`` ps at SS holds for that condition only. The
-arrivals in the SDC include the ``BUFx4`` on the clock pin (20.3 ps on
-``clk`` at SS), which the model's session leaves out, and with the drivers
-in place the same SDC gives ``lpb_valid`` +4.9 ps.
+``write_timing_model`` leaves derates out. A model written with the derates in
+its session matched the block timed without them to 0.001 ps, so the models
+of ``rel-1`` read 20 to 26 ps better than the block with its derates on the
+worst port paths at SS, and 39 ps better on output hold. We therefore write
+the nominal model first and then correct it port by port from the flat block,
+timed in the same session without and then with the derates:
+
+* A setup value moves by the change in that port's worst setup slack, for
+  each data edge and capturing clock, and a hold value by the change in its
+  worst hold slack. The setup values carry the late derates on the data path
+  and the early ones on the capturing clock, and the hold values the reverse.
+* An output table is set to the flat block's derated arrival at the load that
+  the model pin sees (the SDC's 4 fF and the pin's own capacitance). Away from
+  that load it keeps the nominal table's slope, scaled by the derate of the
+  driving buffer, because only the last stage depends on the load. The
+  ``-max`` file takes the latest arrival with the late derates and the
+  ``-min`` file the earliest with the early derates.
+
+One clock-to-output table cannot serve both sides, because the longest and
+the shortest path to an output differ by 35 to 55 ps at SS once derated. A
+second arc on the same pin does not help, since OpenSTA keeps only the first
+of two arcs with the same pins and type (a copy 50 ps faster was ignored for
+hold). Liberty ``ocv_derate`` groups scale arc delays, so they reach neither
+the setup and hold values nor each output's own shortest path. The
+``-max``/``-min`` pair is the standard form that serves every case. The clock
+tree path values of the models stay nominal, because they are insertion
+delays for balancing the chip's tree rather than timing checks.
+
+Two findings came with the correction. The session's port load has to
+include the model pin's own capacitance. The output tables of
+``dac_data[12]`` and its neighbours, which have 1.7 fF of wire inside the
+block, read 5 ps low at the bare 4 fF and within 0.64 ps with the pin's
+capacitance added. Also, ``set_load`` changes in a timed session are not seen
+below the load that was timed, because the reduced parasitics keep it. The
+tables are therefore not swept in the flat block, and only the session's own
+load is timed.
+
+The corrections at ``rel-1``, in ps, over every data port:
+
+======  ==============  ==============  ==================  ===================
+Corner  Setup values    Hold values     Late output delays  Early output delays
+======  ==============  ==============  ==================  ===================
+SS      +16.8 to +31.2  +17.5 to +24.6  +20.2 to +29.7      -55.0 to -34.8
+TT      +12.6 to +23.5  +13.1 to +18.5  +15.0 to +23.1      -41.5 to -25.6
+FF      +10.2 to +19.2  +10.6 to +15.3  +12.0 to +19.3      -33.9 to -19.9
+======  ==============  ==============  ==================  ===================
+
+The output columns are against the nominal table at the port's load. In the
+scan mode the setup values reach +38.9 ps at SS, on ``scan_en``, and the
+other columns are the same. The reset inputs move by less than 1 ps, because
+their bound is a ``set_max_delay -ignore_clock_latency``.
+
+The read-back wraps the two models in a netlist with the block's ports, gives
+it the clocks, budgets and loads of the model's session, and compares the
+worst setup and hold slack of every data port with the flat block's derated
+figure. The tolerance is 1 ps. The resets are left out, because the wrapper
+does not replay their exception. So are the inputs that the block does not
+read, which have no path. Every other port matched at every mode and corner
+within 0.01 ps, so no case is left unmatched. The worst port of each kind:
+
+=====  ======  ============  =================  ========  ========  ========  =====
+Mode   Corner  Path          Port               Nominal   Derated   Model     Diff
+=====  ======  ============  =================  ========  ========  ========  =====
+func   SS      input setup   ``lpb_valid``      55.297    28.861    28.861    0.000
+func   SS      input hold    ``axi_rready``     52.301    32.349    32.349    0.000
+func   SS      output setup  ``lpb_ready``      221.162   196.997   196.997   0.000
+func   SS      output hold   ``dac_data[6]``    83.679    64.617    64.617    0.000
+func   TT      input setup   ``lpb_valid``      141.042   121.474   121.474   0.000
+func   TT      input hold    ``axi_rready``     31.529    16.700    16.700    0.000
+func   TT      output setup  ``lpb_ready``      273.315   255.834   255.834   0.000
+func   TT      output hold   ``dac_data[7]``    61.754    47.581    47.581    0.000
+func   FF      input setup   ``lpb_valid``      187.779   171.845   171.845   0.000
+func   FF      input hold    ``axi_araddr[2]``  19.169    7.533     7.533     0.000
+func   FF      output setup  ``lpb_ready``      301.808   288.163   288.163   0.000
+func   FF      output hold   ``dac_data[7]``    45.435    34.094    34.094    0.000
+shift  SS      input setup   ``scan_en``        6098.748  6065.234  6065.234  0.000
+shift  SS      input hold    ``axi_rready``     52.301    32.349    32.349    0.000
+shift  SS      output setup  ``scan_out[1]``    6714.155  6684.590  6684.590  0.000
+shift  SS      output hold   ``dac_data[6]``    83.679    64.617    64.617    0.000
+shift  TT      input setup   ``scan_en``        6310.463  6284.785  6284.785  0.000
+shift  TT      input hold    ``axi_rready``     31.529    16.700    16.700    0.000
+shift  TT      output setup  ``scan_out[5]``    6765.700  6742.788  6742.788  0.000
+shift  TT      output hold   ``dac_data[7]``    61.754    47.581    47.581    0.000
+shift  FF      input setup   ``scan_en``        6437.511  6416.329  6416.329  0.000
+shift  FF      input hold    ``axi_araddr[2]``  19.169    7.533     7.533     0.000
+shift  FF      output setup  ``scan_out[5]``    6792.041  6772.857  6772.857  0.000
+shift  FF      output hold   ``dac_data[7]``    45.435    34.094    34.094    0.000
+=====  ======  ============  =================  ========  ========  ========  =====
+
+Each read-back compares 490 port paths in the functional mode and 492 in the
+scan mode, where ``scan_en`` is timed. The largest difference was 0.009 ps
+(``lpb_data[30]``, scan mode at FF). Against the flat block with its
+derates, the ``rel-1`` models before this change read better by the whole
+derate on every port and by the single table's spread on output hold:
+
+======  ============  =================  =======  =======  =======
+Corner  Path          Port               Derated  Before   After
+======  ============  =================  =======  =======  =======
+SS      input setup   ``lpb_valid``      28.861   55.297   28.861
+SS      output setup  ``lpb_ready``      196.997  221.315  196.997
+SS      input hold    ``axi_rready``     32.349   52.301   32.349
+SS      output hold   ``dac_data[6]``    64.617   103.573  64.617
+TT      input setup   ``lpb_valid``      121.474  141.042  121.474
+TT      output setup  ``lpb_ready``      255.834  273.467  255.834
+TT      input hold    ``axi_rready``     16.700   31.529   16.700
+TT      output hold   ``dac_data[7]``    47.581   75.260   47.581
+FF      input setup   ``lpb_valid``      171.845  187.779  171.845
+FF      output setup  ``lpb_ready``      288.163  301.970  288.163
+FF      input hold    ``axi_araddr[2]``  7.533    19.169   7.533
+FF      output hold   ``dac_data[7]``    34.094   55.095   34.094
+======  ============  =================  =======  =======  =======
+
+All slacks are in ps, without port drivers. The arrivals in the SDC include
+the ``BUFx4`` on the clock pin (20.3 ps on ``clk`` at SS in route-1), which the
+model's session leaves out, so these slacks hold for that condition only.
+
+Committed views
+---------------
+
+``make views`` copies the LEF, the twelve Liberty files and the six SDCs from
+``build/handoff`` into ``views/``. Each file's heading is written by its
+generator and names it, so the built and the committed file are equal. None
+holds a date, a host or an absolute path. Three ``[[rebuilt]]`` entries in
+``signoff/xpc.toml`` compare ``views/`` with ``build/handoff``, and
+``signoff-run`` now depends on ``handoff-views``, so ``make signoff`` builds
+the views before it runs sign-off.
+
+We built the views twice from the same layout, into ``build/handoff_dev`` and
+``build/handoff_dev2``. The LEF, the SDCs and all twelve Liberty files were
+byte for byte equal. In a scratch checkout whose ``build/handoff`` pointed at
+either build, ``signoff run signoff/xpc.toml --only rebuilt`` passed 19 of 19
+items (``0 entries differ`` for each Liberty file). The files now in
+``views/`` come from the ``rel-1`` layout and must be built again from the
+release layout with ``make handoff`` and ``make views``.
 
 Read-backs
 ----------
 
 ==========  ================================================================  ============================
-View        Read back by                                                      Route-1
+View        Read back by                                                      ``rel-1``
 ==========  ================================================================  ============================
 GDS         KLayout: same digest as ``6_final.gds``, one top cell             pass, 4 macro names placed
             ``xpc`` on the DEF's die, macros placed                           10 times, all empty cells
@@ -142,19 +260,20 @@ LEF         OpenROAD, empty database with the technology LEF: class, size,    pa
             every pin's name, direction, use, layer and shapes equal to the
             DEF's, signal shapes on the edge, supplies on M9, M1 to M7
             covered
-Liberty     OpenSTA, table above                                              pass at SS, TT and FF
+Liberty     OpenSTA, each ``-max`` and ``-min`` pair against the flat block   pass, both modes at SS, TT
+            with its derates, every data port, setup and hold                 and FF
 SDC         OpenSTA with ``xpc.v``: no warning, no pattern that matches       pass, 963 commands (func),
             nothing, literal numbers only, and the timer's constraints equal  962 (shift), at each corner
             to those of the flow's SDC once each reference pin is replaced
             by its arrival
-SPEF        OpenSTA with ``xpc.v``: no warning, every driver with a load      pass, 122 drivers without a
+SPEF        OpenSTA with ``xpc.v``: no warning, every driver with a load      pass, 115 drivers without a
             annotated                                                         load and so without a wire
-Netlist     every instance of ``xpc.v`` in ``xpc.pg.v``, added ones only      pass, 144,734 instances
+Netlist     every instance of ``xpc.v`` in ``xpc.pg.v``, added ones only      pass, 138,505 instances
             taps and decaps, every one tied to ``VDD`` and ``VSS``
 ==========  ================================================================  ============================
 
-The SDC comparison earned its place in the first trial. The change to
-``shift.sdc`` (``scan_en`` timed instead of held) came in while the views
+The SDC comparison earned its place in the first trial on route-1. The change
+to ``shift.sdc`` (``scan_en`` timed instead of held) came in while the views
 were being built, and the read-back flagged the template's stale
 ``set_case_analysis 1`` at once.
 
@@ -164,67 +283,77 @@ Negative runs
 ``tests/run_handoff_broken.sh`` copies a finished hand-off, breaks one view
 at a time and runs that view's read-back through make. It passes only if the
 read-back fails, with the planted fault in its log and no Tcl or Python
-error of its own. On the hand-off of route-1 it passed in 1 min 51 s:
+error of its own. On the hand-off of ``rel-1`` it passed in 1 min 20 s:
 
 ============  ==============================================  ======================================================
 Case          Fault                                           Read-back's message
 ============  ==============================================  ======================================================
 gds           one byte of the library date changed            ``xpc.gds differs from .../6_final.gds``
 lef           pin ``smp_valid`` removed                       ``pins of the DEF missing from the abstract: smp_valid``
-lib           setup of ``lpb_valid`` at SS 30 ps larger       ``input max lpb_valid 16.701 -13.299 -30.000 ... FAIL``
-sdc_name      ``smp_ready`` misspelt                          ``get_ports smp_redy matches nothing``, with two
-                                                              warnings 366
-sdc_budget    ``lpb_*`` input budget 10 ps short              ``only in the flow's SDC: set_input_delay 850.390
+lib           setup of ``lpb_valid`` at SS 30 ps larger       ``input max lpb_valid: model -1.139 ps, flat with
+                                                              derates 28.861 ps``
+lib_nominal   both SS models as ``write_timing_model``        ``input max axi_araddr[10]: model 790.364 ps, flat
+              writes them, without derates                    with derates 769.971 ps``, and so on for all 490
+                                                              port paths
+sdc_name      ``smp_ready`` misspelt                          ``get_ports smp_redy matches nothing``
+sdc_budget    ``lpb_*`` input budget 10 ps short              ``only in the flow's SDC: set_input_delay 822.461
                                                               -clock [get_clocks {clk}] -max ... lpb_bin[0]``
 spef          the net ``smp_valid`` removed                   ``not annotated: smp_valid (1 loads)``
 netlist       ``VSS`` of one decap removed                    ``FILLER_0_112 (DECAPx10_ASAP7_75t_L) is not tied to
                                                               VDD and VSS``
 ============  ==============================================  ======================================================
 
+The first try of ``lib_nominal`` stopped on an error of its own, because the
+two copies had the same library name. The second copy is now renamed.
+
 Wall times
 ----------
 
-Second full run, 2 threads, with another flow run and a sign-off on the machine:
+Last full run on ``rel-1``, 4 threads, beside a detailed route of another
+run on 8 threads. A Liberty pair takes 15 to 25 s more than the single model
+of ``rel-1`` did, for the two timings of the flat block.
 
-=======================================  ==========
+=======================================  ==========================
 Step                                     Time (s)
-=======================================  ==========
-GDS copy                                 0.1
-abstract and netlists                    10.5
-extraction                               35.7
-arrivals, SS / TT / FF                   58.8 / 68.1 / 51.6
+=======================================  ==========================
+GDS copy                                 under 0.1
+abstract and netlists                    7.9
+extraction                               31.7
+arrivals, SS / TT / FF                   49.6 / 44.4 / 47.4
 SDC, each mode and corner                under 0.1
-Liberty, SS / TT / FF                    84.3 / 90.8 / 81.7
-GDS read-back                            5.7
-LEF read-back                            0.9
-Liberty read-back, each corner           0.2
-flow's SDC as held, func / shift         18.9 / 21.8
-SDC read-back, each mode and corner      7.4 to 7.6
-SPEF read-back                           26.8
-netlist read-back                        13.2
-=======================================  ==========
+Liberty pair, func, SS / TT / FF         106.8 / 95.4 / 100.7
+Liberty pair, shift, SS / TT / FF        108.6 / 92.9 / 97.1
+GDS read-back                            3.5
+LEF read-back                            0.7
+Liberty read-back, each mode and corner  0.2
+flow's SDC as held, func / shift         12.7 / 11.9
+SDC read-back, each mode and corner      4.3 to 5.1
+SPEF read-back                           20.9
+netlist read-back                        12.2
+=======================================  ==========================
 
 Left out and estimated
 ----------------------
 
-* The Liberty delays are nominal for the corner, without on-chip variation
-  or clock uncertainty. On the port paths above the block's derates cost 20
-  to 28 ps at SS and 13 to 17 ps at FF. A derate on the model cell reaches
-  its output arcs but not its setup and hold values, so the chip must add
-  the block's variation as a margin on its paths to and from the slice.
-* Hold to an output reads 11 to 23 ps better in the model than in the block,
-  because of the single table.
-* The models carry no port driver, and the SDC and sign-off a ``BUFx4`` on
-  every input, the clock pins included (20.3 ps on ``clk``'s pin and 8.3 ps
-  on ``aclk``'s at SS). The chip's own drivers take their place.
+* Clock uncertainty is not in the models' arcs, and the models carry no port
+  driver. The SDCs and sign-off have a ``BUFx4`` on every input, the clock
+  pins included (20.3 ps on ``clk``'s pin and 8.3 ps on ``aclk``'s at SS in
+  route-1). The chip's own drivers take their place.
+* The output tables away from 4 fF rest on the nominal slope scaled by the
+  driver's derate. The read-back times only the 4 fF load.
+* The resets' arcs carry the same correction as any input but are not
+  compared, because the wrapper does not replay their exception.
 * No data port reaches an SRAM or register-file macro without a register
   between, so no arc of the models rests on the macros' typical-only view.
   Each model's heading says so. The block's own paths through them, and so
   sign-off's figures at SS and FF, do rest on it.
-* The model's ``area`` is the cells' 15,936 um2, not the outline. The LEF
-  gives the outline.
-* There is no Liberty of the scan mode.
+* The model's ``area`` is the cells' area, not the outline. The LEF gives the
+  outline.
 * The LEF has no antenna data, and the kit has no antenna rules.
 * ``xpc.pg.v`` was read back for its structure only. No LVS was run on it.
-* Every figure here is of route-1, whose flow predates the ECO stage and the
-  timed ``scan_en``. ``make handoff`` on the release run renews them.
+* ``make signoff`` with its new dependency on the views was not run end to
+  end. Only the ``rebuilt`` check was run, in the scratch checkout.
+* ``README.md`` and ``doc/release.rst`` still name ``xpc_SS.lib``, and the
+  README still says that nothing of the hand-off is committed. The section
+  on timing models in ``doc/integration.rst`` still says that the models are
+  nominal and cover the functional mode only.

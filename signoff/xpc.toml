@@ -122,3 +122,16 @@ reason = "AXI reset pin, synchronized for assertion and release in the aclk doma
 what = "unread_input"
 names = ["axi_awaddr[0]", "axi_awaddr[1]", "axi_araddr[0]", "axi_araddr[1]", "axi_wstrb"]
 reason = "every register and table access is a whole 32-bit word, so the byte address bits and the write strobes are not used"
+
+# Views committed for chip integration, equal to those that make handoff builds
+[[rebuilt]]
+committed = "views/xpc.lef"
+built = "build/handoff/xpc.lef"
+
+[[rebuilt]]
+committed = "views/xpc_*.lib"
+built = "build/handoff/xpc_*.lib"
+
+[[rebuilt]]
+committed = "views/xpc_*.sdc"
+built = "build/handoff/xpc_*.sdc"

@@ -1,6 +1,6 @@
 #!/usr/bin/env bash
 # Negative runs of the handoff read-backs, from the repository root
-#   HANDOFF=build/handoff HANDOFF_FROM=build/flow tests/run_handoff_broken.sh
+#   HANDOFF=build/handoff HANDOFF_FROM=build/flow [BROKEN=build/handoff_broken] tests/run_handoff_broken.sh
 #
 # Each case copies a finished handoff, breaks one view and runs that view's
 # read-back through make. It passes only if the read-back fails, names the
@@ -10,10 +10,10 @@ set -uo pipefail
 cd "$(dirname "$0")/.."
 good=${HANDOFF:-build/handoff}
 from=${HANDOFF_FROM:-build/flow}
-work=build/handoff_broken
+work=${BROKEN:-build/handoff_broken}
 rm -rf "$work"
 mkdir -p "$work"
-if [ ! -f "$good/SHA256SUMS" ] || [ ! -f "$good/work/reference_SS.txt" ]; then
+if [ ! -f "$good/SHA256SUMS" ] || [ ! -f "$good/work/reference_func_SS.tsv" ]; then
     echo "run_handoff_broken: no finished handoff in $good"
     exit 1
 fi
@@ -74,10 +74,12 @@ text = sys.stdin.read()
 sys.stdout.write(re.sub(r"  PIN smp_valid\n.*?  END smp_valid\n", "", text, flags=re.S))'
 expect lef handoff-check-lef check_lef "^FAIL: pins of the DEF missing from the abstract: smp_valid$"
 
-# Liberty: the SS setup values of the reference input 30 ps larger
-port=$(awk '$1 == "input" && $2 == "max" { print $3 }' "$good/work/reference_SS.txt")
+# Liberty: the SS setup values of the input with the least setup slack 30 ps
+# larger
+port=$(awk '$1 == "input" && $2 == "max" { gsub(/[{}]/, "", $3); print $5, $3 }' "$good/work/reference_func_SS.tsv" \
+    | sort -g | awk 'NR == 1 { print $2 }')
 dir=$(copy lib)
-break_view "$dir" xpc_SS.lib "
+break_view "$dir" xpc_func_SS.lib "
 import re, sys
 text = sys.stdin.read()
 start = text.index('pin(\"$port\")')
@@ -86,7 +88,17 @@ block = re.sub(r'(timing_type : setup_rising;.*?)(?=timing\(\)|\Z)',
     lambda m: re.sub(r'values\(\"(-?[0-9.]+)\"\)', lambda v: 'values(\"%.5f\")' % (float(v[1]) + 30), m[1]),
     text[start:end], flags=re.S)
 sys.stdout.write(text[:start] + block + text[end:])"
-expect lib handoff-check-lib check_lib_SS "^input +max +$port .* FAIL$" HANDOFF_CORNERS=SS
+expect lib handoff-check-lib check_lib_func_SS "^FAIL: input max ${port//[/\\[}: model" \
+    HANDOFF_CORNERS=SS HANDOFF_MODES=func
+
+# Liberty: both models of SS as write_timing_model gives them, without the
+# derates; the second one only renamed
+dir=$(copy lib_nominal)
+rm "$dir/xpc_func_SS.lib" "$dir/xpc_func_SS_min.lib"
+cp "$good/work/xpc_func_SS.lib" "$dir/xpc_func_SS.lib"
+sed '0,/^library (xpc_func_SS)/s//library (xpc_func_SS_min)/' "$good/work/xpc_func_SS.lib" > "$dir/xpc_func_SS_min.lib"
+expect lib_nominal handoff-check-lib check_lib_func_SS "^FAIL: input max \S+: model .* flat with derates" \
+    HANDOFF_CORNERS=SS HANDOFF_MODES=func
 
 # SDC: a port name that matches nothing
 dir=$(copy sdc_name)

@@ -1,20 +1,22 @@
-# Read-back of a Liberty timing model against the block's own port paths
-#   CORNER=SS LIBERTY=... NETLIST=... WORK=... sta -exit flow/handoff/check_lib.tcl
+# Read-back of a pair of Liberty models against the block's derated port timing
+#   MODE=func CORNER=SS LIBERTY=... LIBERTY_MIN=... NETLIST=... WORK=...
+#   sta -exit flow/handoff/check_lib.tcl
 
 set corner $::env(CORNER)
+set mode $::env(MODE)
 set work $::env(WORK)
 
-# Timing of the model must match the flat block's within this many ps. The
-# model's setup and hold values are single numbers taken at zero input slew
-# and its output arcs are tables over load, so the only expected differences
-# are the Liberty file's five decimals and the table interpolation at the
-# 4 fF load.
+# Every port's worst slack in the model must match the flat block's, with
+# its derates, within this many ps. Setup and hold values are single numbers
+# and the output tables are set at the 4 fF load, so only the five decimals
+# of the file can differ.
 set tolerance 1.0
 
 sta::redirect_string_begin
-read_liberty $::env(LIBERTY)
+read_liberty -max $::env(LIBERTY)
+read_liberty -min $::env(LIBERTY_MIN)
 set warnings [sta::redirect_string_end]
-if {$warnings ne ""} { error "reading the model gave:\n$warnings" }
+if {$warnings ne ""} { error "reading the models gave:\n$warnings" }
 
 # Wrapper
 # The ports as the netlist declares them, each tied straight to the model's.
@@ -30,34 +32,25 @@ while {[gets $file line] >= 0} {
 }
 close $file
 if {![llength $names]} { error "no port declarations in $::env(NETLIST)" }
-set file [open $work/wrapper_$corner.v w]
+set file [open $work/wrapper_${mode}_$corner.v w]
 puts $file "module xpc_wrapper ([join $names {, }]);"
 puts $file [join $declarations \n]
 puts $file "  xpc u_xpc ([join [lmap name $names { format ".%s(%s)" $name $name }] {, }]);"
 puts $file "endmodule"
 close $file
-read_verilog $work/wrapper_$corner.v
+read_verilog $work/wrapper_${mode}_$corner.v
 sta::redirect_string_begin
 set linked [link_design xpc_wrapper]
 set warnings [sta::redirect_string_end]
 if {!$linked || $warnings ne ""} { error "linking the model gave:\n$warnings" }
 
-# References
-set file [open $work/reference_$corner.txt]
-set references [split [string trim [read $file]] \n]
-close $file
-
 # Constraints
-# Clocks, and the budgets and loads of the reference ports, as the model's
-# session held them, which was without drivers and derates.
-set ports [lsort -unique [lmap reference $references { lindex $reference 2 }]]
-set file [open $work/model_$corner.sdc]
+# Clocks, budgets and loads as the model's session held them, which was
+# without drivers and derates.
+set file [open $work/model_${mode}_$corner.sdc]
 set constraints {}
 foreach line [split [read $file] \n] {
-    if {[regexp {^(create_clock|set_clock_uncertainty|set_propagated_clock) } $line]} {
-        lappend constraints $line
-    } elseif {[regexp {^(set_input_delay|set_output_delay|set_load) .*\[get_ports \{([^\}]+)\}\]$} $line -> command port]
-              && $port in $ports} {
+    if {[regexp {^(create_clock|set_clock_uncertainty|set_propagated_clock|set_input_delay|set_output_delay|set_load) } $line]} {
         lappend constraints $line
     }
 }
@@ -67,39 +60,53 @@ foreach line $constraints { eval $line }
 set warnings [sta::redirect_string_end]
 if {$warnings ne ""} { error "constraining the wrapper gave:\n$warnings" }
 
-# Setup from a data input and to an output, and hold from a data input, must
-# match. Hold to an output is shown only: the model gives each output one
-# table, which serves hold as well, so there it reads better than the flat
-# block by the spread of the paths to that output.
-set failed 0
-set asserted {{input max} {input min} {output max}}
-if {[lsort [lmap reference $references { lrange $reference 0 1 }]] ne [lsort [concat $asserted {{output min}}]]} {
-    error "reference_$corner.txt holds [llength $references] paths instead of the four expected"
+# Flat figures
+set file [open $work/reference_${mode}_$corner.tsv]
+set references [split [string trim [read $file]] \n]
+close $file
+set kinds [lsort -unique [lmap reference $references { lrange $reference 0 1 }]]
+if {$kinds ne [lsort {{input max} {input min} {output max} {output min}}]} {
+    error "reference_${mode}_$corner.tsv holds [llength $references] lines of the kinds {$kinds}, not all four"
 }
-puts [format "%-6s %-4s %-14s %9s %9s %8s %9s" path side port flat model diff "with OCV"]
+
+# Port by port
+set failed 0
+set worst {}
+set largest {}
 foreach reference $references {
-    lassign $reference kind side name flat derated
+    lassign $reference kind side name nominal derated
     set direction [expr {$kind eq "input" ? "-from" : "-to"}]
-    set ends [find_timing_paths $direction [get_ports $name] -path_delay $side -sort_by_slack]
-    if {![llength $ends]} {
-        puts "$kind $name: the model has no $side path"
+    set end [lindex [find_timing_paths $direction [get_ports $name] -path_delay $side -sort_by_slack] 0]
+    if {$end eq ""} {
+        puts "FAIL: $kind $side $name: the model has no path"
         set failed 1
         continue
     }
-    set slack [get_property [lindex $ends 0] slack]
-    set diff [expr {$slack - $flat}]
-    if {[list $kind $side] ni $asserted} {
-        set verdict "shown only"
-    } elseif {abs($diff) <= $tolerance} {
-        set verdict ok
-    } else {
-        set verdict FAIL
+    set slack [get_property $end slack]
+    set diff [expr {$slack - $derated}]
+    if {abs($diff) > $tolerance} {
+        puts [format "FAIL: %s %s %s: model %.3f ps, flat with derates %.3f ps" $kind $side $name $slack $derated]
         set failed 1
     }
-    puts [format "%-6s %-4s %-14s %9.3f %9.3f %8.3f %9.3f  %s" $kind $side $name $flat $slack $diff $derated $verdict]
+    set row [list $name $nominal $derated $slack $diff]
+    if {![dict exists $worst "$kind $side"] || $derated < [lindex [dict get $worst "$kind $side"] 2]} {
+        dict set worst "$kind $side" $row
+    }
+    if {![dict exists $largest "$kind $side"] || abs($diff) > abs([lindex [dict get $largest "$kind $side"] 4])} {
+        dict set largest "$kind $side" $row
+    }
+}
+
+puts [format "%-6s %-4s %-16s %9s %9s %9s %8s" path side port nominal derated model diff]
+foreach {title table} [list "worst port" $worst "largest difference" $largest] {
+    puts "$title:"
+    foreach kind [lsort [dict keys $table]] {
+        lassign [dict get $table $kind] name nominal derated slack diff
+        puts [format "%-6s %-4s %-16s %9.3f %9.3f %9.3f %8.3f" {*}$kind $name $nominal $derated $slack $diff]
+    }
 }
 if {$failed} {
-    puts "check_lib: FAIL at $corner (tolerance $tolerance ps)"
+    puts "check_lib: FAIL for $mode at $corner ([llength $references] port paths, tolerance $tolerance ps)"
     exit 1
 }
-puts "check_lib: PASS at $corner (tolerance $tolerance ps)"
+puts "check_lib: PASS for $mode at $corner ([llength $references] port paths, tolerance $tolerance ps)"

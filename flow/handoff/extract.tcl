@@ -13,4 +13,25 @@ foreach {layer ohms} {V1 17.2 V2 17.2 V3 17.2 V4 11.8 V5 11.8 V6 8.2 V7 8.2 V8 6
 # corners share this one RC corner.
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
-write_spef $::env(SPEF)
+write_spef $::env(WORK)/written.spef
+
+# The writer's date is left out, so that the digest of the same layout is
+# the same in every run.
+set in [open $::env(WORK)/written.spef]
+set out [open $::env(SPEF) w]
+fconfigure $in -translation binary
+fconfigure $out -translation binary
+set dated 0
+while {[gets $in line] >= 0} {
+    if {[regexp {^\*DATE } $line]} {
+        puts $out {*DATE ""}
+        set dated 1
+        break
+    }
+    puts $out $line
+}
+if {!$dated} { error "no *DATE line in the written SPEF" }
+fcopy $in $out
+close $in
+close $out
+file delete $::env(WORK)/written.spef
