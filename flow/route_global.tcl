@@ -6,7 +6,7 @@ source flow/hold_margins.tcl
 read_db $build_dir/4_cts.odb
 set ::clock_tree_built 1
 read_constraints
-set_scan_hold_margin
+set_flow_hold_margins
 set_parasitics
 set_cell_limits
 set_layers
