@@ -565,15 +565,17 @@ the same time, and no SRAM pin loads a register leaf.
 Once the tree is built, the scan chains are re-stitched leaf by leaf (see
 Test structures), and hold is repaired only from then on, in the functional
 mode and then in the shift mode. The margins are 5 ps after the tree and
-8 ps at global routing, and scan inputs get 6 ps more at both steps. They
+8 ps at global routing. Scan inputs get 6 ps more and paths from data
+input ports 8 ps more, at both steps. They
 come from the error between the flow's view at global routing and sign-off's
 extracted view, measured endpoint by endpoint on run rel-1: global routing
 overestimates the clock wires' capacitance, by 1.46 times on the engine's
 gated tree and 1.3 times on the free tree, so a step from the engine's tree
 to the free tree loses about 11 ps of hold by sign-off
-(``runs/hold_correlation.rst``). The scan inputs' extra margin is a
-flow-only minimum delay on every SI pin, which the sign-off constraints do
-not contain. An ECO stage on the routed database then repairs what sign-off's
+(``runs/hold_correlation.rst``). A port path loses hold the same way
+through the port budget's reference register. The extra margins are
+flow-only minimum delays, to every SI pin and from every data input port,
+which the sign-off constraints do not contain. An ECO stage on the routed database then repairs what sign-off's
 extracted view still shows, with an 8 ps margin, judges the result in a
 session of its own and repairs once more if a miss is left.
 

@@ -108,7 +108,18 @@ the 1st percentile of the data-input error on rel-1, and gives scan inputs
 endpoints (11.1 ps) and the 1st percentile on route-2 (13.5 ps), but not
 route-2's five worst scan inputs (14.1 to 21.8 ps). The extra 6 ps on scan inputs is a ``set_min_delay`` on
 every SI pin, which OpenSTA adds to that pin's hold check, so the
-constraint is tighter than sign-off's and never looser. The tail beyond the
+constraint is tighter than sign-off's and never looser. Run val-1 (commit ``ddd3b87``, resumed from rel-1's clock tree) routed
+with these margins and had one hold miss at FF before its ECO, on a port
+path::
+
+   func round1_before: setup SS 10.33 ps (0 misses), hold FF -2.13 ps (1 misses)
+   u_input/sample_valid$_DFF_P_/D (SDFHx1_ASAP7_75t_L)  238.06  235.93   -2.13 (VIOLATED)
+
+Port inputs have the largest error of all (p5 of -14 ps on both runs),
+because the port budget counts from a reference register whose clock
+arrival moves with the tree estimate. Paths from data input ports therefore
+get 16 ps at global route, again as a flow-only ``set_min_delay`` (commit
+``7d35c0d``), and the clocks and resets are left out. The tail beyond the
 margins is left to the ECO stage, which
 judges on extracted parasitics and now repairs a second time if a miss is
 left (``eco_stage.rst``).
