@@ -1,15 +1,28 @@
 ECO stage on the routed database
 ================================
 
-``make eco`` (``flow/eco.tcl``, with ``flow/eco_report.tcl`` as its judge)
-runs between detailed routing and fill. It extracts the routed database with
-the same OpenRCX rules and via resistances that sign-off uses, and times each
-mode at SS, TT and FF in a session of its own, with sign-off's SDCs and
-derates. With those parasitics it repairs clock-pin slew, setup and hold
-(margins of 4, 5 and 4 ps), legalizes the new cells with every old cell
-locked, destroys the wires of each net whose pins changed and routes only
-those again. It then extracts and judges the result and writes
-``reports/eco.rpt`` with the figures before and after and every change.
+``make eco`` (``flow/eco.sh``, which runs ``flow/eco.tcl`` with
+``flow/eco_report.tcl`` as its judge) runs between detailed routing and
+fill. Since release 1.1 it works in rounds, each in a session of its own.
+Round 1 repairs the routed database. Round 2 first judges round 1's result
+on extracted parasitics, after round 1's router has ended, and repairs once
+more only if a miss is left. A session after round 2 judges the final
+result. Each session's wall time and peak memory go to
+``reports/eco_sessions.txt``, and the hold margin is 8 ps, the error of
+7.2 ps measured on rel-1 rounded up. The description below is of one round.
+
+Each round extracts its input database with the same OpenRCX rules and
+via resistances that sign-off uses, and times each mode at SS, TT and FF in
+a session of its own, with sign-off's SDCs and derates. With those
+parasitics it repairs clock-pin slew, setup and hold (margins of 4, 5 and
+8 ps; the hold margin was 4 ps up to rel-1), legalizes the new cells with
+every old cell locked, destroys the wires of each net whose pins changed and
+routes again. The round's report (``reports/eco_roundN.rpt``, gathered into
+``reports/eco.rpt``) gives the figures before and after repair and every
+change. The detailed router of this OpenROAD has no incremental mode: it
+keeps the other nets' wires as a start, but goes over the whole block in
+every pass, so a round takes as long and as much memory as the first
+detailed route.
 
 Correlation
 -----------
@@ -131,3 +144,25 @@ through coupling to the rerouted nets.
 Not checked here: the ECO session keeps the router's 27 GB while the result
 is judged, so one of these runs was killed at that point. Judging the result
 in a session of its own after the ECO session ends would avoid that.
+
+Run val-1
+---------
+
+Run val-1 (commit ``ddd3b87``, resumed from rel-1's clock tree) tried the
+rounds first. Its routed database had one hold miss at FF (-2.13 ps on the
+port path to ``u_input/sample_valid``). Round 1 had read sign-off's view after
+138 s, and its edits, every endpoint under the 8 ps margin, were globally
+routed after 212 s::
+
+   func round1_before: setup SS 10.33 ps (0 misses), hold FF -2.13 ps (1 misses), clock-pin slew TT 54.91 ps (0 over)
+   [INFO RSZ-0032] Inserted 77 hold buffers.
+   func round1_repaired: setup SS 10.33 ps (0 misses), hold FF 8.01 ps (0 misses), clock-pin slew TT 54.91 ps (0 over)
+   ECO: 77 cells added, 0 removed, 0 resized, 0 swapped in flavour, 0 moved, 77 rewired; 154 nets rerouted
+
+Its detailed route took 28.4 GB at the peak. After 22 minutes and two
+passes (166, then 98 violations) it stopped with ``DRT-1231`` on
+``u_engine/u_multiply1/_10814_/B``, a pin that the ECO had not touched, and
+the stage began a second attempt with that net's wires removed as well. We
+stopped the run there, so the retry, round 2 and the final judgement were
+not seen in val-1. The miss itself led to the port-path margin
+(``hold_correlation.rst``), so that the routed database should need no ECO.
