@@ -4,14 +4,15 @@
 # the hand-off views, and each one is tighter than sign-off's. On run rel-1,
 # hold slack at FF came out up to 11 ps worse once extracted than at global
 # route on scan inputs, and up to 8.5 ps worse (99th percentile) on other
-# data pins. Most of that error is in the clock arrivals of the gated trees
-# against the free tree (runs/hold_correlation.rst).
+# data pins, and on route-2 up to 21.8 ps on one scan input. Most of that
+# error is in the clock arrivals of the gated trees against the free tree
+# (runs/hold_correlation.rst).
 
 # Repair margins (ps) at global route, for every endpoint, for scan inputs
 # and for paths from data input ports
 set hold_margin_placed 5
 set hold_margin_routed 8
-set scan_hold_margin_routed 14
+set scan_hold_margin_routed 24
 set port_hold_margin_routed 16
 
 # A minimum delay to a register pin, or from an input port, adds its value to
