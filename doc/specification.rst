@@ -565,7 +565,7 @@ the same time, and no SRAM pin loads a register leaf.
 Once the tree is built, the scan chains are re-stitched leaf by leaf (see
 Test structures), and hold is repaired only from then on, in the functional
 mode and then in the shift mode. The margins are 5 ps after the tree and
-8 ps at global routing. Scan inputs get 6 ps more and paths from data
+8 ps at global routing. Scan inputs get 16 ps more and paths from data
 input ports 8 ps more, at both steps. They
 come from the error between the flow's view at global routing and sign-off's
 extracted view, measured endpoint by endpoint on run rel-1: global routing

@@ -104,9 +104,11 @@ We chose the margin. ``flow/hold_margins.tcl`` is read only by the repair
 stages after the tree and at global route, and is marked there as
 flow-only. It raises the margin at global route from 5 to 8 ps, which covers
 the 1st percentile of the data-input error on rel-1, and gives scan inputs
-14 ps. That covers the worst scan-input error on rel-1 outside the ECO's
-endpoints (11.1 ps) and the 1st percentile on route-2 (13.5 ps), but not
-route-2's five worst scan inputs (14.1 to 21.8 ps). The extra 6 ps on scan inputs is a ``set_min_delay`` on
+24 ps, which covers the worst scan-input error of both runs (21.8 ps on
+route-2) with 2 ps to spare. A first setting of 14 ps, which covered rel-1's
+worst scan input outside the ECO's endpoints (11.1 ps) and route-2's 1st
+percentile (13.5 ps), left exactly that endpoint missing in run val-2 (see
+below). The extra 16 ps on scan inputs is a ``set_min_delay`` on
 every SI pin, which OpenSTA adds to that pin's hold check, so the
 constraint is tighter than sign-off's and never looser. Run val-1 (commit ``ddd3b87``, resumed from rel-1's clock tree) routed
 with these margins and had one hold miss at FF before its ECO, on a port
@@ -119,8 +121,17 @@ Port inputs have the largest error of all (p5 of -14 ps on both runs),
 because the port budget counts from a reference register whose clock
 arrival moves with the tree estimate. Paths from data input ports therefore
 get 16 ps at global route, again as a flow-only ``set_min_delay`` (commit
-``7d35c0d``), and the clocks and resets are left out. The tail beyond the
-margins is left to the ECO stage, which
+``7d35c0d``), and the clocks and resets are left out.
+
+Run val-2 (commit ``7d35c0d``, resumed from rel-1's clock tree) had the port
+margin and 14 ps on scan inputs. Its one miss before the ECO was the
+endpoint with the largest error on route-2::
+
+   func round1_before: setup SS 12.06 ps (0 misses), hold FF -3.10 ps (1 misses), clock-pin slew TT 49.83 ps (0 over)
+   u_input/forward_data[8]$_DFFE_PP_/SI (SDFHx1_ASAP7_75t_L)  227.75  224.65   -3.10 (VIOLATED)
+
+so the scan-input margin became 24 ps (commit ``ffb3e8f``). The tail beyond
+the margins is left to the ECO stage, which
 judges on extracted parasitics and now repairs a second time if a miss is
 left (``eco_stage.rst``).
 
