@@ -166,3 +166,15 @@ the stage began a second attempt with that net's wires removed as well. We
 stopped the run there, so the retry, round 2 and the final judgement were
 not seen in val-1. The miss itself led to the port-path margin
 (``hold_correlation.rst``), so that the routed database should need no ECO.
+
+Run val-2 (commit ``7d35c0d``) met the same end. Its routed database had one
+miss (-3.10 ps on ``u_input/forward_data[8]`` SI), round 1 added 69 hold
+buffers and rerouted 138 nets, and after two passes (159, then 111
+violations, 9 minutes each, 28.3 GB at the peak) the router stopped with
+``DRT-1231`` on ``u_engine/u_multiply0/_07088_/A``, again a pin that the ECO
+had not touched. We stopped val-2 during the retry, to keep the machine free
+for the release run's own detailed route, so the retry has still not been
+seen to finish. Both stops came after the second pass on a pin of the
+engine's multipliers. The stage repairs every endpoint under its margin (69
+and 77 of them), although only one missed, so a smaller edit is the first
+thing to try: repair only the endpoints that miss, to the margin.
