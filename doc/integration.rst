@@ -8,8 +8,16 @@ each. A slice is a flat ASAP7 hard macro with ten SRAM macros, clocked at
 the DAC serializer, takes loopback spectra from the capture path and is set
 up over AXI4-Lite.
 
-Every figure here carries the name of the run that made it: ``route-1``, the
-first routed layout, or ``rel-1``, the release run.
+Every measured figure here is from the release run ``rel-1``, read from
+its final database and from sign-off's report on it. The script
+``scripts/integration_figures.py`` prints all of them from a run's build
+folder, one per line, and stops with an error if a file or a figure is
+missing::
+
+   python3 scripts/integration_figures.py BUILD RUN
+
+where ``BUILD`` is the folder that holds the run's ``flow`` and ``signoff``
+results and ``RUN`` is the name printed with the figures.
 
 Outline
 -------
@@ -18,16 +26,18 @@ The core is four times as wide as it is tall and was sized for the
 synthesized area at 53% utilization. The specification caps the die at
 28,202 um2.
 
-==========================  ===================================  =======
-Quantity                    Value                                Run
-==========================  ===================================  =======
-Die                         332.64 x 84.78 um (28,201 um2)       route-1
-Core                        330.48 x 82.62 um, 1.08 um inside    route-1
+==========================  =======================================  =======
+Quantity                    Value                                    Run
+==========================  =======================================  =======
+Die                         332.64 x 84.78 um (28,201 um2)           rel-1
+Core                        330.48 x 82.62 um, 1.08 um inside        rel-1
                             the die on every side
-Cells                       86,182, fill not counted             route-1
-Utilization                 59.3% of the core, fill not counted  route-1
-SRAM macros                 10, 4,707 um2                        route-1
-==========================  ===================================  =======
+Cells                       77,558, without taps, decaps and         rel-1
+                            fillers
+Utilization                 57.2% of the core, taps and macros       rel-1
+                            counted, decaps and fillers not
+SRAM macros                 10, 4,707 um2                            rel-1
+==========================  =======================================  =======
 
 The block is placed with its long edges north and south. Each edge faces one
 neighbour, and the data flows west to east inside.
@@ -49,9 +59,9 @@ Pins
 Positions are pin centres in um from the lower left corner of the die, x
 along the north and south edges and y along the east and west edges. Bit 0 of a
 bus is at the first position. Every pin sits on a 48 nm routing track, so
-single steps differ from the mean pitch by up to 48 nm. A pin is 24 nm wide
-and reaches 192 nm into the die. These positions were read from the routed
-database of ``route-1``.
+single steps differ from the mean pitch by up to 42 nm. A pin is 24 nm wide
+and reaches 192 nm into the die. These positions were read from the final
+database of ``rel-1``.
 
 ======  =====  ===========================================  ========  ========  ==========
 Edge    Layer  Pins, in order                               First     Last      Mean pitch
@@ -104,25 +114,30 @@ pins, and whatever skew the chip's tree leaves there comes out of the clock
 uncertainty (27 ps for setup, 8 ps for hold).
 
 Inside, the block balances its own two trees. ``aclk`` reaches only 210
-registers in ``route-1``, so delay buffers go in ahead of its root until its mean register
-latency at the slow corner is within 12 ps of ``clk``'s. Run ``route-1`` needed
-eight ``BUFx4``. The mean latencies from each pin to its registers, as
-sign-off measured them on the routed layout, are:
+registers in ``rel-1``, so during clock tree synthesis delay buffers go in
+ahead of its root until the estimated mean register latency at the slow
+corner is no more than 12 ps short of ``clk``'s. Run ``rel-1`` needed eight
+``BUFx4``. The mean latencies from each pin to its registers, as sign-off
+measured them on the routed layout, are the same in both modes:
 
 ======  ===================  ====================  =======
 Corner  ``clk`` mean (ps)    ``aclk`` mean (ps)    Run
 ======  ===================  ====================  =======
-SS      334.0                335.6                 route-1
-TT      251.6                252.4                 route-1
-FF      205.3                203.4                 route-1
+SS      311.0                329.9                 rel-1
+TT      232.3                247.6                 rel-1
+FF      188.1                199.5                 rel-1
 ======  ===================  ====================  =======
+
+On the routed layout, sign-off measured ``aclk``'s mean 18.9 ps later than
+``clk``'s at SS. It times the paths between the two clocks with these
+arrivals.
 
 The port budgets below count from these mean arrivals. The chip's tree must
 therefore treat each clock pin as a sink with the block's insertion delay
 behind it, so that the slice's registers and the neighbours' registers see
 the same edge together. The registers beside the pins are close to the mean.
-At SS in ``route-1`` the ``clk`` port registers were within 30.1 ps of the
-mean and the ``aclk`` ones within 8.3 ps.
+At SS in ``rel-1`` the ``clk`` port registers were within 36.4 ps of the
+mean and the ``aclk`` ones within 8.0 ps.
 
 The common start pulse
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -131,7 +146,7 @@ A stream starts with a one-cycle pulse on ``smp_start``. The latency from
 that pulse to the first DAC sample of a frame is one constant for every
 frame, reset and slice, because it counts from the pulse and nothing in
 between waits. With the built lane count it is 4,544 ``clk`` cycles, which
-the bench measured in the sign-off of ``route-1``. The pulse must reach all
+the bench measured in the sign-off of ``rel-1``. The pulse must reach all
 sixteen slices in the same ``clk`` cycle, so that the 64 channels leave the
 DACs in step. Where the
 chip pipelines the pulse on its way from the playback engine, every branch
@@ -207,10 +222,11 @@ Power
 -----
 
 The block has one supply domain, ``VDD`` and ``VSS``, with its supply pins on
-its M9 straps. There are 15 ``VDD`` straps at x = 8.28 + 21.6k um (k = 0 to
-14) and 16 ``VSS`` straps at x = 5.08 + 21.6k um (k = 0 to 15), each 1.6 um
-wide and running the height of the core, from y = 1.07 to 83.71 um. The
-chip's grid connects to every one of them on M9.
+its M9 straps. In ``rel-1`` there are 15 ``VDD`` straps centred at
+x = 8.28 + 21.6k um (k = 0 to 14) and 16 ``VSS`` straps centred at
+x = 5.08 + 21.6k um (k = 0 to 15), each 1.6 um wide and running the height of
+the core, from y = 1.07 to 83.71 um. The chip's grid connects to every one
+of them on M9.
 
 =====  ==========  ==========  ==========  ==================================================
 Layer  Direction   Width (um)  Pitch (um)  Use
@@ -220,8 +236,9 @@ M2     horizontal  0.018       0.54        rails along the cell rows
 M5     vertical    0.12        5.4         straps, crossing the SRAMs' M4 supply pins
 M6     horizontal  0.288       5.4         straps
 M7     vertical    0.544       10.8        straps joining M6 to M8
-M8     horizontal  1.6         21.6        power only, ``VDD`` at y = 8.28 + 21.6k um and
-                                           ``VSS`` at y = 5.08 + 21.6k um (k = 0 to 3)
+M8     horizontal  1.6         21.6        power only, ``VDD`` centred at
+                                           y = 8.28 + 21.6k um and ``VSS`` at
+                                           y = 5.08 + 21.6k um (k = 0 to 3)
 M9     vertical    1.6         21.6        power only, the supply pins
 =====  ==========  ==========  ==========  ==================================================
 
@@ -236,16 +253,18 @@ figures.
 ==========================  ===============================  =======
 Figure                      Value                            Run
 ==========================  ===============================  =======
-Power                       80.4 mW                          route-1
-Clock network power         7.7 mW                           route-1
-Leakage power               1.5 mW                           route-1
-IR drop on ``VDD``          2.04% (14.3 mV)                  route-1
-IR drop on ``VSS``          1.95% (13.7 mV)                  route-1
+Power                       79.4 mW                          rel-1
+Clock network power         7.7 mW                           rel-1
+Leakage power               1.5 mW                           rel-1
+IR drop on ``VDD``          2.04% (14.3 mV)                  rel-1
+IR drop on ``VSS``          1.97% (13.8 mV)                  rel-1
 ==========================  ===============================  =======
 
 The specification allows 3% on each rail. The worst drop on both rails is at
-the engine's register file, at (87.3, 75.5) um. For power and IR drop,
-sign-off adds the specification's assumed power to every SRAM instance:
+the engine's register file, at (87.3, 75.4) um on ``VDD`` and (87.3, 74.6) um
+on ``VSS``. For power and IR drop, sign-off adds the specification's assumed
+power to every SRAM instance, on top of what the macros' Liberty views give.
+In ``rel-1`` that comes to 18.4 mW:
 
 ======================  =========  =======================================================
 Macro                   Power      Instances
@@ -259,10 +278,10 @@ Macro                   Power      Instances
 Routing over the block
 ----------------------
 
-The block routes its signals on M2 to M7, with the clock trees on M4 to M7.
-Over the block, M8 and M9 carry power only, and signals of the top must stay
-off M1 to M7 over it. Sign-off's routing check of ``route-1`` found no
-signal wire above M7.
+The block routes its signals on M2 to M7. Its clock nets use M2 to M6 in
+``rel-1``. Over the block, M8 and M9 carry power only, and signals of the top
+must stay off M1 to M7 over it. Sign-off's routing check of ``rel-1`` found
+no signal net above M7.
 
 Scan
 ----
@@ -270,15 +289,16 @@ Scan
 Full scan uses eight chains. Chains 0 to 6 hold the ``clk`` flip-flops and
 chain 7 the ``aclk`` ones, and chain n runs from ``scan_in[n]`` to
 ``scan_out[n]``. Only the four reset synchronizer flops stay out of the
-chains. Every scan flop inverts at its stage, and with an even length each
-chain passes its data through unchanged.
+chains. Every scan flop inverts at its stage, so a chain of even length
+passes its data through unchanged and one of odd length inverts it.
 
-=========  ========  ==============  =======
-Chains     Clock     Flops a chain   Run
-=========  ========  ==============  =======
-0 to 6     ``clk``   1,372           route-1
-7          ``aclk``  208             route-1
-=========  ========  ==============  =======
+==========  ========  ==============  ==========  =======
+Chains      Clock     Flops a chain   Data out    Run
+==========  ========  ==============  ==========  =======
+0, 2, 4     ``clk``   1,370           unchanged   rel-1
+1, 3, 5, 6  ``clk``   1,371           inverted    rel-1
+7           ``aclk``  208             unchanged   rel-1
+==========  ========  ==============  ==========  =======
 
 Both clocks shift at 100 MHz (10 ns). In functional mode ``scan_en`` is held
 at 0. In shift mode it is a timed input with a 3 ns budget against both
@@ -291,30 +311,29 @@ so the test patterns must be generated from the netlist of the release run.
 Timing models and figures
 -------------------------
 
-The Liberty models cover the functional mode at three corners: SS (0.63 V,
-100 C), TT and FF. The standard cells have views at each corner, with 5%
-on-chip variation. The SRAMs have typical views only, which stand in at
-every corner with twice the cells' derate (10%), so sign-off's figures for
-paths through an SRAM are estimates. No data port reaches an SRAM without a
-register between, so the port arcs of the models do not rest on the SRAM
-views. The models hold nominal delays, without on-chip variation, clock
-uncertainty or port drivers, because ``write_timing_model`` leaves derates
-out. On the port paths the block's own variation comes to 20 to 28 ps at SS
-and 13 to 17 ps at FF, which the chip must add as a margin. The kit has one
-set of extraction rules, so the three corners share one set of parasitics.
+The Liberty models cover the functional and the scan mode at three corners:
+SS (0.63 V, 100 C), TT and FF. The standard cells have views at each corner,
+with 5% on-chip variation. The SRAMs have typical views only, which stand in
+at every corner with twice the cells' derate (10%), so sign-off's figures
+for paths through an SRAM are estimates. No data port reaches an SRAM
+without a register between, so the port arcs of the models do not rest on
+the SRAM views. The models carry the block's own on-chip variation but
+neither clock uncertainty nor port drivers, which the chip's own analysis
+supplies. The kit has one set of extraction rules, so the three corners
+share one set of parasitics.
 
-Sign-off timed each mode and corner of ``route-1`` in a session of its own,
+Sign-off timed each mode and corner of ``rel-1`` in a session of its own,
 with extracted parasitics. The worst slacks were:
 
 =====  ======  ================  ===============  =======
 Mode   Corner  Setup WNS (ps)    Hold WNS (ps)    Run
 =====  ======  ================  ===============  =======
-func   SS      -0.5              +4.7             route-1
-func   TT      +113.6            +4.4             route-1
-func   FF      +170.1            -0.9             route-1
-shift  SS      +846.5            +4.7             route-1
-shift  TT      +860.1            +4.4             route-1
-shift  FF      +867.3            -0.9             route-1
+func   SS      +14.2             +15.7            rel-1
+func   TT      +130.8            +7.5             rel-1
+func   FF      +177.9            -3.1             rel-1
+shift  SS      +843.0            +15.7            rel-1
+shift  TT      +858.0            +7.5             rel-1
+shift  FF      +867.1            -3.1             rel-1
 =====  ======  ================  ===============  =======
 
 Hand-off views
@@ -349,7 +368,7 @@ The two Liberty files of a mode and corner are read as a pair, for example
 xpc_func_SS_min.lib``. Both carry the block's own on-chip variation, so the
 chip must not derate the ``xpc`` cell again.
 
-DRC and LVS of ``route-1`` took the SRAMs as black boxes with their LEF
+DRC and LVS of ``rel-1`` took the SRAMs as black boxes with their LEF
 pins. The kit has no LVS deck, so the check traced the metal and vias to the
 cells' pins and extracted no devices.
 
@@ -365,11 +384,6 @@ The block is not signed off. Sign-off of the release run ``rel-1`` (commit
 
 Every other sign-off item passes on ``rel-1``: setup +14.2 ps at SS, hold at
 TT and SS, clock-pin slew 54.3 ps at TT, electrical limits, the RTL proof,
-DRC and LVS. The figures above this section are from ``route-1`` where they
-say so. ``rel-1`` differs from it in the flow: the shift mode times
-``scan_en`` with its 3 ns budget, the chains are re-ordered on the clock tree,
-each SRAM clock has a leaf buffer of its own, the north macros sit inside
-the core, and an ECO stage repairs hold on the routed layout. Its layout
-has 77,558 cells without fill at 57.2% utilization, 79.4 mW at TT on the
-workload and 2.04% static IR drop (``rel-1``, estimates where they rest on the
-SRAM views).
+DRC and LVS. The run's verdict also counted four rows of its pending list
+that had nothing under them any more (hold at TT and the ``scan_en`` slew at
+SS, each in both modes). Those rows have since been removed.
