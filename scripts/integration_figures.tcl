@@ -12,30 +12,12 @@ proc box_of {box} {
     return [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
 }
 
-proc master_of {inst} {
-    return [[$inst getMaster] getName]
-}
-
-proc is_repeater {inst} {
-    return [regexp {^(BUF|HB|INV|CKINV)} [master_of $inst]]
-}
-
-proc is_inverter {inst} {
-    return [regexp {^(INV|CKINV)} [master_of $inst]]
-}
+source scripts/netlist_walk.tcl
 
 proc is_register {inst} {
     return [regexp {^(SDF|DFF|DHL|DLL)} [master_of $inst]]
 }
 
-proc output_net {inst} {
-    foreach iterm [$inst getITerms] {
-        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
-            return [$iterm getNet]
-        }
-    }
-    return NULL
-}
 
 # Outline
 record dbu [$block getDbUnitsPerMicron]
@@ -126,8 +108,8 @@ foreach port {clk aclk} {
             } elseif {[[$inst getMaster] isBlock]} {
                 incr macros
             } elseif {[is_repeater $inst] || ([string match ICG* [master_of $inst]] && $pin eq "CLK")} {
-                if {[output_net $inst] ne "NULL"} {
-                    lappend queue [output_net $inst]
+                if {[driven_net $inst] ne "NULL"} {
+                    lappend queue [driven_net $inst]
                 }
             }
         }
@@ -161,8 +143,8 @@ proc chain_loads {net inverters} {
     foreach iterm [$net getITerms] {
         if {![$iterm isInputSignal]} continue
         set inst [$iterm getInst]
-        if {[is_repeater $inst] && [output_net $inst] ne "NULL"} {
-            lappend found {*}[chain_loads [output_net $inst] [expr {$inverters + [is_inverter $inst]}]]
+        if {[is_repeater $inst] && [driven_net $inst] ne "NULL"} {
+            lappend found {*}[chain_loads [driven_net $inst] [expr {$inverters + [is_inverter $inst]}]]
         } elseif {[[$iterm getMTerm] getName] eq "SI"} {
             lappend found [list flop $inst $inverters]
         }

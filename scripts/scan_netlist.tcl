@@ -41,26 +41,7 @@ proc error_line {text} {
     puts "scan_netlist: $text"
 }
 
-proc master_of {inst} {
-    return [[$inst getMaster] getName]
-}
-
-proc is_repeater {inst} {
-    return [regexp {^(BUF|HB|INV|CKINV)} [master_of $inst]]
-}
-
-proc is_inverter {inst} {
-    return [regexp {^(INV|CKINV)} [master_of $inst]]
-}
-
-proc driven_net {inst} {
-    foreach iterm [$inst getITerms] {
-        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
-            return [$iterm getNet]
-        }
-    }
-    return NULL
-}
+source scripts/netlist_walk.tcl
 
 # Scan ports and pins that a net reaches through repeaters, each as
 # {object inverters}
