@@ -1,5 +1,132 @@
+Releases
+========
+
+Release 1.1
+-----------
+
+This is release 1.1 of the ``xpc`` slice, commit ``9d03417``. Its layout is
+the one that run ``rel-2`` built: ``make signoff NUM_CORES=8`` from a clean
+clone of commit ``ffb3e8f``, uninterrupted, in 1 h 51 min with a peak of
+26.6 GB. The release commit differs from ``ffb3e8f`` only in ``views/``,
+``signoff/pending`` and ``runs/signoff.csv``, which are no input of any flow
+stage. Later commits add records and documents only.
+
+Verdict
+~~~~~~~
+
+The block signs off. ``signoff run signoff/xpc.toml --release`` on
+``rel-2``'s build at the release commit ends ``SIGNOFF PASS xpc: 29
+passed; not applicable: lock, frozen, antenna, levels, faults`` (14 min 24 s),
+with nothing pending. ``rel-2``'s own ``make signoff`` ended ``SIGNOFF FAIL`` on
+bookkeeping alone: its commit still held release 1.0's views and two pending
+rows for hold at FF, which the run met. Every design check passed in that
+run, and so did the project's own checks. A clean ``make signoff`` of the
+release commit itself has not been run.
+
+What changed since 1.0
+~~~~~~~~~~~~~~~~~~~~~~
+
+* Hold at FF is met on the routed database, without the ECO stage. The flow
+  repairs hold with margins sized from the error between its global-route
+  view and sign-off's extracted view, measured endpoint by endpoint on
+  ``rel-1`` and ``route-2`` (``runs/hold_correlation.rst``): 8 ps on every
+  endpoint, 16 ps from data input ports and 24 ps on scan inputs, the last
+  two as flow-only minimum delays.
+* The ECO stage repairs in rounds, judges each round in a session of its
+  own and repairs once more if a miss is left (``runs/eco_stage.rst``). In
+  ``rel-2`` it found nothing to fix.
+* The Liberty models carry the block's OCV derates, as a ``-max`` and a
+  ``-min`` file for each mode and corner, and the shift mode has models of
+  its own (``runs/handoff_views.rst``).
+* The LEF, the twelve Liberty files and the six stand-alone SDCs are
+  committed under ``views/`` and checked by every sign-off run.
+* The integration notes take every figure from ``rel-2``.
+
+Views delivered
+~~~~~~~~~~~~~~~
+
+``make handoff`` writes every view into ``build/handoff/`` and reads each one
+back. On ``rel-2``'s layout every read-back passed, in 14 min 14 s on 8
+threads. The small views are committed under ``views/``. The others are
+identified by their SHA-256 digests:
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - File
+     - SHA-256
+   * - GDS, with the SRAMs as empty abstracts
+     - ``xpc.gds``
+     - ``284d612d6db4868b44285eb1cea8427fcf381b2bf019404cff51d15543001ae9``
+   * - Netlist without fill
+     - ``xpc.v``
+     - ``a356164735373fa891374c6712b621e6e593cb07ce0fc9974d9d268273b67ae1``
+   * - Netlist with supply pins
+     - ``xpc.pg.v``
+     - ``849eb53a569c5be9f051a82985d6c58441ba057fad53e19f9a358955b040f19a``
+   * - Parasitics, one extraction for all corners
+     - ``xpc.spef``
+     - ``1749f61ae52b717f5d2e362f8a595375a51b45b9abce2aab985f85d086960b6e``
+   * - LEF abstract
+     - ``views/xpc.lef``
+     - committed
+   * - Liberty, both modes, SS, TT and FF, late and early
+     - ``views/xpc_func_SS.lib``, ``views/xpc_func_SS_min.lib`` and the others
+     - committed
+   * - Constraints, standing alone, both modes, SS, TT and FF
+     - ``views/xpc_func_SS.sdc`` and the others
+     - committed
+
+Figures
+~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - rel-2
+   * - Setup WNS, func, SS
+     - +11.3 ps
+   * - Hold WNS, FF, both modes
+     - +3.0 ps
+   * - Clock-pin slew, TT
+     - 49.8 ps (limit 60)
+   * - Cells, synthesis and placed
+     - 76,374 and 86,104 (9,558 hold buffers)
+   * - Utilization, routed
+     - 59.5% of a 330.48 x 82.62 um core
+   * - SLVT share
+     - 13.6%
+   * - Power at TT on the workload (estimate)
+     - 80.1 mW
+   * - Static IR drop (estimate)
+     - 2.04%
+   * - Latency, frame period
+     - 4,544 cycles, 1,024 cycles with one lane
+
+Open items
+~~~~~~~~~~
+
+* The margin on scan inputs puts hold buffers on all 9,802 of them, 8,676
+  buffers in all, although only the 243 steps between clock trees carry the
+  large error. A narrower margin was tried in run ``val-3`` but not routed to
+  the end (``runs/hold_buffers.rst``).
+* The ECO stage's detailed route goes over the whole block and takes 28 GB.
+  Its two trials in this release (``val-1``, ``val-2``) stopped with
+  ``DRT-1231`` on a pin that the ECO had not touched, and the retry that the
+  stage then makes was not seen to finish.
+* One lane is built, so a frame takes 1,024 cycles, the accepted end of the
+  requirement (512 planned with two lanes).
+* The cell count is about 66% above the estimate of 52,000.
+* Three control-logic mutants survive; what they change reaches no port
+  (``runs/mutants_directed.rst``).
+* The SRAMs have typical-only timing views and no layout. Power, IR drop and
+  every path through an SRAM are estimates, and the GDS holds the SRAMs as
+  empty abstracts.
+
 Release 1.0
-===========
+-----------
 
 This is release 1.0 of the ``xpc`` slice, built from commit ``75244da``.
 Run ``rel-1`` made it: ``make signoff`` from a clean checkout of that commit
@@ -8,7 +135,7 @@ final layout. The later commits add only the records and documents of that
 run.
 
 Verdict
--------
+~~~~~~~
 
 The block is not signed off. Sign-off on ``rel-1`` ended ``SIGNOFF FAIL``
 with one real miss: hold at FF is 3.1 ps short on one scan input
@@ -19,7 +146,7 @@ was not run, because the block did not pass. The release goes out from this
 routed database with the item in ``signoff/pending``.
 
 Views delivered
----------------
+~~~~~~~~~~~~~~~
 
 ``make handoff`` writes these into ``build/handoff/`` and reads each one back
 (every read-back passed on ``rel-1``, in 9 min 48 s). They are built, not committed.
@@ -49,7 +176,7 @@ The specification (``doc/specification.rst``), the interface
 the reference model (``model/``, ``make model``) are part of the release.
 
 Figures
--------
+~~~~~~~
 
 .. list-table::
    :header-rows: 1
@@ -76,7 +203,7 @@ Figures
      - 4,544 cycles, 1,024 cycles with one lane
 
 Open items
-----------
+~~~~~~~~~~
 
 * Hold at FF on one scan input, -3.1 ps in both modes. Four runs missed hold
   at FF on scan inputs after different fixes (``runs/hold_buffers.rst``,

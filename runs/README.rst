@@ -98,6 +98,42 @@ Records of the runs that decided something are beside this table.
      - 0 router violations, sign-off DRC and LVS pass
      - 57.2% of 27,304 (core)
      - release_run.rst, eco_stage.rst
+   * - val-1
+     - routed from rel-1's clock tree with margins sized from the hold correlation (stopped in its ECO)
+     - +10.3 (ECO judge, func SS)
+     - 0
+     - -2.1 at FF on one port input, before the ECO
+     - 0
+     - 0 router violations
+     - not recorded
+     - hold_correlation.rst, eco_stage.rst
+   * - val-2
+     - as val-1 with the port-input margin (stopped in its ECO)
+     - +12.1 (ECO judge, func SS)
+     - 0
+     - -3.1 at FF on one scan input, before the ECO
+     - 0
+     - 0 router violations
+     - not recorded
+     - hold_correlation.rst, eco_stage.rst
+   * - rel-2
+     - release 1.1: make signoff from a clean clone, scan inputs at 24 ps, then --release and make handoff
+     - +11.3 (sign-off, func SS)
+     - 0
+     - +3.0 at FF, routed database met it without the ECO
+     - 0
+     - 0 router violations, sign-off DRC and LVS pass
+     - 59.5% of 27,304 (core)
+     - release_run.rst
+   * - val-3
+     - trial from rel-1's clock tree: the extra scan margin only on steps between clock trees (stopped in detailed route)
+     - +0.2 at global route
+     - 0
+     - +8.1 at FF at global route (flow's view)
+     - 0
+     - not finished
+     - not recorded
+     - hold_buffers.rst
 
 Mutants that survive the bench (sign-off's mutant check on the RTL of
 route-1, which passes its bar): 93 writes one word into the held slot right

@@ -14,7 +14,33 @@ models carry the block's own derates, the scan mode has models of its own and
 the small views are committed. We ran the new version on the final layout of
 ``rel-1`` (``HANDOFF=build/handoff_dev``, 4 threads), and views and
 read-backs together took 14 min 34 s. Figures below are of ``rel-1`` unless
-they say route-1.
+they say route-1 or rel-2.
+
+Release run rel-2
+-----------------
+
+The committed views come from run ``rel-2``. ``make signoff`` built them
+there (13.6 min inside the run), and ``make handoff NUM_CORES=8`` on the same
+layout built them again from the release commit and read every one back in
+14 min 14 s. Both builds gave the same SHA-256 for every view, and sign-off's
+``rebuilt`` check passed 19 of 19 against ``views/``::
+
+   check_gds: PASS
+   check_lef: PASS
+   check_lib: PASS for func at SS (490 port paths, tolerance 1.0 ps)
+   check_lib: PASS for shift at FF (492 port paths, tolerance 1.0 ps)
+   check_sdc: PASS for shift at FF
+   check_spef: PASS
+   check_netlist: PASS
+
+The largest difference between a model and the flat block with its derates
+was 0.001 ps in every mode and corner. At SS in the functional mode::
+
+   path   side port               nominal   derated     model     diff
+   input  max  lpb_valid           34.628     8.167     8.167    0.000
+   input  min  lpb_data[30]        67.903    49.217    49.217    0.000
+   output max  lpb_ready          221.205   196.753   196.753   -0.000
+   output min  dac_data[7]         87.891    68.798    68.798    0.000
 
 Views
 -----

@@ -73,14 +73,14 @@ Results
 Counts from ``scripts/report_hold_buffers.tcl``; hold repair of the tree
 stage from the repair log (``RSZ-0032``):
 
-==========================  ========  ========
-Figure                      base-1    route-2
-==========================  ========  ========
-hold buffers after the tree 7,489     897
-hold buffers at GRT         8,804     985
-setup WNS at GRT (slow)     -1.3 ps   +0.1 ps
-GRT wire length             582,511   564,138 um
-==========================  ========  ========
+============================  ========  ========
+Figure                        base-1    route-2
+============================  ========  ========
+hold buffers after the tree   7,489     897
+hold buffers at GRT           8,804     985
+setup WNS at GRT (slow)       -1.3 ps   +0.1 ps
+GRT wire length               582,511   564,138 um
+============================  ========  ========
 
 The scan-input count that is left is in the chains' later-leaf steps and at
 the chain heads, where the scan-in port's budget starts at the mean arrival.
@@ -88,3 +88,24 @@ The port class (384) comes from the port budgets, whose minimum input delay
 of 0 at the mean arrival leaves registers that sit late in the tree short of
 hold. Hold at FF in both modes on the final layout is in the sign-off record
 of route-2.
+
+Release 1.1: the scan-input margin
+----------------------------------
+
+The flow-only margin of 24 ps on every scan input (``hold_correlation.rst``)
+closed hold at FF in rel-2 without the ECO, and brought the count back up.
+rel-2's final layout holds 9,558 hold buffers, 8,676 of them on scan inputs
+(8,166 from the repair after the tree and 1,386 from global routing). Most
+scan steps stay within one leaf or one tree, where the error from global
+route to extraction is within 8 ps, but the margin puts buffers on all of
+them.
+
+Run val-3 tried the narrower form. It gives the extra 16 ps only to the scan
+inputs whose launching flop hangs on another clock tree (243 steps after the
+re-stitching), sets the margin once the chains are re-stitched, and keeps
+the port margin. Resumed from rel-1's clock tree, it inserted 1,024 hold
+buffers after the tree and 237 at global route, with 77,806 cells, setup at
++0.2 ps and hold at +8.1 ps in the flow's view at global route, and no
+overflow. We stopped it in its detailed route to keep memory for the release
+run's sign-off, so whether its routed database meets hold at FF is not
+known, and it is not in the flow. It is the next change to try.

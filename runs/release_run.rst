@@ -1,5 +1,103 @@
-Release run rel-1
-=================
+Release runs
+============
+
+Release run rel-2 (release 1.1)
+-------------------------------
+
+Run rel-2 is ``make signoff NUM_CORES=8 -k SIGNOFF_ARGS=--record`` in a fresh
+clone of commit ``ffb3e8f``, with its own empty build folder and nothing else
+running on the machine during its detailed route. It ran uninterrupted from
+02:41 to 04:32 UTC.
+
+================================  ==============================
+Wall time, make signoff           1 h 51 min on 8 threads
+Stages, synthesis to GDS          78.5 min (detailed route 39.0 min, ECO 3.6 min)
+Hand-off views inside make        13.6 min
+Sign-off and own checks           the remaining 19 min
+Peak memory                       26.6 GB, in the detailed route
+================================  ==============================
+
+Stage times (s)::
+
+   synth 176, floorplan 17, place_global 638, place_detail 50, place_repair 50,
+   cts 39, cts_repair 411, cts_shift 69, route_global 675, route_detail 2340,
+   eco 214, finish 17, gds 15
+
+The routed database met hold at FF in both modes, so the ECO stage judged
+it and wrote it through unchanged::
+
+   func round1_before: setup SS 11.34 ps (0 misses), hold FF 3.02 ps (0 misses), clock-pin slew TT 49.76 ps (0 over)
+   shift round1_before: setup SS 842.92 ps (0 misses), hold FF 3.02 ps (0 misses), clock-pin slew TT 49.76 ps (0 over)
+   ECO: nothing to fix, build/flow/5_3_eco_1.odb is build/flow/5_2_route.odb unchanged
+   round1: 214.14 s, peak 2789796 kB
+
+Sign-off of the run passed every design check and failed on bookkeeping::
+
+   FAIL  rebuilt      1 of 19 items passed
+   FAIL  slack        36 of 38 items passed
+           fail pending/hold/func/FF: nothing fails under the pending row xpc:slack:hold/func/FF: remove the row
+           fail pending/hold/shift/FF: nothing fails under the pending row xpc:slack:hold/shift/FF: remove the row
+   SIGNOFF FAIL xpc (not signed off): 26 passed; failed: slack, rebuilt; not applicable: lock, frozen, antenna, levels, faults, record
+
+The commit that the run built still held the views of rel-1 under ``views/``
+and the two pending rows for hold at FF, which the run then met. The
+release commit ``9d03417`` adds the views that rel-2 built, empties
+``signoff/pending`` and takes rel-2's ``runs/signoff.csv``, and changes no
+stage input. On rel-2's build at that commit, ``signoff run
+signoff/xpc.toml --release`` passes (below). A second clean ``make signoff``
+of the release commit itself has not been run, since it takes the same
+1 h 51 min. The lock comparison reads as not applicable in a clone, and
+``signoff lock`` in the working checkout gives ``LOCK PASS``.
+
+Own checks, all passing: scan shift of the eight chains (1,370 or 1,371
+flops, and 208), four-state reset, lane-path bound (16 cycles), random-start
+resets (50 of 50, and the negative runs fail as they should), outline
+(59.5%), SLVT share (13.6%), control fan-out (at most 22 sinks) and
+floorplan with scan.
+
+Release check
+~~~~~~~~~~~~~
+
+On rel-2's build, brought to the release commit ``9d03417``, ``signoff run
+signoff/xpc.toml -j 8 --release`` took 14 min 24 s (9.2 GB at the peak)::
+
+   PASS  rebuilt      19 of 19 items passed, 1 s
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF PASS xpc: 29 passed; not applicable: lock, frozen, antenna, levels, faults
+
+``lock`` is not applicable in a clone, ``antenna`` because the kit has no
+antenna rules, ``levels`` because no macro is a hardened block, and
+``frozen`` and ``faults`` because the configuration lists none. ``make
+handoff NUM_CORES=8`` on the same layout passed every read-back in
+14 min 14 s (``handoff_views.rst``).
+
+The price of the scan-input margin is in the cell count. The repair after
+the tree inserted 8,166 hold buffers and global routing 1,386, and the final
+layout holds 9,558, of which 8,676 delay scan inputs
+(``scripts/report_hold_buffers.tcl``). rel-1 had 1,014. The margin applies to
+every scan input, while only the steps from one clock tree to another carry
+the large error (``hold_buffers.rst``).
+
+=============================  =========  =========
+Figure (sign-off)              rel-1      rel-2
+=============================  =========  =========
+placed cells                   77,558     86,104
+cell area (um2)                10,791     11,414
+utilization                    57.2%      59.5%
+wire length (um)               438,536    442,461
+hold buffers                   1,014      9,558
+setup WNS, func SS             +14.2 ps   +11.3 ps
+hold WNS, FF                   -3.1 ps    +3.0 ps
+hold misses, FF                1          0
+hold WNS, TT                   +7.5 ps    +10.7 ps
+clock-pin slew, TT             54.3 ps    49.8 ps
+SLVT share                     15.1%      13.6%
+power                          79.4 mW    80.1 mW
+IR drop                        2.04%      2.04%
+=============================  =========  =========
+
+Release run rel-1 (release 1.0)
+-------------------------------
 
 Run rel-1 is ``make signoff NUM_CORES=8 -k SIGNOFF_ARGS=--record`` in a fresh
 clone, then ``make handoff`` on its final layout. Its layout is what commit
@@ -10,7 +108,7 @@ script, and ``make signoff`` resumed: every stage before the ECO reported
 ``inputs unchanged``.
 
 Times and memory
-----------------
+~~~~~~~~~~~~~~~~
 
 ================================  ==============================
 Stages, synthesis to GDS          98 min on 8 threads (detailed route 39 min, ECO 32 min)
@@ -24,7 +122,7 @@ on 29 endpoints, rerouted 60 nets and left one miss at -3.1 ps
 (``eco_stage.rst``).
 
 Sign-off
---------
+~~~~~~~~
 
 ::
 
@@ -54,7 +152,7 @@ GDS, LEF, Liberty at SS, TT and FF (1 ps), SDC for both modes at each corner,
 SPEF and netlists.
 
 Figures
--------
+~~~~~~~
 
 =============================  =========  =========  =========
 Figure (sign-off)              base-1     route-2    rel-1

@@ -8,35 +8,39 @@ each channel by a skew phasor and transforms back. An LMS unit adapts the
 matrices from loopback spectra. The block is a flat ASAP7 hard macro at
 1.125 GHz with ten SRAM macros.
 
-![routed layout](runs/final_rel1.png)
+![routed layout](runs/final_rel2.png)
 
-The picture is the final layout of run `rel-1`: signal wiring on M2 to M7 as
+The picture is the final layout of run `rel-2`: signal wiring on M2 to M7 as
 a heat map per layer, the power straps on M6 to M9 and the ten SRAM macros.
+
+The block signs off at its targets. Release 1.1 (commit `9d03417`) passes
+`signoff run signoff/xpc.toml --release` on the layout of run `rel-2`, an
+uninterrupted `make signoff` from a clean clone of commit `ffb3e8f`, and
+every hand-off read-back passes.
 
 ## Targets and results
 
-All figures come from run `rel-1`, `make signoff` from a clean checkout that
-builds commit `75244da` (resumed once after the ECO stage was killed for
-memory, see `runs/release_run.rst`), unless another run is named. Timing is sign-off's, on the routed layout with extracted parasitics,
-5% OCV and each mode and corner in a session of its own. Figures that rest on
-the SRAMs' typical-only views are estimates.
+All figures come from run `rel-2` (`runs/release_run.rst`) unless another run
+is named. Timing is sign-off's, on the routed layout with extracted
+parasitics, 5% OCV and each mode and corner in a session of its own. Figures
+that rest on the SRAMs' typical-only views are estimates.
 
 | Target | Requirement | Measured |
 |---|---|---|
-| Core clock | 889 ps at SS, 0.63 V, 100 C | setup WNS +14.2 ps in `func` at SS |
-| Hold | 8 ps uncertainty, also at FF | -3.1 ps at FF on one scan input in both modes (open); +7.5 ps at TT, +15.7 ps at SS |
-| Scan shift | 100 MHz | setup WNS +843.0 ps, hold as above |
-| Cells | about 52,000 | 76,374 after synthesis, 77,558 placed without fill (1,014 hold buffers) |
-| Outline | 4:1 at 53% starting utilization, die at most 28,202 um2 | die 332.64 x 84.78 um (28,201 um2), core 330.48 x 82.62 um, 57.2% routed |
+| Core clock | 889 ps at SS, 0.63 V, 100 C | setup WNS +11.3 ps in `func` at SS |
+| Hold | 8 ps uncertainty, also at FF | +3.0 ps at FF in both modes, +10.7 ps at TT, +16.6 ps at SS |
+| Scan shift | 100 MHz | setup WNS +842.9 ps, hold as above |
+| Cells | about 52,000 | 76,374 after synthesis, 86,104 placed without fill (9,558 hold buffers, 8,676 of them on scan inputs) |
+| Outline | 4:1 at 53% starting utilization, die at most 28,202 um2 | die 332.64 x 84.78 um (28,201 um2), core 330.48 x 82.62 um, 59.5% routed |
 | Throughput | 512 cycles a frame with two lanes, 1,024 accepted with one | 1,024 cycles a frame with one lane (52.7 MS/s per channel), bench `test=workload` |
 | Latency | one constant for every block, reset and slice | 4,544 cycles from the common start pulse in every frame of every run |
 | Lane path | at most 17 cycles | 16 cycles for every bin (`tests/run_bound_check.sh`) |
-| SLVT share | at most 32% of cells | 15.1% (`scripts/check_vt.tcl`) |
-| Control fan-out | at most 24 sinks a copy | at most 22 sinks (27 reset copies) (`scripts/check_fanout.tcl`) |
+| SLVT share | at most 32% of cells | 13.6% (`scripts/check_vt.tcl`) |
+| Control fan-out | at most 24 sinks a copy | at most 22 sinks (`scripts/check_fanout.tcl`) |
 | Signal layers | M2 to M7, M8 and M9 power only | sign-off's routing check passes |
-| Clock slew | 60 ps at TT on clock pins | 54.3 ps worst |
+| Clock slew | 60 ps at TT on clock pins | 49.8 ps worst |
 | IR drop | 3% per rail | 2.04% (static, with the specification's SRAM powers; an estimate) |
-| Power | | 79.4 mW at TT on the workload (an estimate, SRAM views typical only) |
+| Power | | 80.1 mW at TT on the workload (an estimate, SRAM views typical only) |
 | DRC, LVS | no class of error beyond a stock block's | pass, 0 router violations |
 | Function | bit-exact against the model | 10 bench runs on RTL and on the routed netlist (sign-off gatesim passes from three random starts and all ones), lines and branches 100% with 3 reasoned exclusions, mutants pass (3 control survivors, reasoned in `runs/mutants_directed.rst`) |
 | Resets | minimum length, alone and together, from random starts, in every cycle of a transfer | all bench runs from zeros, three random starts and all ones (`tests/run_random_start.sh`, 50 of 50) |
@@ -46,46 +50,55 @@ the SRAMs' typical-only views are estimates.
 
 ## What is signed off and what is open
 
-The block is not signed off. The release run `rel-1` ended `SIGNOFF FAIL`:
-every check passes except hold at FF, which misses by 3.1 ps on one scan input
-(`u_engine/u_span32/out_q[13]` on the engine's gated tree to
-`u_input/forward_data[8]` SI on the free tree), in both modes, and four
-pending rows of the run's own list that had nothing under them any more
-(hold at TT and the scan-enable slew, both met in `rel-1`) and are now
-removed. `signoff/pending` holds the one open item in both modes with its
-figure and cause. Four runs in a row missed hold at FF on scan inputs, each
-after a different fix (route-1 -0.9 ps, base-1 -5.2 ps, route-2 -8.7 ps,
-rel-1 -3.1 ps): the ECO stage repaired the last endpoint to +4.1 ps on
-global-route parasitics, and its rerouted net came out 7 ps slower once
-extracted (`runs/eco_stage.rst`). `signoff run --release` was not run,
-because the block did not pass.
+Everything that sign-off judges passes on the release commit and `rel-2`'s
+layout: setup and hold in both modes at every corner, clock slew and skew,
+port skew, electrical limits, crossings, constraints, RTL-to-netlist proof,
+equivalence, gate-level simulation from random starts, coverage, mutants,
+placement, macros, power grid, IR drop, routing, DRC and LVS (metal and via
+trace; the kit has no device deck), and the committed views against the
+ones the layout builds. `signoff/pending` has no rows. The project's own
+checks all pass.
 
-Everything else that sign-off judges passes on `rel-1`: setup in both modes
-at every corner, clock slew and skew, port skew, electrical limits,
-crossings, constraints, RTL-to-netlist proof, equivalence, gate-level
-simulation from random starts, coverage, mutants, placement, macros, power
-grid, IR drop, routing, DRC and LVS (metal and via trace; the kit has no
-device deck). The project's own checks all pass on it.
+`rel-2`'s own verdict was `SIGNOFF FAIL`, on bookkeeping alone: the commit
+it built still held release 1.0's views under `views/` and the two pending
+rows for hold at FF, which it met. The release commit adds its views, empties
+the pending list and takes its `runs/signoff.csv`, and changes no input of
+any flow stage. A clean `make signoff` of the release commit itself has not
+been run.
+
+Hold at FF had been missed by four runs in a row. `runs/hold_correlation.rst`
+traces the cause to the clock nets at global route, whose capacitance is
+estimated 1.3 to 1.46 times the extracted one, so a step from the engine's
+gated tree to the free tree loses about 11 ps (up to 21.8 ps) of hold by
+sign-off. The flow now repairs with margins sized from that error, marked
+flow-only: 8 ps on every endpoint, 16 ps from data input ports and 24 ps on
+scan inputs. The routed database then met hold without the ECO stage. The
+scan-input margin costs 8,676 hold buffers, since it reaches every scan input
+and not only the 243 steps between clock trees, and a narrower form was tried
+but not finished (`runs/hold_buffers.rst`).
 
 The RTL was frozen at commit `21f2662`. One change followed at `e7b4d57`,
 from sign-off's RTL-to-netlist proof: registers that synthesis renamed or
 dropped now keep their names, and the function is unchanged. Three
 control-logic mutants survive, because what they change reaches no output in
-any test the bench can make. The cell count is about 47% above the
+any test the bench can make. The cell count is about 66% above the
 requirements' estimate, because each 16-bit product costs about twice what
-the plan allowed and the products were split further to meet the clock.
+the plan allowed, the products were split further to meet the clock, and the
+scan inputs carry the hold buffers above.
 
 ## Hand-off views
 
 `make handoff` writes the views from the final layout into `build/handoff/`
-and reads each one back (`runs/handoff_views.rst`). Nothing it writes is
-committed.
+and reads each one back (`runs/handoff_views.rst`). The small views (LEF,
+Liberty and SDC) are committed under `views/`, and every sign-off run checks
+that they equal what the layout builds. The GDS, netlists and SPEF are
+given by their SHA-256 digests in `doc/release.rst`.
 
 | View | File | Read back by |
 |---|---|---|
 | GDS, as sign-off judged it (the SRAMs are empty abstracts in it, since the kit has no layout for them) | `xpc.gds` | KLayout: cells and SRAM instances against the final GDS and DEF |
 | LEF abstract: outline, signal pins on their edges, M9 supply pins, obstructions on M1 to M8 | `xpc.lef` | an empty OpenROAD database: pins, layers and size against the DEF |
-| Liberty of the functional mode at SS, TT and FF (nominal delays; SRAM views typical only) | `xpc_SS.lib`, `xpc_TT.lib`, `xpc_FF.lib` | OpenSTA: port paths against the block's own timing, 1 ps |
+| Liberty of the functional and the shift mode at SS, TT and FF, with the block's OCV derates: a `-max` file (late) and a `-min` file (early) for each (SRAM views typical only) | `xpc_func_SS.lib` with `xpc_func_SS_min.lib`, and the others | OpenSTA: every data port's setup and hold slack against the block's own derated timing, 1 ps |
 | Netlist without fill, and with supply pins for chip-level LVS | `xpc.v`, `xpc.pg.v` | structure against the final netlist |
 | SPEF (one extraction serves all three corners) | `xpc.spef` | OpenSTA: every loaded net annotated |
 | SDC for each mode and corner, standing alone with the clock arrivals as numbers | `xpc_func_SS.sdc` and the others | OpenSTA with the netlist: no warning, no unmatched object, same constraints as the flow's |
@@ -126,5 +139,6 @@ and the ASAP7 platform of ORFS.
 | `make synth`, `make floorplan`, `make place` | the flow up to each stage; a stage reruns when its inputs' content changes |
 | `make early` | `signoff run --early` on the placed database |
 | `make cts`, `make route-global`, `make route`, `make eco`, `make final` | the clock tree (functional and shift repair), global and detailed routing, the ECO on the routed database, and fill with DEF, netlist and GDS |
-| `make signoff` | the flow from a clean checkout to GDS, then `signoff run signoff/xpc.toml` and the project's own checks: scan shift, four-state reset, lane-path bound, random-start resets, outline and utilization, SLVT share, control fan-out, floorplan and scan (about 2 h in `rel-1` on 8 threads, stage and check times added up since that run was resumed once, 30.0 GB at the peak in the ECO stage) |
+| `make signoff` | the flow from a clean checkout to GDS, the hand-off views, then `signoff run signoff/xpc.toml` and the project's own checks: scan shift, four-state reset, lane-path bound, random-start resets, outline and utilization, SLVT share, control fan-out, floorplan and scan (1 h 51 min in `rel-2` on 8 threads, 26.6 GB at the peak in detailed routing) |
 | `make handoff` | the hand-off views and their read-backs, from the final layout |
+| `make views` | copies the small hand-off views into `views/`, after a change to the layout |
