@@ -4,7 +4,7 @@ Closure baseline (run base-1)
 We ran ``make signoff NUM_CORES=8 -k`` once, uninterrupted, from a fresh clone
 of commit ``3797b3a`` (the frozen RTL of route-1, the north-macro fix and the
 outline limit in the lock), under ``/usr/bin/time -v``. It is the starting
-point of the closure work. Three helper jobs shared the machine during the
+point of the closure work. Three other jobs shared the machine during the
 run, so the detailed route took longer than in route-1.
 
 ==========================  ===============================================

@@ -10,7 +10,7 @@ import subprocess
 import sys
 from collections import Counter, defaultdict
 
-HELPER = os.path.join(os.path.dirname(os.path.abspath(__file__)), "integration_figures.tcl")
+DATABASE_SCRIPT = os.path.join(os.path.dirname(os.path.abspath(__file__)), "integration_figures.tcl")
 OPENROAD_TIMEOUT_S = 1200
 MODES = ("func", "shift")
 CORNERS = ("SS", "TT", "FF")
@@ -99,16 +99,16 @@ class Report:
 def read_layout(odb):
     if not os.path.isfile(odb):
         raise FigureError(f"{odb}: no such file")
-    if not os.path.isfile(HELPER):
-        raise FigureError(f"{HELPER}: no such file")
-    command = ["openroad", "-no_init", "-no_splash", "-exit", "-threads", "4", HELPER]
+    if not os.path.isfile(DATABASE_SCRIPT):
+        raise FigureError(f"{DATABASE_SCRIPT}: no such file")
+    command = ["openroad", "-no_init", "-no_splash", "-exit", "-threads", "4", DATABASE_SCRIPT]
     try:
         result = subprocess.run(command, env=dict(os.environ, DB=odb), capture_output=True,
                                 text=True, timeout=OPENROAD_TIMEOUT_S)
     except FileNotFoundError:
         raise FigureError("openroad is not on the PATH")
     except subprocess.TimeoutExpired:
-        raise FigureError(f"{HELPER} took more than {OPENROAD_TIMEOUT_S} s on {odb}")
+        raise FigureError(f"{DATABASE_SCRIPT} took more than {OPENROAD_TIMEOUT_S} s on {odb}")
     records = defaultdict(list)
     for line in result.stdout.splitlines():
         fields = line.split("\t")
@@ -116,7 +116,7 @@ def read_layout(odb):
             records[fields[1]].append([field.replace("\\", "") for field in fields[2:]])
     if result.returncode != 0 or "end" not in records:
         tail = (result.stdout + result.stderr).strip().splitlines()[-5:]
-        raise FigureError(f"{HELPER} failed on {odb} (exit {result.returncode}): "
+        raise FigureError(f"{DATABASE_SCRIPT} failed on {odb} (exit {result.returncode}): "
                           + " | ".join(tail))
     return records
 
