@@ -93,11 +93,11 @@ $(BUILD)/4_1_cts.odb: $(BUILD)/3_place_repair.odb FORCE
 	@$(STAGE) cts $@ $< $(COMMON) flow/cts.tcl -- $(OPENROAD) flow/cts.tcl
 
 $(BUILD)/4_2_cts_func.odb: $(BUILD)/4_1_cts.odb FORCE
-	@$(STAGE) cts_repair $@ $< $(COMMON) flow/hold_margins.tcl flow/cts_repair.tcl flow/scan_restitch.tcl -- \
+	@$(STAGE) cts_repair $@ $< $(COMMON) flow/hold_margins.tcl flow/netlist_walk.tcl flow/clock_trees.tcl flow/cts_repair.tcl flow/scan_restitch.tcl -- \
 		$(OPENROAD) flow/cts_repair.tcl
 
 $(BUILD)/4_cts.odb: $(BUILD)/4_2_cts_func.odb FORCE
-	@$(STAGE) cts_shift $@ $< $(COMMON) flow/hold_margins.tcl flow/cts_shift.tcl -- \
+	@$(STAGE) cts_shift $@ $< $(COMMON) flow/hold_margins.tcl flow/netlist_walk.tcl flow/cts_shift.tcl -- \
 		$(OPENROAD) flow/cts_shift.tcl
 
 # Routing
@@ -105,7 +105,7 @@ $(BUILD)/4_cts.odb: $(BUILD)/4_2_cts_func.odb FORCE
 route-global: $(BUILD)/5_1_grt.odb
 
 $(BUILD)/5_1_grt.odb: $(BUILD)/4_cts.odb FORCE
-	@$(STAGE) route_global $@ $< $(COMMON) flow/hold_margins.tcl flow/route_global.tcl -- \
+	@$(STAGE) route_global $@ $< $(COMMON) flow/hold_margins.tcl flow/netlist_walk.tcl flow/global_route_rc.tcl flow/route_global.tcl -- \
 		$(OPENROAD) flow/route_global.tcl
 
 route: $(BUILD)/5_2_route.odb
@@ -124,7 +124,7 @@ $(BUILD)/5_2_route.odb: $(BUILD)/5_1_grt.odb FORCE
 eco: $(BUILD)/5_3_eco.odb
 
 $(BUILD)/5_3_eco.odb: $(BUILD)/5_2_route.odb FORCE
-	@$(STAGE) eco $@ $< $(SDC) flow/eco.sh flow/eco.tcl flow/eco_report.tcl -- \
+	@$(STAGE) eco $@ $< $(SDC) flow/global_route_rc.tcl flow/eco.sh flow/eco.tcl flow/eco_report.tcl -- \
 		bash flow/eco.sh $(NUM_CORES)
 
 # Fill and final views; KLayout streams the GDS from the DEF with the

@@ -1,35 +1,91 @@
 # Flow-only hold margins
 #
 # These constraints are read by the repair stages only, never by sign-off or
-# the hand-off views, and each one is tighter than sign-off's. On run rel-1,
-# hold slack at FF came out up to 11 ps worse once extracted than at global
-# route on scan inputs, and up to 8.5 ps worse (99th percentile) on other
-# data pins, and on route-2 up to 21.8 ps on one scan input. Most of that
-# error is in the clock arrivals of the gated trees against the free tree
-# (runs/hold_correlation.rst).
+# the hand-off views, and each one is tighter than sign-off's. With the
+# corrected global-route parasitics (flow/global_route_rc.tcl), hold slack at
+# FF on rel-2 came out up to 9.5 ps worse once extracted than at global route
+# (1st percentile, steps from a gated tree to the free tree) and up to 14 ps
+# worse on paths from input ports. The clock arrivals of the gated trees
+# still read later at global route than the free tree's, so scan steps from
+# one tree to another keep the largest margin, as on route-2, where one such
+# step lost 21.8 ps (runs/hold_correlation.rst).
 
-# Repair margins (ps) at global route, for every endpoint, for scan inputs
-# and for paths from data input ports
+# Repair margins (ps) at global route, for every endpoint, for scan steps
+# between clock trees and for paths from data input ports
 set hold_margin_placed 5
-set hold_margin_routed 8
-set scan_hold_margin_routed 24
+set hold_margin_routed 10
+set crossing_hold_margin_routed 24
 set port_hold_margin_routed 16
 
-# A minimum delay to a register pin, or from an input port, adds its value to
-# the hold checks of those paths, so scan inputs and port inputs get their
-# extra margin that way. Scan inputs have more than 800 ps of setup slack in
-# both modes. Port paths lose hold through the port budget's reference
-# register, whose clock arrival moves with the tree estimate (p5 of -14 ps on
-# rel-1 and route-2, and the one miss of run val-1 before its ECO).
-proc set_flow_hold_margins {} {
-    set scan_flops [get_cells -hierarchical -filter "ref_name =~ SDFH*" *]
-    set scan_inputs [get_pins -of_objects $scan_flops -filter "name == SI"]
-    if {[llength $scan_inputs] == 0} {
-        error "no scan inputs found for the flow's hold margin"
+source flow/netlist_walk.tcl
+
+# The clock gate or port at the root of a register's clock tree
+proc clock_tree_root {inst} {
+    set net [[$inst findITerm CLK] getNet]
+    for {set depth 0} {$depth < 40} {incr depth} {
+        if {[llength [$net getBTerms]]} {
+            return [[lindex [$net getBTerms] 0] getName]
+        }
+        set driver [net_driver $net]
+        if {$driver eq "NULL"} {
+            return undriven
+        }
+        set master [[$driver getMaster] getName]
+        if {[string match ICG* $master]} {
+            return [$driver getName]
+        }
+        if {![regexp {^(BUF|HB|INV|CKINV)} $master]} {
+            return [$driver getName]
+        }
+        foreach iterm [$driver getITerms] {
+            if {[$iterm isInputSignal]} {
+                set net [$iterm getNet]
+            }
+        }
     }
-    set extra [expr {$::scan_hold_margin_routed - $::hold_margin_routed}]
-    set_min_delay $extra -to $scan_inputs
-    puts "flow-only hold margin: $extra ps more on [llength $scan_inputs] scan inputs"
+    return deep
+}
+
+# The scan flop that launches into a scan input, through repeaters, or NULL
+proc scan_launcher {iterm} {
+    set net [$iterm getNet]
+    for {set depth 0} {$depth < 40} {incr depth} {
+        set driver [net_driver $net]
+        if {$driver eq "NULL"} {
+            return NULL
+        }
+        set master [[$driver getMaster] getName]
+        if {[string match SDFH* $master]} {
+            return $driver
+        }
+        if {![regexp {^(BUF|HB|INV|CKINV)} $master]} {
+            return NULL
+        }
+        set net [[$driver findITerm A] getNet]
+    }
+    return NULL
+}
+
+# A minimum delay to a register pin, or from an input port, adds its value to
+# the hold checks of those paths. Scan inputs have more than 800 ps of setup
+# slack in both modes, so only the steps between trees get their own margin,
+# to keep the buffers to the few hundred steps that need them.
+proc set_flow_hold_margins {} {
+    set crossings {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![string match SDFH* [[$inst getMaster] getName]]} continue
+        set launcher [scan_launcher [$inst findITerm SI]]
+        if {$launcher eq "NULL"} continue
+        if {[clock_tree_root $launcher] ne [clock_tree_root $inst]} {
+            lappend crossings [$inst getName]/SI
+        }
+    }
+    if {[llength $crossings] == 0} {
+        error "no scan steps between clock trees found for the flow's hold margin"
+    }
+    set extra [expr {$::crossing_hold_margin_routed - $::hold_margin_routed}]
+    set_min_delay $extra -to [get_pins $crossings]
+    puts "flow-only hold margin: $extra ps more on [llength $crossings] scan steps between clock trees"
 
     set data_ports {}
     foreach port [all_inputs] {

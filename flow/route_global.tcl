@@ -8,6 +8,8 @@ set ::clock_tree_built 1
 read_constraints
 set_flow_hold_margins
 set_parasitics
+source flow/global_route_rc.tcl
+set_global_route_rc
 set_cell_limits
 set_layers
 file mkdir $build_dir/reports
@@ -27,7 +29,10 @@ report_worst_slack -min
 
 # Repair on routed parasitics
 repair_design
-repair_timing -setup -repair_tns 100
+# Flow-only setup margin. With M2 and M3 corrected, a sample of signal nets
+# reads 7% less wire capacitance here than once extracted, where before it
+# read 20% more and setup came out 11 ps better at sign-off than here.
+repair_timing -setup -setup_margin 5 -repair_tns 100
 repair_timing -hold -hold_margin $hold_margin_routed
 
 global_route -start_incremental

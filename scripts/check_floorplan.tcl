@@ -205,21 +205,10 @@ if {$bottom ne "M2" || $top ne "M7"} {
 
 # Scan chains
 
-proc is_repeater {inst} {
-    return [regexp {^(BUF|INV|CKINV|HB)} [[$inst getMaster] getName]]
-}
+source flow/netlist_walk.tcl
 
 proc is_port {object} {
     return [string match *dbBTerm* $object]
-}
-
-proc output_net {inst} {
-    foreach iterm [$inst getITerms] {
-        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
-            return [$iterm getNet]
-        }
-    }
-    return NULL
 }
 
 # Input pins and ports that a net reaches through repeaters
@@ -228,8 +217,8 @@ proc reached {net} {
     foreach iterm [$net getITerms] {
         if {![$iterm isInputSignal]} continue
         set inst [$iterm getInst]
-        if {[is_repeater $inst] && [output_net $inst] ne "NULL"} {
-            lappend found {*}[reached [output_net $inst]]
+        if {[is_repeater $inst] && [driven_net $inst] ne "NULL"} {
+            lappend found {*}[reached [driven_net $inst]]
         } else {
             lappend found $iterm
         }

@@ -12,7 +12,7 @@ proc box_of {box} {
     return [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
 }
 
-source scripts/netlist_walk.tcl
+source flow/netlist_walk.tcl
 
 proc is_register {inst} {
     return [regexp {^(SDF|DFF|DHL|DLL)} [master_of $inst]]

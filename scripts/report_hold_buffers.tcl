@@ -6,12 +6,9 @@
 # input back through them to the launching pin. Clock groups are the free
 # trees of clk and aclk and each clock gate's tree.
 
+source flow/netlist_walk.tcl
 read_db $::env(DB)
 set block [ord::get_db_block]
-
-proc is_repeater {inst} {
-    return [regexp {^(BUF|HB|INV)} [[$inst getMaster] getName]]
-}
 
 proc pin_of {inst direction} {
     foreach iterm [$inst getITerms] {
@@ -69,12 +66,7 @@ proc clock_group {inst} {
         if {[llength [$net getBTerms]]} {
             return [[lindex [$net getBTerms] 0] getName]
         }
-        set driver NULL
-        foreach iterm [$net getITerms] {
-            if {[$iterm isOutputSignal]} {
-                set driver [$iterm getInst]
-            }
-        }
+        set driver [net_driver $net]
         if {$driver eq "NULL"} break
         if {[string match ICG* [[$driver getMaster] getName]]} {
             return [$driver getName]

@@ -41,7 +41,7 @@ proc error_line {text} {
     puts "scan_netlist: $text"
 }
 
-source scripts/netlist_walk.tcl
+source flow/netlist_walk.tcl
 
 # Scan ports and pins that a net reaches through repeaters, each as
 # {object inverters}

@@ -20,3 +20,12 @@ proc driven_net {inst} {
     }
     return NULL
 }
+
+proc net_driver {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return [$iterm getInst]
+        }
+    }
+    return NULL
+}
