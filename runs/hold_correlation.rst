@@ -1,11 +1,12 @@
 Hold at FF: the flow's view against sign-off's
 ===============================================
 
-Four runs in a row missed hold at FF on a few scan inputs, although the flow
-had repaired every endpoint to its margin at global route. We measured where
-the difference comes from on the two runs whose databases were still at hand,
-rel-1 and route-2. ``scripts/hold_correlation.sh`` times every hold endpoint
-under 15 ps at FF in three views of the same run and joins them:
+The flow repairs hold at global route, on parasitics that the global router
+estimates. Sign-off judges the extracted layout. Where the two disagree, an
+endpoint that the flow left at its margin can miss at sign-off, so we measure
+the difference on a finished run and size the margins from it.
+``scripts/hold_correlation.sh`` times every hold endpoint under 15 ps at FF in
+three views of the same run and joins them:
 
 * sign-off's view of the final layout (SS, TT and FF libraries with sign-off's
   clock-gate arcs, one corner loaded, the extracted SPEF),
@@ -13,129 +14,135 @@ under 15 ps at FF in three views of the same run and joins them:
 * the flow's view at global route (``5_1_grt.odb``, routed again globally and
   estimated as ``flow/route_global.tcl`` does).
 
-The tables are ``hold_endpoints_rel-1.csv`` (1,395 endpoints) and
-``hold_endpoints_route-2.csv`` (1,414). Each row gives the launch and capture
-tree and leaf, the clock arrivals and data-path delay in both views, and the
-hold requirement. Route-2 has no ECO, so its rows compare the same netlist.
-In rel-1 the ECO added 26 buffers after global route, so the endpoints that
-it touched (``u_input/forward_data[8]`` among them) differ in their data path
-as well.
+Each row of ``hold_endpoints_RUN.csv`` gives the launch and capture tree and
+leaf, the clock arrivals and data-path delay in both views, and the hold
+requirement. The flow's libraries are not a cause: on the same SPEF, sign-off's
+and the flow's views agree exactly on register paths, and within 1.5 ps on port
+paths.
 
-Where the difference comes from
--------------------------------
+Where the error comes from
+--------------------------
 
-The flow's libraries are not the cause. On the same SPEF, sign-off's and the
-flow's views agree exactly on register paths, and within 1.5 ps on port
-paths, where the port budget's reference register is chosen over two corners
-in one session and over one corner in sign-off's.
+Release 1.1 found that the estimate gave the clock nets 1.30 (free tree) to
+1.46 (engine's gated tree) times their extracted capacitance. To find out why,
+``scripts/route_lengths.sh`` measures every clock net and every twentieth
+signal net of rel-2 twice: its length on each layer in a new global route and
+in the detailed routes, and its wire capacitance in the estimate and in the
+extracted SPEF (``route_lengths_rel-2.txt``)::
 
-The cause is the clock nets' parasitics at global route. The estimate gives
-clock wires 1.3 times the extracted capacitance on the free tree and 1.46
-times on the engine's gated tree, so every clock arrives later at global
-route than once extracted, and the engine's tree by more::
+   kind            nets  detailed    global    M2    M3    M4    M5    M6    C ext  platform  corrected  fF/um ext  fF/um est
+   clock_leaf       619     15149     21845  1.56  1.43  0.92  1.06  1.01   2438.1      1.27       0.89     0.1609     0.1421
+   clock_branch     103      5991      6802  0.31  0.04  1.16  1.22  0.93    812.2      1.39       1.37     0.1356     0.1659
+   clock_rule        32       956      1019  0.00  0.00  1.04  1.16  1.50    113.5      1.59       1.57     0.1188     0.1775
+   signal          4286     22511     29170  1.80  1.36  0.83  0.95  0.93   3662.6      1.27       0.97     0.1627     0.1596
 
-   clock wire capacitance by tree (fF): global route, extracted, ratio   (rel-1)
-     free:clk                                   319 nets    1965.0    1513.4   1.30
-     gate:u_engine/u_gate.u_icg                 209 nets     986.5     673.4   1.46
-     gate:g_lane[0].u_lane/u_gate.u_icg          62 nets     453.4     352.7   1.29
-     gate:u_lms/u_gate.u_icg                     52 nets     384.1     315.2   1.22
+The layer columns are global over detailed length. Two different errors show:
 
-   launch arrival, extracted less global route, by tree (ps): mean
-     free:clk                                   554  -16.3
-     gate:u_engine/u_gate.u_icg                 330  -27.0
-     gate:u_lms/u_gate.u_icg                    166  -15.1
-     gate:g_lane[0].u_lane/u_gate.u_icg         111  -17.8
+* Leaf nets and signal nets are too long on M2 and M3, while their
+  capacitance per micron agrees with extraction. The global router joins
+  each pin through the centre of its 0.57 um gcell, which costs about
+  0.7 um a sink. A clock leaf has 16 sinks, so it carries about 11 um too
+  much. The engine's leaves, whose sinks sit closest together, suffer most:
+  its tree's nets came out 1.43 times their detailed length, the free
+  tree's 1.33 times.
+* Branch nets, on M4 to M6, are only 10 to 20% too long, but the estimate
+  gives them 0.166 fF/um where extraction finds 0.136 (0.119 on the root
+  nets with the tree's double-spacing rule). Signal nets on the same layers
+  see more neighbours: a fit over the signal sample gives 0.166, 0.189 and
+  0.154 fF/um on M4, M5 and M6 against the platform's 0.189, 0.172 and
+  0.176.
 
-A step from the engine's tree to the free tree therefore loses about 11 ps of
-hold slack between global route and sign-off. At FF the engine's leaves are
-already about 40 ps ahead of the free tree's after extraction (175.8 ps
-against 216.0 ps on the worst path), so those steps are the tightest in the
-block. Every endpoint that missed in route-2, and the one that missed in
-rel-1, is such a step. The hold buffers' own nets add a few ps on top (data
-path p1 of -4 to -9 ps), and coupling is in both figures.
+Correction in the flow
+----------------------
 
-Error from global route to extracted, in ps (1st and 5th percentile, median
-of the slack error, then 1st percentile of the clock-skew and data-path
-errors):
+``flow/global_route_rc.tcl`` scales the resistance and capacitance per micron
+of M2 and M3 by the ratio of detailed to global length over all clock nets
+(0.647 and 0.713). The routing stage, the ECO stage and the correlation
+scripts read it; placement estimates do not use layer values, and sign-off's
+extraction is untouched. It corrects the lengths, which are what is wrong on
+those layers, and it leaves the signal nets' capacitance at 0.97 of extracted
+instead of 1.27.
 
-======================  =====  ======  ======  ======  ======  ======
-Endpoints (rel-1)       Count  p1      p5      Median  Skew    Data
-======================  =====  ======  ======  ======  ======  ======
-scan inputs (SI)        710    -9.2    -4.2    -0.8    -9.0    -3.8
-data inputs (D)         297    -8.5    -6.3    -0.8    -5.8    -4.5
-macro and other pins    258    -11.5   -7.2    -3.5    -3.1    -8.7
-gated to free tree      184    -11.6   -9.2    -0.9    -12.1   -7.0
-port inputs             130    -17.4   -13.9   -4.8    +12.4   -34.7
-======================  =====  ======  ======  ======  ======  ======
+Before and after, on rel-2's database (``hold_endpoints_rel-2-platform.csv``
+with the platform's values, ``hold_endpoints_rel-2.csv`` with the correction):
 
-======================  =====  ======  ======  ======  ======  ======
-Endpoints (route-2)     Count  p1      p5      Median  Skew    Data
-======================  =====  ======  ======  ======  ======  ======
-scan inputs (SI)        701    -13.5   -5.6    -0.7    -11.9   -5.1
-data inputs (D)         325    -13.6   -8.8    -0.5    -10.1   -5.2
-macro and other pins    257    -8.4    -6.5    -3.6    -2.3    -6.3
-gated to free tree      197    -18.4   -14.0   -0.9    -13.4   -8.5
-port inputs             131    -16.1   -14.1   -5.1    +13.0   -32.9
-======================  =====  ======  ======  ======  ======  ======
+========================================  ==========  ==========
+Clock wire capacitance, estimate/extract  Platform    Corrected
+========================================  ==========  ==========
+free clk tree                             1.29        1.02
+engine's gated tree                       1.45        1.10
+lane's gated tree                         1.26        1.01
+LMS gated tree                            1.23        0.95
+rotator's gated tree                      1.34        1.01
+========================================  ==========  ==========
 
-For a port input the data column holds the reference register's clock
-arrival, which moves with the tree, so there the skew and data errors mostly
-cancel. The worst single errors were -20.5 ps (rel-1) and -21.8 ps (route-2)
-on ``u_input/forward_data[8]`` SI, both from the engine's tree.
+========================================  ==========  ==========
+Launch arrival, extracted less estimate   Platform    Corrected
+========================================  ==========  ==========
+free clk tree (330 endpoints)             -16.0 ps    -14.0 ps
+engine's gated tree (104)                 -25.5 ps    -22.9 ps
+LMS gated tree (60)                       -14.7 ps    -12.8 ps
+lane's gated tree (42)                    -18.4 ps    -15.9 ps
+========================================  ==========  ==========
 
-Choice of fix
--------------
+Slack error from global route to extracted, 1st and 5th percentile (ps):
 
-We weighed three fixes.
+============================  =====  ===============  ===============
+Endpoints (rel-2)             Count  Platform p1/p5   Corrected p1/p5
+============================  =====  ===============  ===============
+free to free, same tree       295    -7.3 / -6.4      -5.4 / -3.6
+macro and other pins          278    -8.3 / -6.9      -5.8 / -4.6
+data inputs (D)               258    -10.3 / -6.7     -8.1 / -4.7
+gated, same tree              106    -10.1 / -7.7     -8.6 / -5.8
+gated to free tree            73     -12.2 / -8.0     -9.5 / -5.9
+free to gated tree            32     -5.2 / -5.1      -4.7 / -3.1
+port inputs                   9      -15.6 / -15.6    -14.1 / -14.1
+============================  =====  ===============  ===============
 
-* A lockup latch on each chain step from one tree to another gives the step
-  half a cycle of hold. It helps scan inputs only, while the same skew also
-  sets the tightest data inputs (``u_output.ram_write_data[2]`` D at +3.7 ps
-  in rel-1). It needs new cells in the scan netlist, their models in the
-  shift simulation and an entry in sign-off's structure checks.
-* A chain order that never steps from a gated tree to a later leaf leaves the
-  data inputs as they are, and it constrains the re-stitching that keeps the
-  chains balanced.
-* A hold margin sized from the measured error covers both kinds of input.
-  Scan inputs have more than 800 ps of setup slack in both modes, so a wide
-  margin there costs only buffers.
+The correction takes 2 to 3 ps off every class, but the trees' mean arrival
+errors stay at 13 to 23 ps, well outside the 3 ps we aimed for. What is
+left is in the branch nets. Along one engine-to-free path the estimate gives
+the gate's output net and the first two branch nets of the engine's tree 1.2
+to 1.5 times their extracted capacitance, and the clock gate (an ICGx1) alone
+reads 4.2 ps slower. The global-route estimate takes one set of values per
+layer for every net, and the signal nets on M4 and M5 do not share the clock
+branches' lower capacitance, so a layer value that fitted the branches would
+move every signal net on those layers. We left it there: the trees now err
+by similar amounts except the engine's, which still reads about 9 ps later
+than the free tree, and the margins below cover that.
 
-We chose the margin. ``flow/hold_margins.tcl`` is read only by the repair
-stages after the tree and at global route, and is marked there as
-flow-only. It raises the margin at global route from 5 to 8 ps, which covers
-the 1st percentile of the data-input error on rel-1, and gives scan inputs
-24 ps, which covers the worst scan-input error of both runs (21.8 ps on
-route-2) with 2 ps to spare. A first setting of 14 ps, which covered rel-1's
-worst scan input outside the ECO's endpoints (11.1 ps) and route-2's 1st
-percentile (13.5 ps), left exactly that endpoint missing in run val-2 (see
-below). The extra 16 ps on scan inputs is a ``set_min_delay`` on
-every SI pin, which OpenSTA adds to that pin's hold check, so the
-constraint is tighter than sign-off's and never looser. Run val-1 (commit ``ddd3b87``, resumed from rel-1's clock tree) routed
-with these margins and had one hold miss at FF before its ECO, on a port
-path::
+Margins
+-------
 
-   func round1_before: setup SS 10.33 ps (0 misses), hold FF -2.13 ps (1 misses)
+``flow/hold_margins.tcl`` sizes each flow-only margin from the corrected
+errors above:
+
+* 10 ps on every endpoint at global route, for the worst 1st percentile of a
+  class (-9.5 ps, steps from a gated tree to the free tree),
+* 24 ps on scan inputs whose chain step crosses from one clock tree to
+  another (243 steps after the re-stitch), because the engine's tree still
+  reads 9 ps later than the free tree, and on route-2 one such step
+  (``u_input/forward_data[8]`` SI) lost 21.8 ps,
+* 16 ps on paths from data input ports, whose error counts from the port
+  budget's reference register (p1 of -14.1 ps).
+
+Scan inputs inside one tree no longer get an extra margin. Release 1.1 gave
+24 ps to all 9,802, which cost 8,676 hold buffers (``hold_buffers.rst``).
+
+Release 1.1
+-----------
+
+Before the cause was measured, four runs in a row had missed hold at FF on a
+few scan inputs. Release 1.1 raised the margin at global route to 8 ps and
+gave every scan input 24 ps and every port path 16 ps. Run val-1 (scan inputs
+at 14 ps, no port margin) missed on a port path, and run val-2 (with the port
+margin) on the step with the largest error::
+
+   val-1 func round1_before: hold FF -2.13 ps (1 misses)
    u_input/sample_valid$_DFF_P_/D (SDFHx1_ASAP7_75t_L)  238.06  235.93   -2.13 (VIOLATED)
-
-Port inputs have the largest error of all (p5 of -14 ps on both runs),
-because the port budget counts from a reference register whose clock
-arrival moves with the tree estimate. Paths from data input ports therefore
-get 16 ps at global route, again as a flow-only ``set_min_delay`` (commit
-``7d35c0d``), and the clocks and resets are left out.
-
-Run val-2 (commit ``7d35c0d``, resumed from rel-1's clock tree) had the port
-margin and 14 ps on scan inputs. Its one miss before the ECO was the
-endpoint with the largest error on route-2::
-
-   func round1_before: setup SS 12.06 ps (0 misses), hold FF -3.10 ps (1 misses), clock-pin slew TT 49.83 ps (0 over)
+   val-2 func round1_before: hold FF -3.10 ps (1 misses)
    u_input/forward_data[8]$_DFFE_PP_/SI (SDFHx1_ASAP7_75t_L)  227.75  224.65   -3.10 (VIOLATED)
 
-so the scan-input margin became 24 ps (commit ``ffb3e8f``). The tail beyond
-the margins is left to the ECO stage, which
-judges on extracted parasitics and now repairs a second time if a miss is
-left (``eco_stage.rst``).
-
-Not done here: the cause itself, the clock nets' capacitance at global route,
-is not corrected. The platform's per-layer values serve the signal nets
-better, and global-route estimates take no separate values for clock nets,
-so a correction would move the setup view of every net as well.
+Run rel-2 then met hold at FF by +3.02 ps without an ECO. The tables of rel-1
+and route-2 from that time (``hold_endpoints_rel-1.csv``,
+``hold_endpoints_route-2.csv``) were made with the platform's values.
