@@ -71,20 +71,27 @@ proc scan_launcher {iterm} {
 # slack in both modes, so only the steps between trees get their own margin,
 # to keep the buffers to the few hundred steps that need them.
 proc set_flow_hold_margins {} {
+    set scan_flops [get_cells -hierarchical -filter "ref_name =~ SDFH*" *]
+    set scan_inputs [get_pins -of_objects $scan_flops -filter "name == SI"]
+    if {[llength $scan_inputs] == 0} {
+        error "no scan inputs found for the flow's hold margin"
+    }
+    # The pins are kept as objects. Escaped names such as
+    # g_lane\[0\].u_lane/x$_DFF_P_/SI are not found again by get_pins.
     set crossings {}
-    foreach inst [[ord::get_db_block] getInsts] {
-        if {![string match SDFH* [[$inst getMaster] getName]]} continue
-        set launcher [scan_launcher [$inst findITerm SI]]
+    foreach pin $scan_inputs {
+        set iterm [sta::sta_to_db_pin $pin]
+        set launcher [scan_launcher $iterm]
         if {$launcher eq "NULL"} continue
-        if {[clock_tree_root $launcher] ne [clock_tree_root $inst]} {
-            lappend crossings [$inst getName]/SI
+        if {[clock_tree_root $launcher] ne [clock_tree_root [$iterm getInst]]} {
+            lappend crossings $pin
         }
     }
     if {[llength $crossings] == 0} {
         error "no scan steps between clock trees found for the flow's hold margin"
     }
     set extra [expr {$::crossing_hold_margin_routed - $::hold_margin_routed}]
-    set_min_delay $extra -to [get_pins $crossings]
+    set_min_delay $extra -to $crossings
     puts "flow-only hold margin: $extra ps more on [llength $crossings] scan steps between clock trees"
 
     set data_ports {}
