@@ -382,9 +382,121 @@ puts [format "ECO: %d cells added, %d removed, %d resized, %d swapped in flavour
 # Routes for the touched nets
 global_route -end_incremental -congestion_report_file $report_dir/eco_congestion.rpt
 puts "global routing done in [elapsed]"
-# The router can stop with DRT-1231 on a pin that lost its access point
-# beside a new cell, on a net that the ECO did not touch (seen on route-2's
-# database, at u_engine/input_i[0] SE). That pin's net then loses its wires
+
+# Nets whose kept wire reaches a pin from across a routing-window edge
+# The router works the block in windows on the global-routing grid, and a wire
+# that it once stitched at a window edge can end on a pin in the next window
+# over, away from every one of that pin's access points. When a later route
+# rips such a net up in that window, it finds the pin there but none of its
+# access points and stops with DRT-1231. Those nets are routed again from
+# their guides, which is how the first detailed route reached the pins.
+proc edge_stitched_nets {skip} {
+    set block [ord::get_db_block]
+    set grid [$block getGCellGrid]
+    set lines(x) [$grid getGridX]
+    set lines(y) [$grid getGridY]
+    set found [dict create]
+    foreach net [$block getNets] {
+        if {[$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} continue
+        if {[dict exists $skip [$net getName]]} continue
+        set edges {}
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            set points {}
+            foreach point [$iterm getPrefAccessPoints] {
+                lassign [$point getPoint] x y
+                lappend points [lrange [placed_box $inst [list $x $y $x $y]] 0 1]
+            }
+            if {[llength $points] == 0} continue
+            foreach mpin [[$iterm getMTerm] getMPins] {
+                foreach geometry [$mpin getGeometry] {
+                    set layer [$geometry getTechLayer]
+                    if {$layer eq "NULL" || [$layer getType] ne "ROUTING"} continue
+                    set box [placed_box $inst [list [$geometry xMin] [$geometry yMin] [$geometry xMax] [$geometry yMax]]]
+                    foreach axis {x y} index {0 1} {
+                        set low [lindex $box $index]
+                        set high [lindex $box [expr {$index + 2}]]
+                        foreach line $lines($axis) {
+                            if {$line <= $low} continue
+                            if {$line >= $high} break
+                            set below 1
+                            set above 1
+                            foreach point $points {
+                                if {[lindex $point $index] <= $line} { set above 0 }
+                                if {[lindex $point $index] >= $line} { set below 0 }
+                            }
+                            if {$above} { lappend edges [list [$layer getName] $box $index $line low $iterm] }
+                            if {$below} { lappend edges [list [$layer getName] $box $index $line high $iterm] }
+                        }
+                    }
+                }
+            }
+        }
+        if {[llength $edges] == 0} continue
+        set paths [odb::dbWirePathItr]
+        set path [odb::dbWirePath]
+        set step [odb::dbWirePathShape]
+        $paths begin [$net getWire]
+        while {[$paths getNextPath $path]} {
+            while {[$paths getNextShape $step]} {
+                set shape [$step cget -shape]
+                if {[$shape isVia]} continue
+                set layer [$shape getTechLayer]
+                set wire [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+                foreach edge $edges {
+                    lassign $edge layer_name box index line side iterm
+                    if {$layer_name ne [$layer getName]} continue
+                    if {[lindex $wire 2] < [lindex $box 0] || [lindex $wire 0] > [lindex $box 2] ||
+                        [lindex $wire 3] < [lindex $box 1] || [lindex $wire 1] > [lindex $box 3]} continue
+                    set wire_low [lindex $wire $index]
+                    set wire_high [lindex $wire [expr {$index + 2}]]
+                    set pin_low [lindex $box $index]
+                    set pin_high [lindex $box [expr {$index + 2}]]
+                    # The wire comes in over the pin's edge on the window's side
+                    # and stops within a track of the window edge.
+                    if {$side eq "high"} {
+                        set hit [expr {min($wire_high, $pin_high) > $line && $wire_high > $pin_high &&
+                                       abs($wire_low - $line) <= [$layer getPitch]}]
+                    } else {
+                        set hit [expr {max($wire_low, $pin_low) < $line && $wire_low < $pin_low &&
+                                       abs($wire_high - $line) <= [$layer getPitch]}]
+                    }
+                    if {$hit} {
+                        dict lappend found [$net getName] "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+                    }
+                }
+            }
+        }
+    }
+    return $found
+}
+
+# A box of the master's frame placed with the instance
+proc placed_box {inst box} {
+    lassign $box x_low y_low x_high y_high
+    set bbox [$inst getBBox]
+    set x [$bbox xMin]
+    set y [$bbox yMin]
+    set width [expr {[$bbox xMax] - $x}]
+    set height [expr {[$bbox yMax] - $y}]
+    switch [$inst getOrient] {
+        R0 { list [expr {$x + $x_low}] [expr {$y + $y_low}] [expr {$x + $x_high}] [expr {$y + $y_high}] }
+        MX { list [expr {$x + $x_low}] [expr {$y + $height - $y_high}] [expr {$x + $x_high}] [expr {$y + $height - $y_low}] }
+        MY { list [expr {$x + $width - $x_high}] [expr {$y + $y_low}] [expr {$x + $width - $x_low}] [expr {$y + $y_high}] }
+        R180 { list [expr {$x + $width - $x_high}] [expr {$y + $height - $y_high}] [expr {$x + $width - $x_low}] [expr {$y + $height - $y_low}] }
+        default { error "placed_box: orientation [$inst getOrient] of [$inst getName]" }
+    }
+}
+
+set edge_nets {}
+dict for {name pins} [edge_stitched_nets $reroute] {
+    odb::dbWire_destroy [[$block findNet $name] getWire]
+    lappend rerouted $name
+    lappend edge_nets "$name: [join [lsort -unique $pins] {, }]"
+}
+puts "ECO: [llength $edge_nets] kept nets rerouted, their wires ending on a pin across a window edge"
+
+# Should the router still stop with DRT-1231, that pin's net loses its wires
 # too, and routing starts again. If routing still fails, the stage writes the
 # routed database unchanged and says so, so that sign-off judges the layout
 # without the ECO; any error other than DRT-1231 stops the stage.
@@ -468,7 +580,8 @@ puts $stream "est: after repair, with the edited nets timed from global routes"
 puts $stream ""
 foreach {title list} [list "clock edits" $clock_edits "cells added" $added "cells removed" $removed \
                           "cells resized" $resized "flavour swaps" $swapped "cells moved" $moved \
-                          "cells rewired" $rewired "nets rerouted" $rerouted] {
+                          "cells rewired" $rewired "nets rerouted" $rerouted \
+                          "kept nets rerouted at window edges" $edge_nets] {
     puts $stream "$title: [llength $list]"
     foreach item $list {
         puts $stream "  $item"

@@ -11,17 +11,18 @@ result. Each session's wall time and peak memory go to
 ``reports/eco_sessions.txt``, and the hold margin is 8 ps, the error of
 7.2 ps measured on rel-1 rounded up. The description below is of one round.
 
-Each round extracts its input database with the same OpenRCX rules and
-via resistances that sign-off uses, and times each mode at SS, TT and FF in
-a session of its own, with sign-off's SDCs and derates. With those
-parasitics it repairs clock-pin slew, setup and hold (margins of 4, 5 and
-8 ps; the hold margin was 4 ps up to rel-1), legalizes the new cells with
-every old cell locked, destroys the wires of each net whose pins changed and
-routes again. The round's report (``reports/eco_roundN.rpt``, gathered into
-``reports/eco.rpt``) gives the figures before and after repair and every
-change. The detailed router of this OpenROAD has no incremental mode: it
-keeps the other nets' wires as a start, but goes over the whole block in
-every pass, so a round takes as long and as much memory as the first
+Each round extracts its input database with the same OpenRCX rules and via
+resistances that sign-off uses, and times each mode at SS, TT and FF in a
+session of its own, with sign-off's SDCs and derates. With those parasitics it
+repairs clock-pin slew, setup and hold (margins of 4, 5 and 8 ps; the hold
+margin was 4 ps up to rel-1), legalizes the new cells with every old cell
+locked, destroys the wires of each net whose pins changed and of each kept net
+whose wire ends on a pin across a routing-window edge (see "Cause of DRT-1231"
+below), and routes again. The round's report (``reports/eco_roundN.rpt``,
+gathered into ``reports/eco.rpt``) gives the figures before and after repair
+and every change. The detailed router of this OpenROAD has no incremental
+mode: it keeps the other nets' wires as a start, but goes over the whole block
+in every pass, so a round takes as long and as much memory as the first
 detailed route.
 
 Correlation
@@ -46,10 +47,11 @@ Two trials on route-2's database stopped, and each left a fix in the stage:
 * After the repair (42 cells, 84 nets), ``detailed_route`` stopped at 40% of
   its first pass with ``[ERROR DRT-1231] Pin u_engine/input_i\[0\]$_DFF_P_/SE
   does not have access point``, on a net that the ECO had not touched. The
-  stage now destroys that pin's net's wires too and routes again, up to three
-  times. If routing still fails, it writes the routed database unchanged,
-  prints ``ECO NOT APPLIED`` and says so in ``reports/eco.rpt``, so that
-  sign-off judges the layout as routed.
+  stage then destroys that pin's net's wires too and routes again, up to three
+  times. This retry is now a fallback behind the fix described under "Cause
+  of DRT-1231". If routing still fails, it writes the routed database
+  unchanged, prints ``ECO NOT APPLIED`` and says so in ``reports/eco.rpt``, so
+  that sign-off judges the layout as routed.
 
 A third trial, the first run of the stage inside the release run, was killed
 by the kernel for memory: its detailed route (27 GB) met two other routing
@@ -175,6 +177,115 @@ violations, 9 minutes each, 28.3 GB at the peak) the router stopped with
 had not touched. We stopped val-2 during the retry, to keep the machine free
 for the release run's own detailed route, so the retry has still not been
 seen to finish. Both stops came after the second pass on a pin of the
-engine's multipliers. The stage repairs every endpoint under its margin (69
-and 77 of them), although only one missed, so a smaller edit is the first
-thing to try: repair only the endpoints that miss, to the margin.
+engine's multipliers. The size of the edit turned out not to matter: the
+cause lay in wires that the ECO kept, as described below.
+
+Cause of DRT-1231
+-----------------
+
+The detailed router works the block in windows of 7 by 7 global-routing
+cells (0.57 um each), and its first three passes shift that grid of windows
+by 0, -2 and -5 cells. Where the first detailed route reached a pin from a
+neighbouring window, it stitched the wire at the window edge, so the kept
+wire ends on the pin's metal just across that edge from every one of the
+pin's access points. When the ECO's router reroutes such a net in that
+window, it finds the pin there but none of its access points, and stops. All three stops show this pattern:
+
+=======  ==================================  ====  =======  ============  =================
+Run      Pin                                 Pass  Edge x   Access point  Kept M2 wire on
+                                                   (um)     x (um)        the pin, x (um)
+=======  ==================================  ====  =======  ============  =================
+route-2  ``u_engine/input_i[0]$_DFF_P_/SE``  0     67.830   67.833 (M1)   67.473 to 67.839
+val-1    ``u_engine/u_multiply1/_10814_/B``  2     104.880  104.409 (M1)  104.880 to 105.606
+val-2    ``u_engine/u_multiply0/_07088_/A``  2     33.060   32.661 (M2)   33.060 to 33.282
+=======  ==================================  ====  =======  ============  =================
+
+Each edge is a window edge of the failing pass: 119, 184 and 58 cells from
+the origin, a multiple of 7 for pass 0 and 2 more than one for pass 2. On
+val-2's database, for example, pin A of the XNOR2 carries an M2 bar from
+32.629 to 33.089 um, and its net's wire comes in from the right and stops on
+the edge, with a patch across it::
+
+   pin u_engine/u_multiply0/_07088_/A: preferred access point M2 (32.661, 39.609)
+   u_engine/u_multiply0/_01168_:  M2 (33.060 39.600)-(33.282 39.618)
+                                  M2 (33.057 39.600)-(33.069 39.618)
+
+The other suspects were checked and ruled out. No new cell lies within 1 um of
+val-2's pin, where the nearest cells are all original ones. Pin access after
+the database is read again found access points for every pin
+(``#stdCellPinNoAp = 0``), and ``pin_access`` on the routed and on the edited
+database gave the failing pins the same preferred access point as the one
+stored in the database, and left no original pin without one. The only pins
+without one were the 138 pins of the new buffers. None of the three nets was
+among those that the ECO had edited.
+
+The round now looks for this pattern before detailed routing and removes the
+wires of every kept net that has it, so that the router reaches those pins
+from their guides, as the first detailed route did. A net counts when its wire
+comes in over the edge of a pin's metal, stops within one track of a global-
+routing cell edge, and that edge lies between the wire and every preferred
+access point of the pin. Every cell edge counts, not only those of the first
+three passes. The check takes about 30 s and lists 637 to 661 nets (under 1%
+of the 78,700 routed nets) on each of the three databases, and each list holds
+all three failing pins. It uses the preferred access point only, because the
+pin's other access points cannot be read from Tcl, so it errs towards more
+nets. The retry on ``DRT-1231`` stays as a fallback.
+
+This OpenROAD's ``detailed_route`` cannot route only what changed. It has no
+incremental option. ``-single_step_dr`` with ``drt::detailed_route_step_drt``
+lets a script set each pass's window size, offset and rip-up mode, but each
+pass still covers every window of the block. In the trial below, the first
+two passes took 9.3 and 9.9 min, about as long as in val-2's stopped round.
+
+Trial on val-2's routed database
+--------------------------------
+
+The stage as changed here (commit ``253dd9d`` with the check above) ran on 6
+threads on val-2's routed database (``5_2_route.odb``, built at commit
+``7d35c0d``), which misses hold at FF by 3.10 ps at
+``u_input/forward_data[8]$_DFFE_PP_/SI``. Round 1 made the same edit as
+before and routed in one attempt::
+
+   [INFO RSZ-0032] Inserted 69 hold buffers.
+   ECO: 69 cells added, 0 removed, 0 resized, 0 swapped in flavour, 0 moved, 69 rewired; 138 nets rerouted
+   ECO: 657 kept nets rerouted, their wires ending on a pin across a window edge
+   [INFO DRT-0199]   Number of violations = 1131.
+   [INFO DRT-0199]   Number of violations = 187.
+   [INFO DRT-0199]   Number of violations = 137.
+   [INFO DRT-0199]   Number of violations = 0.
+   detailed routing attempts: 1
+
+The rerouted nets raised the first pass's violations from 159 to 1,131, and
+the route still ended clean after four passes (9.3, 9.9, 0.8 and 0.6 min,
+20.6 min with pin access). Round 2 judged
+the result on extracted parasitics and found nothing to fix, so the stage
+wrote it as ``5_3_eco.odb``. The stage runs its final judge only after a
+second repair, so that session was run on its own on ``5_3_eco.odb``.
+
+=================  =========  ===========  ========================================
+Session            Wall time  Peak memory  Result
+=================  =========  ===========  ========================================
+round 1            1675 s     28.4 GB      applied, 0 routing violations
+round 2            178 s      2.7 GB       clean, nothing to fix
+judge (run alone)  163 s      2.7 GB       clean, 0 misses in either mode
+=================  =========  ===========  ========================================
+
+==========================  ==========  ===========  ==========
+Figure (func)               Before      Repaired     After
+                                        (estimate)
+==========================  ==========  ===========  ==========
+setup WNS SS (ps)           12.06       12.06        12.03
+setup WNS TT (ps)           130.42      130.42       128.80
+hold WNS FF (ps)            -3.10       8.13         7.96
+hold misses FF              1           0            0
+hold WNS TT (ps)            8.49        15.21        15.21
+hold WNS SS (ps)            17.86       19.99        19.73
+clock-pin slew TT (ps)      49.83       49.83        49.80
+==========================  ==========  ===========  ==========
+
+"Before" and "After" are extracted, from ``5_2_route.odb`` and from round 1's
+result. The shift mode showed the same hold figures. The extracted hold came
+out 0.17 ps under the estimate, well inside the 8 ps margin.
+
+Not seen in this trial: the ``DRT-1231`` fallback, and a second repair in
+round 2 with its own route. Sign-off was not run on the result.

@@ -100,12 +100,13 @@ scan steps stay within one leaf or one tree, where the error from global
 route to extraction is within 8 ps, but the margin puts buffers on all of
 them.
 
-Run val-3 tried the narrower form. It gives the extra 16 ps only to the scan
-inputs whose launching flop hangs on another clock tree (243 steps after the
-re-stitching), sets the margin once the chains are re-stitched, and keeps
-the port margin. Resumed from rel-1's clock tree, it inserted 1,024 hold
-buffers after the tree and 237 at global route, with 77,806 cells, setup at
-+0.2 ps and hold at +8.1 ps in the flow's view at global route, and no
-overflow. We stopped it in its detailed route to keep memory for the release
-run's sign-off, so whether its routed database meets hold at FF is not
-known, and it is not in the flow. It is the next change to try.
+Run val-3 tried the narrower form: the extra 16 ps only on the scan inputs
+whose launching flop hangs on another clock tree, set once the chains are
+re-stitched. It was stopped in its detailed route. Its figures (1,024 hold
+buffers after the tree, 237 at global route) do not measure that margin,
+because the margin hardly reached those pins. The list of steps was built
+from database names and handed to ``get_pins``, which does not find an
+escaped name such as ``g_lane\[0\].u_lane/acc_re_low\[11\]$_DFF_P_/SI``
+again. It warned (``STA-0363``) and dropped the pin, so in run val-4's first
+attempt the margin reached 9 of the 271 steps. The flow now keeps the pins
+as objects from ``get_pins -of_objects`` (commit ``e9a3242``).
