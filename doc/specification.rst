@@ -562,22 +562,35 @@ line). An SRAM is then clocked about one buffer stage ahead of its
 registers, which eases the 50 ps hold of its inputs and gives its read paths
 the same time, and no SRAM pin loads a register leaf.
 
+The tree builder balances the clock gates' trees against the free tree only
+coarsely, so each gate then gets ``BUFx2`` delay buffers ahead of its clock
+pin until its registers' mean latency at the fast corner is within 6 ps of
+the free tree's. On rel-2 the gates' registers were clocked 6 to 16 ps ahead
+of the free tree's at FF once extracted, and every step from a gated tree to
+the free tree lost that much hold. In run val-4 the three LMS gates took one
+buffer each and the others none.
+
 Once the tree is built, the scan chains are re-stitched leaf by leaf (see
 Test structures), and hold is repaired only from then on, in the functional
-mode and then in the shift mode. The margins are 5 ps after the tree and
-8 ps at global routing. Scan inputs get 16 ps more and paths from data
-input ports 8 ps more, at both steps. They
-come from the error between the flow's view at global routing and sign-off's
-extracted view, measured endpoint by endpoint on run rel-1: global routing
-overestimates the clock wires' capacitance, by 1.46 times on the engine's
-gated tree and 1.3 times on the free tree, so a step from the engine's tree
-to the free tree loses about 11 ps of hold by sign-off
-(``runs/hold_correlation.rst``). A port path loses hold the same way
-through the port budget's reference register. The extra margins are
-flow-only minimum delays, to every SI pin and from every data input port,
-which the sign-off constraints do not contain. An ECO stage on the routed database then repairs what sign-off's
-extracted view still shows, with an 8 ps margin, judges the result in a
-session of its own and repairs once more if a miss is left.
+mode and then in the shift mode. Global routing estimates the wires of M2
+and M3 too long, because it joins each pin through the centre of its
+0.57 um gcell, so the routing stage scales those layers' resistance and
+capacitance per micron by the measured ratio of detailed to global length
+(0.65 and 0.71). The margins are 5 ps after the tree and 10 ps at global
+routing. Scan inputs whose chain step crosses from one clock tree to
+another (271 in val-4) get 14 ps more, and paths from data input ports 6 ps
+more, at both steps. They come from the error between the flow's view at
+global routing and sign-off's extracted view, measured endpoint by endpoint
+on run rel-2 (``runs/hold_correlation.rst``). The clock branch nets still
+read about 20% more capacitance at global routing than once extracted, so
+the engine's gated tree reads about 9 ps later against the free tree than
+sign-off finds, and a port path loses hold the same way through the port
+budget's reference register. The extra margins are flow-only minimum
+delays, which the sign-off constraints do not contain, and setup is
+repaired at global routing with a flow-only margin of 5 ps. An ECO stage on
+the routed database then repairs what sign-off's extracted view still
+shows, with an 8 ps margin, judges the result in a session of its own and
+repairs once more if a miss is left.
 
 ``aclk`` reaches only about 200 registers, so its own tree is short. Every
 path between ``clk`` and ``aclk`` is timed in one ``clk`` period, so delay

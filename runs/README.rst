@@ -126,7 +126,7 @@ Records of the runs that decided something are beside this table.
      - 59.5% of 27,304 (core)
      - release_run.rst
    * - val-3
-     - trial from rel-1's clock tree: the extra scan margin only on steps between clock trees (stopped in detailed route)
+     - trial from rel-1's clock tree: the extra scan margin meant for the steps between clock trees, which reached few of them (stopped in detailed route)
      - +0.2 at global route
      - 0
      - +8.1 at FF at global route (flow's view)
