@@ -8,8 +8,8 @@ each. A slice is a flat ASAP7 hard macro with ten SRAM macros, clocked at
 the DAC serializer, takes loopback spectra from the capture path and is set
 up over AXI4-Lite.
 
-Every measured figure here is from the release run ``rel-2``, which is
-``make signoff`` from a clean clone of commit ``ffb3e8f``. The figures were
+Every measured figure here is from the release run ``rel-3``, which is
+``make signoff`` from a fresh clone of the release commit ``4f378da``. The figures were
 read from its final database and from sign-off's report on it. The script
 ``scripts/integration_figures.py`` prints all of them from a run's build
 folder, one per line, and stops with an error if a file or a figure is
@@ -30,14 +30,14 @@ synthesized area at 53% utilization. The specification caps the die at
 ==========================  =======================================  =======
 Quantity                    Value                                    Run
 ==========================  =======================================  =======
-Die                         332.64 x 84.78 um (28,201 um2)           rel-2
-Core                        330.48 x 82.62 um, 1.08 um inside        rel-2
+Die                         332.64 x 84.78 um (28,201 um2)           rel-3
+Core                        330.48 x 82.62 um, 1.08 um inside        rel-3
                             the die on every side
-Cells                       86,104, without taps, decaps and         rel-2
+Cells                       78,503, without taps, decaps and         rel-3
                             fillers
-Utilization                 59.5% of the core, taps and macros       rel-2
+Utilization                 57.4% of the core, taps and macros       rel-3
                             counted, decaps and fillers not
-SRAM macros                 10, 4,707 um2                            rel-2
+SRAM macros                 10, 4,707 um2                            rel-3
 ==========================  =======================================  =======
 
 The block is placed with its long edges north and south. Each edge faces one
@@ -62,7 +62,7 @@ along the north and south edges and y along the east and west edges. Bit 0 of a
 bus is at the first position. Every pin sits on a 48 nm routing track, so
 single steps differ from the mean pitch by up to 42 nm. A pin is 24 nm wide
 and reaches 192 nm into the die. These positions were read from the final
-database of ``rel-2``.
+database of ``rel-3``.
 
 ======  =====  ===========================================  ========  ========  ==========
 Edge    Layer  Pins, in order                               First     Last      Mean pitch
@@ -115,21 +115,21 @@ pins, and whatever skew the chip's tree leaves there comes out of the clock
 uncertainty (27 ps for setup, 8 ps for hold).
 
 Inside, the block balances its own two trees. ``aclk`` reaches only 210
-registers in ``rel-2``, so during clock tree synthesis delay buffers go in
+registers in ``rel-3``, so during clock tree synthesis delay buffers go in
 ahead of its root until the estimated mean register latency at the slow
-corner is no more than 12 ps short of ``clk``'s. Run ``rel-2`` needed eight
+corner is no more than 12 ps short of ``clk``'s. Run ``rel-3`` needed eight
 ``BUFx4``. The mean latencies from each pin to its registers, as sign-off
 measured them on the routed layout, are the same in both modes:
 
 ======  ===================  ====================  =======
 Corner  ``clk`` mean (ps)    ``aclk`` mean (ps)    Run
 ======  ===================  ====================  =======
-SS      312.1                330.9                 rel-2
-TT      233.2                248.6                 rel-2
-FF      188.8                200.5                 rel-2
+SS      314.6                329.7                 rel-3
+TT      235.0                247.4                 rel-3
+FF      190.2                199.2                 rel-3
 ======  ===================  ====================  =======
 
-On the routed layout, sign-off measured ``aclk``'s mean 18.8 ps later than
+On the routed layout, sign-off measured ``aclk``'s mean 15.1 ps later than
 ``clk``'s at SS. It times the paths between the two clocks with these
 arrivals.
 
@@ -137,8 +137,8 @@ The port budgets below count from these mean arrivals. The chip's tree must
 therefore treat each clock pin as a sink with the block's insertion delay
 behind it, so that the slice's registers and the neighbours' registers see
 the same edge together. The registers beside the pins are close to the mean.
-At SS in ``rel-2`` the ``clk`` port registers were within 39.0 ps of the
-mean and the ``aclk`` ones within 8.9 ps.
+At SS in ``rel-3`` the ``clk`` port registers were within 35.6 ps of the
+mean and the ``aclk`` ones within 9.4 ps.
 
 The common start pulse
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -147,7 +147,7 @@ A stream starts with a one-cycle pulse on ``smp_start``. The latency from
 that pulse to the first DAC sample of a frame is one constant for every
 frame, reset and slice, because it counts from the pulse and nothing in
 between waits. With the built lane count it is 4,544 ``clk`` cycles, which
-the bench measured in the sign-off of ``rel-2``. The pulse must reach all
+the bench measured in the sign-off of ``rel-3``. The pulse must reach all
 sixteen slices in the same ``clk`` cycle, so that the 64 channels leave the
 DACs in step. Where the
 chip pipelines the pulse on its way from the playback engine, every branch
@@ -223,7 +223,7 @@ Power
 -----
 
 The block has one supply domain, ``VDD`` and ``VSS``, with its supply pins on
-its M9 straps. In ``rel-2`` there are 15 ``VDD`` straps centred at
+its M9 straps. In ``rel-3`` there are 15 ``VDD`` straps centred at
 x = 8.28 + 21.6k um (k = 0 to 14) and 16 ``VSS`` straps centred at
 x = 5.08 + 21.6k um (k = 0 to 15), each 1.6 um wide and running the height of
 the core, from y = 1.07 to 83.71 um. The chip's grid connects to every one
@@ -254,18 +254,18 @@ figures.
 ==========================  ===============================  =======
 Figure                      Value                            Run
 ==========================  ===============================  =======
-Power                       80.1 mW                          rel-2
-Clock network power         7.7 mW                           rel-2
-Leakage power               1.5 mW                           rel-2
-IR drop on ``VDD``          2.04% (14.3 mV)                  rel-2
-IR drop on ``VSS``          1.97% (13.8 mV)                  rel-2
+Power                       79.5 mW                          rel-3
+Clock network power         7.7 mW                           rel-3
+Leakage power               1.5 mW                           rel-3
+IR drop on ``VDD``          2.04% (14.3 mV)                  rel-3
+IR drop on ``VSS``          1.97% (13.8 mV)                  rel-3
 ==========================  ===============================  =======
 
 The specification allows 3% on each rail. The worst drop on both rails is at
 the engine's register file, at (87.3, 75.4) um on ``VDD`` and (87.3, 74.6) um
 on ``VSS``. For power and IR drop, sign-off adds the specification's assumed
 power to every SRAM instance, on top of what the macros' Liberty views give.
-In ``rel-2`` that comes to 18.4 mW:
+In ``rel-3`` that comes to 18.4 mW:
 
 ======================  =========  =======================================================
 Macro                   Power      Instances
@@ -280,8 +280,8 @@ Routing over the block
 ----------------------
 
 The block routes its signals on M2 to M7. Its clock nets use M2 to M6 in
-``rel-2``. Over the block, M8 and M9 carry power only, and signals of the top
-must stay off M1 to M7 over it. Sign-off's routing check of ``rel-2`` found
+``rel-3``. Over the block, M8 and M9 carry power only, and signals of the top
+must stay off M1 to M7 over it. Sign-off's routing check of ``rel-3`` found
 no signal net above M7.
 
 Scan
@@ -296,9 +296,9 @@ passes its data through unchanged and one of odd length inverts it.
 ==========  ========  ==============  ==========  =======
 Chains      Clock     Flops a chain   Data out    Run
 ==========  ========  ==============  ==========  =======
-0, 2, 4     ``clk``   1,370           unchanged   rel-2
-1, 3, 5, 6  ``clk``   1,371           inverted    rel-2
-7           ``aclk``  208             unchanged   rel-2
+0, 2, 4     ``clk``   1,370           unchanged   rel-3
+1, 3, 5, 6  ``clk``   1,371           inverted    rel-3
+7           ``aclk``  208             unchanged   rel-3
 ==========  ========  ==============  ==========  =======
 
 Both clocks shift at 100 MHz (10 ns). In functional mode ``scan_en`` is held
@@ -323,18 +323,18 @@ neither clock uncertainty nor port drivers, which the chip's own analysis
 supplies. The kit has one set of extraction rules, so the three corners
 share one set of parasitics.
 
-Sign-off timed each mode and corner of ``rel-2`` in a session of its own,
+Sign-off timed each mode and corner of ``rel-3`` in a session of its own,
 with extracted parasitics. The worst slacks were:
 
 =====  ======  ================  ===============  =======
 Mode   Corner  Setup WNS (ps)    Hold WNS (ps)    Run
 =====  ======  ================  ===============  =======
-func   SS      +11.3             +16.6            rel-2
-func   TT      +123.5            +10.7            rel-2
-func   FF      +169.9            +3.0             rel-2
-shift  SS      +842.9            +16.6            rel-2
-shift  TT      +857.9            +10.7            rel-2
-shift  FF      +867.0            +3.0             rel-2
+func   SS      +6.5              +18.5            rel-3
+func   TT      +121.6            +15.4            rel-3
+func   FF      +175.4            +8.0             rel-3
+shift  SS      +842.9            +18.5            rel-3
+shift  TT      +857.9            +15.4            rel-3
+shift  FF      +867.0            +5.8             rel-3
 =====  ======  ================  ===============  =======
 
 Hand-off views
@@ -369,24 +369,18 @@ The two Liberty files of a mode and corner are read as a pair, for example
 xpc_func_SS_min.lib``. Both carry the block's own on-chip variation, so the
 chip must not derate the ``xpc`` cell again.
 
-DRC and LVS of ``rel-2`` took the SRAMs as black boxes with their LEF
+DRC and LVS of ``rel-3`` took the SRAMs as black boxes with their LEF
 pins. The kit has no LVS deck, so the check traced the metal and vias to the
 cells' pins and extracted no devices.
 
 Open items
 ----------
 
-The block signs off. ``signoff run signoff/xpc.toml --release`` on
-``rel-2``'s build at the release commit ``9d03417`` ends ``SIGNOFF PASS``
-with nothing pending.
-
-Run ``rel-2`` passed every design check: setup at SS by 11.3 ps, hold at
-FF by 3.0 ps in both modes, clock-pin slew of 49.8 ps at TT, electrical
-limits, the RTL proof, DRC and LVS. Its verdict still failed, on bookkeeping
-alone. The Liberty and SDC files under ``views/`` were those of the previous
-release run, and the two rows of ``signoff/pending`` for hold at FF had
-nothing under them any more. The release commit carries the views that
-``rel-2`` built and an empty pending list.
+The block signs off. ``make signoff NUM_CORES=8 SIGNOFF_ARGS=--release``
+from a fresh clone of the release commit ``4f378da`` (run ``rel-3``) ends
+``SIGNOFF PASS`` with the lock compared and nothing pending. It met setup at
+SS by 6.5 ps, hold at FF by 8.0 ps in the functional mode and 5.8 ps in the
+shift mode, and clock-pin slew with 47.9 ps at TT.
 
 These limits of the sign-off remain:
 

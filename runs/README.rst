@@ -134,6 +134,24 @@ Records of the runs that decided something are beside this table.
      - not finished
      - not recorded
      - hold_buffers.rst
+   * - val-4
+     - make signoff of commit c1955a4 resumed from rel-2's placement: M2 and M3 corrected at global route, gated trees balanced, scan margin on the 271 steps between trees (first attempt's margin reached 9 of them and was rerun from the tree)
+     - +6.5 (sign-off, func SS, after the ECO; -10.3 before it)
+     - 0
+     - +8.0 func, +5.8 shift at FF; met before the ECO (+4.9)
+     - 0
+     - 0 router violations, sign-off DRC and LVS pass
+     - 57.4% of 27,304 (core)
+     - hold_buffers.rst
+   * - rel-3
+     - release 1.2: make signoff NUM_CORES=8 SIGNOFF_ARGS=--release from a fresh clone of 4f378da, uninterrupted (2 h 14 min), then make handoff
+     - +6.5 (sign-off, func SS, after the ECO; -10.3 before it)
+     - 0
+     - +8.0 func, +5.8 shift at FF; met before the ECO (+4.9)
+     - 0
+     - 0 router violations, sign-off DRC and LVS pass
+     - 57.4% of 27,304 (core)
+     - release_run.rst
 
 Mutants that survive the bench (sign-off's mutant check on the RTL of
 route-1, which passes its bar): 93 writes one word into the held slot right

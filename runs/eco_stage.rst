@@ -289,3 +289,25 @@ out 0.17 ps under the estimate, well inside the 8 ps margin.
 
 Not seen in this trial: the ``DRT-1231`` fallback, and a second repair in
 round 2 with its own route. Sign-off was not run on the result.
+
+In the flow: run val-4
+----------------------
+
+Run val-4 (commit ``c1955a4``) met hold at FF on its routed database but
+missed setup at SS on six partial-product endpoints of the LMS unit and the
+lane, by up to 10.3 ps. The corrected M2 and M3 estimate made global route's
+setup view about 17 ps optimistic, where the platform's values had been
+11 ps pessimistic (``hold_correlation.rst``). Round 1 repaired them with one
+upsize, six swaps to SLVT and 21 hold buffers (hold at FF was 4.88 ps, under
+the stage's 8 ps margin), rerouted 45 changed nets and 645 kept nets at
+window edges, and routed in one attempt with 0 violations. Round 2 judged the
+result clean, so no final judge session ran::
+
+   func round1_before: setup SS -10.30 ps (6 misses), hold FF 4.88 ps (0 misses), clock-pin slew TT 47.85 ps (0 over)
+   func round2_before: setup SS 6.53 ps (0 misses), hold FF 7.98 ps (0 misses), clock-pin slew TT 47.86 ps (0 over)
+   shift round2_before: setup SS 842.95 ps (0 misses), hold FF 7.05 ps (0 misses), clock-pin slew TT 47.86 ps (0 over)
+   round1: 1628.29 s, peak 29322368 kB
+   round2: 223.83 s, peak 2718840 kB
+
+Sign-off of val-4 then passed setup and hold in both modes at every corner
+(setup +6.5 ps at SS, hold +8.0 ps in func and +5.8 ps in shift at FF).

@@ -110,3 +110,30 @@ escaped name such as ``g_lane\[0\].u_lane/acc_re_low\[11\]$_DFF_P_/SI``
 again. It warned (``STA-0363``) and dropped the pin, so in run val-4's first
 attempt the margin reached 9 of the 271 steps. The flow now keeps the pins
 as objects from ``get_pins -of_objects`` (commit ``e9a3242``).
+
+Release 1.2
+-----------
+
+With the global-route estimate of M2 and M3 corrected, the extra scan margin
+only on the 271 steps between clock trees, and the margin at global route at
+10 ps, run val-4 ended with 1,955 hold buffers on its final layout, 954 of
+them on scan inputs and 460 on register inputs from ports. Counted on each
+stage's database, there were 1,396 after the tree, 1,934 after global
+routing and 1,955 after the ECO stage. The repair log of global routing
+reports 384 inserted (``RSZ-0032``), 154 fewer than the database gained, and
+we have not traced the difference. Placed cells fell from 86,104 (rel-2) to
+78,503. Scan inputs are still the largest class, 954 buffers for the 271
+crossing steps and the other chain steps together. The platform bars the
+delay cells (``*xp*``) from the flow, so every step is padded with
+``BUFx2``.
+
+============================  ========  ========
+Figure                        rel-2     val-4
+============================  ========  ========
+repair log, after the tree    8,172     1,396
+repair log, global routing    1,386     384
+repair log, ECO stage         0         21
+hold buffers, final layout    9,558     1,955
+on scan inputs, final         8,676     954
+placed cells                  86,104    78,503
+============================  ========  ========

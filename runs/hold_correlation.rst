@@ -129,6 +129,48 @@ errors above:
 Scan inputs inside one tree no longer get an extra margin. Release 1.1 gave
 24 ps to all 9,802, which cost 8,676 hold buffers (``hold_buffers.rst``).
 
+Trees brought together
+----------------------
+
+The gated trees' registers were clocked ahead of the free tree's, so each
+step from a gated tree to the free tree started short of hold.
+``flow/cts_repair.tcl`` now puts ``BUFx2`` buffers ahead of each clock gate
+until its registers' mean latency at the fast corner, in the placement
+estimate, is within 6 ps of the free tree's. In val-4 the three LMS gates
+took one buffer each. Mean latency less the free clk tree's at FF, in
+sign-off's view of the final layout (``scripts/report_tree_arrivals.tcl``,
+``tree_arrivals_rel-2_FF.tsv`` and ``tree_arrivals_val-4_FF.tsv``):
+
+================================  ========  ========
+Tree (registers)                  rel-2     val-4
+================================  ========  ========
+engine's gate (2,844)             -7.0 ps   -7.9 ps
+lane's gate (829)                 -5.8 ps   -8.1 ps
+LMS gate (727)                    -16.1 ps  -3.8 ps
+LMS held-table gates (2 x 256)    -13.4 ps  -2.7 ps
+rotator's gate (631)              -6.7 ps   -6.9 ps
+aclk (210)                        +6.7 ps   +5.1 ps
+sign-off clock skew               70.5 ps   64.0 ps
+================================  ========  ========
+
+The engine's, lane's and rotator's trees stay 7 to 8 ps ahead, because the
+placement estimate that the step balances against saw them within 1.5 to
+4.2 ps of the free tree, under the 6 ps threshold. Balancing on the
+global-route estimate would reach them, but that estimate carries the branch
+nets' error above.
+
+Result
+------
+
+Run val-4 routed with these margins met hold at FF on its routed database
+(+4.88 ps in both modes, no miss) and its ECO stage then raised it to
++7.98 ps, with 1,955 hold buffers on the final layout against rel-2's 9,558
+(``hold_buffers.rst``). Setup moved the other way: the correction took away
+the estimate's pessimism on signal nets, and val-4's routed database missed
+setup at SS by up to 10.3 ps after global route had shown +6.7 ps with its
+5 ps margin. The ECO stage repaired those six endpoints (``eco_stage.rst``),
+and sign-off found +6.5 ps.
+
 Release 1.1
 -----------
 

@@ -8,39 +8,39 @@ each channel by a skew phasor and transforms back. An LMS unit adapts the
 matrices from loopback spectra. The block is a flat ASAP7 hard macro at
 1.125 GHz with ten SRAM macros.
 
-![routed layout](runs/final_rel2.png)
+![routed layout](runs/final_rel3.png)
 
-The picture is the final layout of run `rel-2`: signal wiring on M2 to M7 as
+The picture is the final layout of run `rel-3`: signal wiring on M2 to M7 as
 a heat map per layer, the power straps on M6 to M9 and the ten SRAM macros.
 
-The block signs off at its targets. Release 1.1 (commit `9d03417`) passes
-`signoff run signoff/xpc.toml --release` on the layout of run `rel-2`, an
-uninterrupted `make signoff` from a clean clone of commit `ffb3e8f`, and
-every hand-off read-back passes.
+The block signs off at its targets. Release 1.2 (commit `4f378da`) passes
+`make signoff NUM_CORES=8 SIGNOFF_ARGS=--release` from a fresh clone of that
+commit in one uninterrupted run (`rel-3`), and every hand-off read-back
+passes.
 
 ## Targets and results
 
-All figures come from run `rel-2` (`runs/release_run.rst`) unless another run
+All figures come from run `rel-3` (`runs/release_run.rst`) unless another run
 is named. Timing is sign-off's, on the routed layout with extracted
 parasitics, 5% OCV and each mode and corner in a session of its own. Figures
 that rest on the SRAMs' typical-only views are estimates.
 
 | Target | Requirement | Measured |
 |---|---|---|
-| Core clock | 889 ps at SS, 0.63 V, 100 C | setup WNS +11.3 ps in `func` at SS |
-| Hold | 8 ps uncertainty, also at FF | +3.0 ps at FF in both modes, +10.7 ps at TT, +16.6 ps at SS |
+| Core clock | 889 ps at SS, 0.63 V, 100 C | setup WNS +6.5 ps in `func` at SS |
+| Hold | 8 ps uncertainty, also at FF | +8.0 ps at FF in `func` and +5.8 ps in `shift`, +15.4 ps at TT, +18.5 ps at SS |
 | Scan shift | 100 MHz | setup WNS +842.9 ps, hold as above |
-| Cells | about 52,000 | 76,374 after synthesis, 86,104 placed without fill (9,558 hold buffers, 8,676 of them on scan inputs) |
-| Outline | 4:1 at 53% starting utilization, die at most 28,202 um2 | die 332.64 x 84.78 um (28,201 um2), core 330.48 x 82.62 um, 59.5% routed |
+| Cells | about 52,000 | 76,374 after synthesis, 78,503 placed without fill (1,955 hold buffers, 954 of them on scan inputs) |
+| Outline | 4:1 at 53% starting utilization, die at most 28,202 um2 | die 332.64 x 84.78 um (28,201 um2), core 330.48 x 82.62 um, 57.4% routed |
 | Throughput | 512 cycles a frame with two lanes, 1,024 accepted with one | 1,024 cycles a frame with one lane (52.7 MS/s per channel), bench `test=workload` |
 | Latency | one constant for every block, reset and slice | 4,544 cycles from the common start pulse in every frame of every run |
 | Lane path | at most 17 cycles | 16 cycles for every bin (`tests/run_bound_check.sh`) |
-| SLVT share | at most 32% of cells | 13.6% (`scripts/check_vt.tcl`) |
+| SLVT share | at most 32% of cells | 14.9% (`scripts/check_vt.tcl`) |
 | Control fan-out | at most 24 sinks a copy | at most 22 sinks (`scripts/check_fanout.tcl`) |
 | Signal layers | M2 to M7, M8 and M9 power only | sign-off's routing check passes |
-| Clock slew | 60 ps at TT on clock pins | 49.8 ps worst |
+| Clock slew | 60 ps at TT on clock pins | 47.9 ps worst |
 | IR drop | 3% per rail | 2.04% (static, with the specification's SRAM powers; an estimate) |
-| Power | | 80.1 mW at TT on the workload (an estimate, SRAM views typical only) |
+| Power | | 79.5 mW at TT on the workload, 1.50 mW of it leakage (an estimate, SRAM views typical only) |
 | DRC, LVS | no class of error beyond a stock block's | pass, 0 router violations |
 | Function | bit-exact against the model | 10 bench runs on RTL and on the routed netlist (sign-off gatesim passes from three random starts and all ones), lines and branches 100% with 3 reasoned exclusions, mutants pass (3 control survivors, reasoned in `runs/mutants_directed.rst`) |
 | Resets | minimum length, alone and together, from random starts, in every cycle of a transfer | all bench runs from zeros, three random starts and all ones (`tests/run_random_start.sh`, 50 of 50) |
@@ -50,7 +50,7 @@ that rest on the SRAMs' typical-only views are estimates.
 
 ## What is signed off and what is open
 
-Everything that sign-off judges passes on the release commit and `rel-2`'s
+Everything that sign-off judges passes on the release commit and `rel-3`'s
 layout: setup and hold in both modes at every corner, clock slew and skew,
 port skew, electrical limits, crossings, constraints, RTL-to-netlist proof,
 equivalence, gate-level simulation from random starts, coverage, mutants,
@@ -59,32 +59,41 @@ trace; the kit has no device deck), and the committed views against the
 ones the layout builds. `signoff/pending` has no rows. The project's own
 checks all pass.
 
-`rel-2`'s own verdict was `SIGNOFF FAIL`, on bookkeeping alone: the commit
-it built still held release 1.0's views under `views/` and the two pending
-rows for hold at FF, which it met. The release commit adds its views, empties
-the pending list and takes its `runs/signoff.csv`, and changes no input of
-any flow stage. A clean `make signoff` of the release commit itself has not
-been run.
-
-Hold at FF had been missed by four runs in a row. `runs/hold_correlation.rst`
-traces the cause to the clock nets at global route, whose capacitance is
-estimated 1.3 to 1.46 times the extracted one, so a step from the engine's
-gated tree to the free tree loses about 11 ps (up to 21.8 ps) of hold by
-sign-off. The flow now repairs with margins sized from that error, marked
-flow-only: 8 ps on every endpoint, 16 ps from data input ports and 24 ps on
-scan inputs. The routed database then met hold without the ECO stage. The
-scan-input margin costs 8,676 hold buffers, since it reaches every scan input
-and not only the 243 steps between clock trees, and a narrower form was tried
-but not finished (`runs/hold_buffers.rst`).
+Hold at FF had been missed by four runs in a row, and release 1.1 closed it
+with a flow-only margin of 24 ps on every scan input, which cost 8,676 hold
+buffers. `runs/hold_correlation.rst` now traces the error to its two causes.
+The global router joins each pin through the centre of its gcell, so its
+routes on M2 and M3 came out 1.4 to 1.8 times their detailed length, most of
+all on the clock leaves, and the clock branch nets read about 20% more
+capacitance per micron than extraction finds. The routing stage now scales
+M2 and M3 by the measured length ratio, which brings the clock nets'
+capacitance at global route to within 10% of extracted. The branch nets'
+error is left, because the estimate takes one value per layer for every net,
+so the engine's gated tree still reads about 9 ps later against the free
+tree than sign-off finds. The flow-only margins are sized from the corrected
+error: 10 ps on every endpoint, 24 ps on the 271 scan steps from one clock
+tree to another and 16 ps from data input ports. Each clock gate's tree is
+delayed to the free tree's mean latency, and the ECO stage repairs what is
+left on sign-off's extracted view.
 
 The RTL was frozen at commit `21f2662`. One change followed at `e7b4d57`,
 from sign-off's RTL-to-netlist proof: registers that synthesis renamed or
 dropped now keep their names, and the function is unchanged. Three
 control-logic mutants survive, because what they change reaches no output in
-any test the bench can make. The cell count is about 66% above the
-requirements' estimate, because each 16-bit product costs about twice what
-the plan allowed, the products were split further to meet the clock, and the
-scan inputs carry the hold buffers above.
+any test the bench can make. The placed cell count is about 51% above the
+requirements' estimate of 52,000, because each 16-bit product costs about
+twice what the plan allowed, and the products were split further to meet the
+clock.
+
+Still open: the clock branch nets' capacitance at global route (about 20%
+over extracted) is not corrected, so the engine's tree keeps about 9 ps of
+estimate error against the free tree and its scan steps keep their 24 ps
+margin. The correction of M2 and M3 made the global-route setup view
+optimistic, and the ECO stage repaired six setup misses of up to 10.3 ps in
+`val-4`. The ECO stage's detailed route goes over the whole block (about
+28 GB, 27 minutes), since this OpenROAD has no incremental mode. One lane is
+built, the SRAMs have typical-only views and no layout, so power, IR drop
+and SRAM paths are estimates, and the supply netlist is not run through LVS.
 
 ## Hand-off views
 
@@ -139,6 +148,6 @@ and the ASAP7 platform of ORFS.
 | `make synth`, `make floorplan`, `make place` | the flow up to each stage; a stage reruns when its inputs' content changes |
 | `make early` | `signoff run --early` on the placed database |
 | `make cts`, `make route-global`, `make route`, `make eco`, `make final` | the clock tree (functional and shift repair), global and detailed routing, the ECO on the routed database, and fill with DEF, netlist and GDS |
-| `make signoff` | the flow from a clean checkout to GDS, the hand-off views, then `signoff run signoff/xpc.toml` and the project's own checks: scan shift, four-state reset, lane-path bound, random-start resets, outline and utilization, SLVT share, control fan-out, floorplan and scan (1 h 51 min in `rel-2` on 8 threads, 26.6 GB at the peak in detailed routing) |
+| `make signoff` | the flow from a clean checkout to GDS, the hand-off views, then `signoff run signoff/xpc.toml` and the project's own checks: scan shift, four-state reset, lane-path bound, random-start resets, outline and utilization, SLVT share, control fan-out, floorplan and scan (2 h 14 min in `rel-3` on 8 threads, 29.5 GB at the peak in the ECO stage's detailed route) |
 | `make handoff` | the hand-off views and their read-backs, from the final layout |
 | `make views` | copies the small hand-off views into `views/`, after a change to the layout |
