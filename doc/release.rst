@@ -1,6 +1,136 @@
 Releases
 ========
 
+Release 1.2
+-----------
+
+This is release 1.2 of the ``xpc`` slice, commit ``4f378da``. Run
+``rel-3`` built and signed it off: ``make signoff NUM_CORES=8
+SIGNOFF_ARGS=--release`` in a fresh clone of that commit beside the working
+checkout, with an empty build folder and nothing else running, uninterrupted,
+in 2 h 14 min 15 s with a peak of 29.5 GB. The views and ``runs/signoff.csv`` in
+the commit come from validation run ``val-4`` of the same flow, and rel-3
+rebuilt them exactly. Later commits add records and documents only.
+
+Verdict
+~~~~~~~
+
+The block signs off. rel-3 ends ``SIGNOFF PASS xpc: 30 passed; not applicable: frozen, antenna, levels, faults``, with the lock compared and
+nothing pending. ``make handoff NUM_CORES=8`` on rel-3's layout passes every
+read-back (13 min 37 s).
+
+What changed since 1.1
+~~~~~~~~~~~~~~~~~~~~~~
+
+* The global-route estimate of M2 and M3 is corrected. The global router
+  joins each pin through its gcell's centre, so it made those layers' routes
+  1.4 to 1.8 times their detailed length, and clock leaves, with 16 sinks
+  each, suffered most. The routing and ECO stages now scale both layers'
+  resistance and capacitance per micron by the measured length ratio
+  (``runs/hold_correlation.rst``).
+* Each clock gate's tree is delayed by buffers ahead of the gate until its
+  registers' mean latency at the fast corner is within 6 ps of the free
+  tree's. The three LMS gates took one ``BUFx2`` each.
+* The extra hold margin on scan inputs reaches only the 271 chain steps from
+  one clock tree to another, instead of all 9,802 scan inputs. The margin at
+  global route is 10 ps, and setup gets a flow-only 5 ps there.
+* The ECO stage reroutes the kept nets whose wire reaches a pin across a
+  routing-window edge, which was the cause of ``DRT-1231``. Its trial on
+  val-2's routed database went through both rounds and the final judge
+  (``runs/eco_stage.rst``).
+
+Figures against release 1.1
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Sign-off's figures (``scripts/compare_runs.py``), with hold buffers counted
+on the final database by ``scripts/report_hold_buffers.tcl``:
+
+====================  ======  ======
+Figure                rel-2   rel-3 
+====================  ======  ======
+Placed cells          86,104  78,503
+Hold buffers          9,558   1,955 
+Cell area (um2)       11,414  10,859
+Utilization (%)       59.5    57.4  
+Setup, func, SS (ps)  +11.3   +6.5  
+Hold, func, FF (ps)   +3.0    +8.0  
+Hold, shift, FF (ps)  +3.0    +5.8  
+Hold, func, TT (ps)   +10.7   +15.4 
+Clock skew (ps)       70.5    64.0  
+Clock-pin slew (ps)   49.8    47.9  
+Leakage power (mW)    1.51    1.50  
+Total power (mW)      80.1    79.5  
+IR drop (%)           2.04    2.04  
+====================  ======  ======
+
+The job's own targets for this release were at most 2,000 hold buffers, at
+most 80,000 placed cells, setup at SS no worse than +5 ps, hold met at FF in
+both modes and power below rel-2's 80.1 mW. All five were met (hold buffers 1,955, placed cells
+78,503, setup +6.5 ps, hold +8.0 and +5.8 ps, power 79.5 mW with 1.50 mW of
+leakage), and every own check passed. The power saving is small because the
+ten SRAMs take about 49 mW of the total and a ``BUFx2`` leaks little.
+
+Views delivered
+~~~~~~~~~~~~~~~
+
+``make handoff`` writes every view into ``build/handoff/`` and reads each one
+back. On rel-3's layout every read-back passed (13 min 37 s on 8
+threads). The small views are committed under ``views/``, and the others are
+identified by their SHA-256 digests:
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - File
+     - SHA-256
+   * - GDS, with the SRAMs as empty abstracts
+     - ``xpc.gds``
+     - ``9408b072ed576fc291482029cf5aa6928f93a0228445954ddfc67d90fb2d0f5b``
+   * - Netlist without fill
+     - ``xpc.v``
+     - ``4739fca6e03a933d41fc0effdab856f906db8d7c8d8b5f94e618eefb4a87c950``
+   * - Netlist with supply pins
+     - ``xpc.pg.v``
+     - ``9beca8d1e2ae7e23c669f23f6166ab5bc9386330cec3e548f79d271f26030f5e``
+   * - Parasitics, one extraction for all corners
+     - ``xpc.spef``
+     - ``e61dd1fcbf6aae16300b3daca1dcbd2d8567481ba1c861139160ca734096d599``
+   * - LEF abstract, Liberty (both modes, SS, TT and FF, late and early) and
+       stand-alone constraints
+     - ``views/``
+     - committed
+
+Open items
+~~~~~~~~~~
+
+* The clock branch nets read about 20% more capacitance per micron at global
+  route than once extracted, and the estimate takes one value per layer for
+  every net, so this part of the error is not corrected. The engine's gated
+  tree still reads about 9 ps later against the free tree than sign-off
+  finds, and the 271 scan steps between trees keep a 24 ps margin.
+* The engine's, lane's and rotator's gated trees stay 7 to 8 ps ahead of the
+  free tree at FF. The balancing step reads the placement estimate, which
+  put them under its 6 ps threshold.
+* The correction of M2 and M3 made the global-route setup view optimistic.
+  val-4 missed setup by up to 10.3 ps on its routed database, and the ECO
+  stage repaired it. A setup margin sized from that error at global route
+  was not tried.
+* The ECO stage's detailed route goes over the whole block (about 28 GB and
+  27 minutes a round); this OpenROAD's router has no incremental mode. The
+  ``DRT-1231`` fallback was not needed in any run since its cause was
+  fixed, so it has not been seen to work.
+* The repair log of global routing in val-4 reports 154 fewer hold buffers
+  than the database gained, which we have not traced.
+* One lane is built, so a frame takes 1,024 cycles, the accepted end of the
+  requirement (512 planned with two lanes).
+* The placed cell count is about 51% above the estimate of 52,000.
+* Three control-logic mutants survive; what they change reaches no port
+  (``runs/mutants_directed.rst``).
+* The SRAMs have typical-only timing views and no layout. Power, IR drop and
+  every path through an SRAM are estimates, and the GDS holds the SRAMs as
+  empty abstracts.
+
 Release 1.1
 -----------
 

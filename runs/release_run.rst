@@ -1,6 +1,71 @@
 Release runs
 ============
 
+Release run rel-3 (release 1.2)
+-------------------------------
+
+Run rel-3 is ``make signoff NUM_CORES=8 SIGNOFF_ARGS=--release`` in a fresh
+clone of the release commit ``4f378da``, placed beside the working
+checkout so that the lock is compared, with an empty build folder. It ran
+uninterrupted from 11:01:54 to 13:16:09 UTC. Beside it ran only one
+read-only database report of val-4 during its synthesis
+(``scripts/report_hold_buffers.tcl``, about 20 s on one thread) and a few
+file comparisons with val-4's build.
+
+================================  ==============================
+Wall time, make signoff           2 h 14 min 15 s on 8 threads
+Stages, synthesis to GDS          106.3 min (detailed route 42.3 min, ECO 30.4 min)
+Peak memory                       29.5 GB, in the ECO stage's detailed route
+================================  ==============================
+
+Stage times (s)::
+
+   synth 163, floorplan 20, place_global 647, place_detail 55, place_repair 48,
+   cts 48, cts_repair 394, cts_shift 68, route_global 552, route_detail 2536,
+   eco 1821, finish 14, gds 11
+
+The routed database met hold at FF (+4.88 ps in both modes) and missed setup
+at SS by up to 10.30 ps on six endpoints, exactly as in val-4. Round 1 of the
+ECO stage repaired them and routed in one attempt; round 2 judged the result
+clean::
+
+   func round1_before: setup SS -10.30 ps (6 misses), hold FF 4.88 ps (0 misses), clock-pin slew TT 47.85 ps (0 over)
+   func round2_before: setup SS 6.53 ps (0 misses), hold FF 7.98 ps (0 misses), clock-pin slew TT 47.86 ps (0 over)
+   shift round2_before: setup SS 842.95 ps (0 misses), hold FF 7.05 ps (0 misses), clock-pin slew TT 47.86 ps (0 over)
+   round1: 1638.46 s, peak 29492388 kB
+   round2: 182.17 s, peak 2718608 kB
+
+Sign-off::
+
+   PASS  rebuilt      19 of 19 items passed, 1 s
+   PASS  lock         3 of 3 items passed, 2 s
+   PASS  slack        36 of 36 items passed, 143 s
+   PASS  drc          3 of 3 items passed, 715 s
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF PASS xpc: 30 passed; not applicable: frozen, antenna, levels, faults
+
+The commit's views and ``runs/signoff.csv`` come from run val-4 of the same
+flow (commit ``c1955a4``, resumed from rel-2's placement, whose stage inputs
+were unchanged), and rel-3 rebuilt every view and figure from an empty build
+folder (``rebuilt`` and ``record`` above). Own checks, all passing: scan
+shift of the eight chains (1,370 or 1,371 flops, and 208), four-state reset,
+lane-path bound (16 cycles), random-start resets (50 of 50, with the negative
+runs failing as they should), outline (57.4%), SLVT share (14.9%), control
+fan-out (at most 22 sinks) and floorplan with scan.
+
+Reproduction: every stage's figures and every committed view came out the same
+as in val-4, and the database bytes did not always. ``5_1_grt.odb`` differs
+between the two runs although its input digest and its log figures are
+equal, and the hand-off ``xpc.gds`` differs in 752 bytes, the first of them
+the library's date fields; we did not check every one. The other hand-off
+files have equal digests.
+
+Hand-off: ``make handoff NUM_CORES=8`` in the same clone, from rel-3's
+build, passed every read-back in 13 min 37 s (1.3 GB at the peak): GDS, LEF,
+netlist, SPEF, the six stand-alone SDCs, and the twelve Liberty files against
+the block's derated timing (490 port paths in func, 492 in shift, 1 ps
+tolerance). Its GDS digest equals the one built inside ``make signoff``.
+
 Release run rel-2 (release 1.1)
 -------------------------------
 
