@@ -7,8 +7,8 @@ Release 1.2
 This is release 1.2 of the ``xpc`` slice, commit ``4f378da``. Run
 ``rel-3`` built and signed it off: ``make signoff NUM_CORES=8
 SIGNOFF_ARGS=--release`` in a fresh clone of that commit beside the working
-checkout, with an empty build folder and nothing else running, uninterrupted,
-in 2 h 14 min 15 s with a peak of 29.5 GB. The views and ``runs/signoff.csv`` in
+checkout, with an empty build folder, uninterrupted (what ran beside it is in
+``runs/release_run.rst``), in 2 h 14 min 15 s with a peak of 29.5 GB. The views and ``runs/signoff.csv`` in
 the commit come from validation run ``val-4`` of the same flow, and rel-3
 rebuilt them exactly. Later commits add records and documents only.
 
@@ -63,7 +63,7 @@ Total power (mW)      80.1    79.5
 IR drop (%)           2.04    2.04  
 ====================  ======  ======
 
-The job's own targets for this release were at most 2,000 hold buffers, at
+This release's own targets were at most 2,000 hold buffers, at
 most 80,000 placed cells, setup at SS no worse than +5 ps, hold met at FF in
 both modes and power below rel-2's 80.1 mW. All five were met (hold buffers 1,955, placed cells
 78,503, setup +6.5 ps, hold +8.0 and +5.8 ps, power 79.5 mW with 1.50 mW of
