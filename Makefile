@@ -6,16 +6,33 @@ SHELL := /bin/bash
 .SHELLFLAGS := -eo pipefail -c
 
 NUM_CORES ?= 8
-BUILD := build/flow
+
+# Grade: xpc has one matrix lane, xpc_l2 is the full-rate grade with two.
+# Both are the RTL top xpc; the grade's design description sets the lane
+# count by a define, and every stage and script below reads it from there.
+GRADE ?= xpc
+ifeq ($(GRADE),xpc)
+export XPC_DESIGN := design.json
+GRADE_SUFFIX :=
+else ifeq ($(GRADE),xpc_l2)
+export XPC_DESIGN := designs/xpc_l2.json
+GRADE_SUFFIX := _l2
+else
+$(error GRADE is xpc or xpc_l2)
+endif
+LANES := $(shell python3 scripts/design_lanes.py $(XPC_DESIGN))
+DEFINES := $(shell python3 scripts/design_lanes.py --defines $(XPC_DESIGN))
+
+BUILD := build/flow$(GRADE_SUFFIX)
 export XPC_BUILD := $(BUILD)
 export FLOW_HOME ?= /opt/orfs/flow
 
 STAGE := flow/run_stage.sh
 OPENROAD := openroad -no_init -no_splash -exit -threads $(NUM_CORES)
-SIGNOFF := signoff run signoff/xpc.toml -j $(NUM_CORES)
+SIGNOFF := signoff run signoff/$(GRADE).toml -j $(NUM_CORES)
 
-# RTL as design.json lists it; a stand-in may be named on the command line.
-RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+# RTL as the design description lists it; a stand-in may be named on the command line.
+RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("$(XPC_DESIGN)"))["files"]))')
 
 # The platform sets DONT_USE_CELLS, so it has to come on ORFS's command line.
 DONT_USE_CELLS := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
@@ -24,7 +41,7 @@ ORFS_RESULTS := $(ORFS_WORK)/results/asap7/xpc/base
 ORFS := $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 	DESIGN_CONFIG=$(abspath flow/config.mk) WORK_HOME=$(ORFS_WORK) \
 	NUM_CORES=$(NUM_CORES) DONT_USE_CELLS="$(DONT_USE_CELLS)" \
-	XPC_VERILOG_FILES="$(abspath $(RTL_FILES))"
+	XPC_VERILOG_FILES="$(abspath $(RTL_FILES))" $(if $(DEFINES),VERILOG_DEFINES="$(DEFINES)")
 
 SDC := constraints/func.sdc constraints/shift.sdc $(wildcard constraints/*.tcl)
 COMMON := flow/common.tcl $(SDC)
@@ -38,6 +55,7 @@ all: place checks
 
 model:
 	python3 model/gen_cases.py
+	python3 model/gen_cases.py --lanes 2 --prefix l2_
 
 unit:
 	bash tests/run_fft_unit.sh
@@ -51,10 +69,11 @@ synth: $(BUILD)/1_synth.v
 
 $(BUILD)/1_synth.v: FORCE
 	@mkdir -p $(BUILD)
-	@$(STAGE) synth $@ $(RTL_FILES) design.json flow/config.mk -- \
+	@$(STAGE) synth $@ $(RTL_FILES) $(XPC_DESIGN) flow/config.mk -- \
 		bash -c '$(ORFS) clean_synth && $(ORFS) $(ORFS_RESULTS)/1_2_yosys.v && \
 		cp $(ORFS_RESULTS)/1_2_yosys.v $@ && \
-		cp $(ORFS_WORK)/reports/asap7/xpc/base/synth_stat.txt $(BUILD)/1_synth_stat.txt'
+		cp $(ORFS_WORK)/reports/asap7/xpc/base/synth_stat.txt $(BUILD)/1_synth_stat.txt && \
+		bash scripts/check_lanes.sh $@ $(LANES)'
 
 # Floorplan: outline, macros, pins, taps, scan flops and power grid
 
@@ -159,7 +178,7 @@ $(CHECKS): check-%: $(CHECK_DB)
 
 # Constraints and taps on the placed design
 early: $(BUILD)/3_place_repair.odb
-	$(SIGNOFF) --early $< --out build/signoff_early
+	$(SIGNOFF) --early $< --out build/signoff_early$(GRADE_SUFFIX)
 
 # CI: sign-off's lock, design, bench, coverage and mutants, the flow through global
 # placement with its own checks (constraints, supplies, floorplan and scan),
@@ -172,18 +191,27 @@ flow-ci: $(BUILD)/3_place_global.odb
 	DB=$< $(OPENROAD) scripts/check_floorplan.tcl
 
 ci-signoff:
-	$(SIGNOFF) --only lock,design,bench,coverage,mutants --out build/signoff_ci
+	$(SIGNOFF) --only lock,design,bench,coverage,mutants --out build/signoff_ci$(GRADE_SUFFIX)
 
 ci-early: $(BUILD)/3_place_global.odb
-	$(SIGNOFF) --early $< --out build/signoff_early_ci
+	$(SIGNOFF) --early $< --out build/signoff_early_ci$(GRADE_SUFFIX)
 
 # Reset runs of the bench from random and all-ones start states, and the
 # negative run that shows the check failing
 random-start:
-	bash tests/run_random_start.sh
-	bash tests/run_random_start_broken.sh
+	RANDOM_START_BUILD=build/random_start$(GRADE_SUFFIX) bash tests/run_random_start.sh
+	$(if $(GRADE_SUFFIX),,bash tests/run_random_start_broken.sh)
 
 ci: ci-signoff random-start flow-ci ci-early
+
+# The test command: CI of both grades, one after the other, with the time of each
+.PHONY: ci-grades
+ci-grades:
+	@for grade in xpc xpc_l2; do \
+		start=$$(date +%s); \
+		$(MAKE) --no-print-directory ci GRADE=$$grade NUM_CORES=$(NUM_CORES) || exit 1; \
+		echo "CI of $$grade: $$(( $$(date +%s) - start )) s"; \
+	done
 
 # Sign-off from a clean checkout: the flow to GDS, the sign-off command, and
 # the project's own checks on the final layout. make -k signoff runs them all;
@@ -195,14 +223,15 @@ OWN_CHECKS := scan-shift four-state lane-bound random-start final-checks
 signoff: signoff-run $(OWN_CHECKS)
 
 # The committed views under views/ are judged against the ones built here.
-signoff-run: $(BUILD)/6_final.gds handoff-views
-	$(SIGNOFF) $(SIGNOFF_ARGS) --out build/signoff
+# The full-rate grade has no committed views yet.
+signoff-run: $(BUILD)/6_final.gds $(if $(GRADE_SUFFIX),,handoff-views)
+	$(SIGNOFF) $(SIGNOFF_ARGS) --out build/signoff$(GRADE_SUFFIX)
 
 scan-shift: $(BUILD)/6_final.odb
-	DB=$< WORK=build/scan_shift bash scripts/scan_shift.sh
+	DB=$< WORK=build/scan_shift$(GRADE_SUFFIX) bash scripts/scan_shift.sh
 
 four-state:
-	bash tests/run_four_state.sh
+	FOUR_STATE_BUILD=build/four_state$(GRADE_SUFFIX) bash tests/run_four_state.sh
 
 lane-bound:
 	bash tests/run_bound_check.sh
@@ -211,8 +240,10 @@ final-checks: $(BUILD)/6_final.odb
 	$(MAKE) --no-print-directory -k checks CHECK_DB=$<
 
 clean:
-	rm -rf $(BUILD) build/signoff build/signoff_early build/signoff_early_ci build/signoff_ci build/signoff_design \
-		build/scan_shift build/four_state build/handoff build/handoff_broken
+	rm -rf $(BUILD) build/signoff$(GRADE_SUFFIX) build/signoff_early$(GRADE_SUFFIX) \
+		build/signoff_early_ci$(GRADE_SUFFIX) build/signoff_ci$(GRADE_SUFFIX) build/signoff_design \
+		build/scan_shift$(GRADE_SUFFIX) build/four_state$(GRADE_SUFFIX) build/random_start$(GRADE_SUFFIX) \
+		$(if $(GRADE_SUFFIX),,build/handoff build/handoff_broken)
 
 FORCE:
 

@@ -6,7 +6,7 @@
 // the engine and the spectrum banks to the lanes and the rotator, and come back
 // through the engine to the reorder buffer and the DAC pins on the south edge.
 module xpc #(
-  parameter int LANES = 1
+  parameter int LANES = `ifdef XPC_LANES `XPC_LANES `else 1 `endif
 ) (
   input  logic        clk,
   input  logic        rst_n,

@@ -1,8 +1,9 @@
 #!/usr/bin/env bash
 # Top-level bench of xpc from random and all-ones start states, assertions on, from the repository root
 #
-# Arguments go to Verilator. RANDOM_START_BUILD moves the work folder, RANDOM_START_RUNS narrows the
-# runs to some of design.json's plusargs entries (for example "+test=resets +test=latency"),
+# Arguments go to Verilator. XPC_DESIGN names the design description (design.json, or the full-rate
+# grade's designs/xpc_l2.json). RANDOM_START_BUILD moves the work folder, RANDOM_START_RUNS narrows the
+# runs to some of its plusargs entries (for example "+test=resets +test=latency"),
 # RANDOM_START_SEEDS sets the random seeds and PLUSARGS go to every run.
 set -euo pipefail
 trap 'echo "RANDOM-START FAIL"' ERR
@@ -16,11 +17,19 @@ for tool in python3 verilator make timeout; do
   command -v "$tool" > /dev/null || { echo "missing $tool"; echo "RANDOM-START FAIL"; exit 1; }
 done
 
-# sources and runs as sign-off's bench check takes them
-rtl=$(python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
-bench=$(python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
-mapfile -t runs < <(python3 -c 'import json; print("\n".join(json.load(open("design.json"))["bench"]["plusargs"]))')
-period=$(python3 -c 'import json; print(json.load(open("design.json"))["clocks"][0]["period_ns"])')
+# sources, defines and runs as sign-off's bench check takes them
+design=${XPC_DESIGN:-design.json}
+export design
+read_design() {
+  python3 -c 'import json, os; d = json.load(open(os.environ["design"])); print('"$1"')'
+}
+rtl=$(read_design '" ".join(d["files"])')
+bench=$(read_design '" ".join(d["bench"]["files"])')
+mapfile -t runs < <(read_design '"\n".join(d["bench"]["plusargs"])')
+period=$(read_design 'd["clocks"][0]["period_ns"]')
+defines=$(python3 scripts/design_lanes.py --defines "$design")
+lanes=$(python3 scripts/design_lanes.py "$design")
+echo "random start of $design, LANES = $lanes"
 if [ -n "${RANDOM_START_RUNS:-}" ]; then
   mapfile -t runs < <(printf '%s\n' $RANDOM_START_RUNS | sed 's/^/+/; s/^++/+/')
 fi
@@ -31,7 +40,7 @@ gate=tests/four_state/clock_gate.v
 # run-time plusargs, so one build serves every start.
 if ! verilator --binary --timing --assert --x-initial unique --x-assign unique -j 3 \
     -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-TIMESCALEMOD \
-    --timescale 1ns/1ps --top-module xpc_tb -Itb -Irtl --Mdir "$build/obj" -o bench "$@" \
+    --timescale 1ns/1ps --top-module xpc_tb -Itb -Irtl --Mdir "$build/obj" -o bench $defines "$@" \
     $macros $gate $rtl $bench > "$build/build.log" 2>&1; then
   tail -30 "$build/build.log"
   echo "RANDOM-START FAIL"
@@ -66,6 +75,9 @@ for start in "${starts[@]}"; do
       why="exit status $status"
     elif [ "$last" != "BENCH PASS" ]; then
       why="last line '$last'"
+    fi
+    if ! grep -q "^FIGURE lanes $lanes\$" "$log"; then
+      why="${why:+$why, }no FIGURE lanes $lanes"
     fi
     if grep -q "BENCH FAIL" "$log"; then
       why="${why:+$why, }BENCH FAIL"

@@ -3,6 +3,8 @@
 
 module xpc_four_state_tb;
 
+  localparam int LANES = `ifdef XPC_LANES `XPC_LANES `else 1 `endif;
+
   localparam real HALF = 0.4445;
   localparam int RESET_CYCLES = 16;
   localparam int IDLE_CYCLES = 400;
@@ -222,7 +224,7 @@ module xpc_four_state_tb;
     repeat (IDLE_CYCLES) @(negedge clk);
 
     // Registers, the unmapped space and one phasor through the core
-    expect_read(16'h0000, '1, 32'h5850_0101, 2'd0);
+    expect_read(16'h0000, '1, 32'h5850_0100 | LANES, 2'd0);
     expect_write(16'h0008, 32'd3, 2'd0);
     expect_read(16'h0008, '1, 32'd3, 2'd0);
     expect_read(16'h0100, '1, 32'd0, 2'd3);
