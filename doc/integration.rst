@@ -159,6 +159,20 @@ runs or drains. To restart all 64 channels, firmware first brings all sixteen
 slices to idle (end of stream, ``CTRL.FLUSH`` or ``rst_n``) and then sends one
 pulse. A slice that has slipped is brought back into phase in the same way.
 
+The loopback stream
+~~~~~~~~~~~~~~~~~~~
+
+The capture path sends its beats in pass order, and the slice must take each
+one at the latest one cycle before its slot. With one lane the slots of a
+full pass are four cycles apart, which leaves every beat a window of three
+cycles. With two lanes they are two cycles apart, so the slice keeps a second
+entry behind its loopback register. A capture path that holds ``lpb_valid``
+high while it has beats then stays one beat ahead and may drop ``lpb_valid``
+for one cycle without losing a pass. A pipeline stage on the ``lpb_*`` wires
+must keep the beats in order and pass them back to back, or the source no
+longer runs ahead. The interface description gives the exact window of each
+beat.
+
 Resets
 ------
 

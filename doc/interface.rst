@@ -182,8 +182,53 @@ Loopback input
 ``lpb_ready`` is high when the loopback register can take a beat. A beat that
 is taken waits for its slot in the current or the next pass. Beats that do
 not match the held frame, or that meet a pass that does not adapt, are
-dropped at their slot. With the beats sent in pass order, at most one beat
-every two cycles, every beat meets its slot in the pass in which it was sent.
+dropped at their slot.
+
+A beat's slot is the rising edge of ``clk`` that comes s cycles after the
+pass start, where s is the slot cycle of the specification (16j + 4c + 2l
+with two lanes, 16(2j + l) + 4c with one). In a full pass the slots are two
+cycles apart with two lanes and four with one, and the first slot of a pass
+follows the last slot of the pass before by the same step. A beat leaves at
+the first occurrence of its slot after the edge at which it was taken, so it
+must be taken at edge s - 1 at the latest to meet its slot in that pass. A
+beat taken later waits a whole pass, and every beat behind it waits too.
+
+How early a beat can be taken depends on the depth of the register, because
+``lpb_ready`` comes from a register and rises only in the cycle after a beat
+has left.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``LANES``
+     - Entries
+     - Beat taken from
+     - Beat taken by
+     - In a full pass
+   * - 1
+     - 1
+     - the edge after the beat ahead of it has left
+     - s - 1
+     - s - 3 to s - 1
+   * - 2
+     - 2
+     - the edge after the beat two ahead of it has left
+     - s - 1
+     - s - 3 to s - 1
+
+A source that keeps ``lpb_valid`` high while it has beats in pass order
+therefore runs one beat ahead with two lanes. Each beat is taken at s - 3,
+into the second entry, while the beat ahead of it waits for its own slot.
+If the source then offers nothing for one cycle in which ``lpb_ready`` is
+high, the next beat is taken at s - 2, the edge at which the beat ahead
+leaves, and the beat after it at s - 3 again. Every beat still meets its
+slot. For example, with two lanes the beat of slot 100 can be taken at
+pass cycles 97 to 99, because the beat of slot 96 leaves at cycle 96.
+
+A single entry with two lanes would leave each beat only the edge s - 1,
+since the beat ahead of it leaves at s - 2. One cycle without a beat would
+then push the rest of the pass into the next one, so the two-lane register
+has its second entry.
 
 Registers
 ---------

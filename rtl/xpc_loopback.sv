@@ -5,6 +5,8 @@
 // not it will be used. One cycle later it is kept only if the pass adapts
 // and its frame is the held frame. Five stages in all bring it to the LMS
 // three cycles before the lane reads the first coefficient word it updates.
+// With two lanes a second entry stands behind the register, so that a source
+// can run one beat ahead.
 module xpc_loopback
   import xpc_pkg::*;
 #(
@@ -85,23 +87,76 @@ module xpc_loopback
   assign accept = lpb_valid & lpb_ready;
   assign leave = full & ((pass_start & (slot == '0)) | (running & (count == slot)));
 
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      full <= 1'b0;
-      lpb_ready <= 1'b0;
-    end else begin
-      full <= accept | (full & ~leave);
-      lpb_ready <= ~(accept | (full & ~leave));
-    end
-  end
+  if (LANES == 2) begin : g_second
+    // Two-lane slots are two cycles apart, so one entry could take each beat
+    // only in the cycle before its slot. The second entry fills only behind a
+    // beat that stays and empties into the register when that beat leaves.
+    logic          spare_full;
+    logic [CW-1:0] spare_slot;
+    logic [31:0]   spare_data;
+    logic [1:0]    spare_chan;
+    logic [5:0]    spare_bin;
+    logic [7:0]    spare_frame;
+    logic          stay;
 
-  always_ff @(posedge clk) begin
-    if (accept) begin
-      slot <= slot_in;
-      hold_data <= lpb_data;
-      hold_chan <= lpb_chan;
-      hold_bin <= lpb_bin;
-      hold_frame <= lpb_frame;
+    assign stay = full & ~leave;
+
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        full <= 1'b0;
+        spare_full <= 1'b0;
+        lpb_ready <= 1'b0;
+      end else begin
+        full <= accept | spare_full | stay;
+        spare_full <= stay & (accept | spare_full);
+        lpb_ready <= ~(stay & (accept | spare_full));
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (spare_full & leave) begin
+        slot <= spare_slot;
+        hold_data <= spare_data;
+        hold_chan <= spare_chan;
+        hold_bin <= spare_bin;
+        hold_frame <= spare_frame;
+      end else if (accept & ~stay) begin
+        slot <= slot_in;
+        hold_data <= lpb_data;
+        hold_chan <= lpb_chan;
+        hold_bin <= lpb_bin;
+        hold_frame <= lpb_frame;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (accept & stay) begin
+        spare_slot <= slot_in;
+        spare_data <= lpb_data;
+        spare_chan <= lpb_chan;
+        spare_bin <= lpb_bin;
+        spare_frame <= lpb_frame;
+      end
+    end
+  end else begin : g_single
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        full <= 1'b0;
+        lpb_ready <= 1'b0;
+      end else begin
+        full <= accept | (full & ~leave);
+        lpb_ready <= ~(accept | (full & ~leave));
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (accept) begin
+        slot <= slot_in;
+        hold_data <= lpb_data;
+        hold_chan <= lpb_chan;
+        hold_bin <= lpb_bin;
+        hold_frame <= lpb_frame;
+      end
     end
   end
 
