@@ -34,11 +34,14 @@ source flow/macros.tcl
 source flow/pins.tcl
 
 # Taps and end caps
-# Rows stop 1.08 um short of every macro.
+# Rows stop 1.08 um short of every macro. A row piece under 6 um wide lies in
+# a channel that macros.tcl blocks, and is dropped with its end caps, because
+# detailed placement rejects the caps of such a piece.
 tapcell -distance 25 \
     -tapcell_master TAPCELL_ASAP7_75t_L \
     -endcap_master TAPCELL_ASAP7_75t_L \
-    -halo_width_x 1.08 -halo_width_y 1.08
+    -halo_width_x 1.08 -halo_width_y 1.08 \
+    -row_min_width 6.0
 
 source flow/scan_replace.tcl
 source flow/pdn.tcl
