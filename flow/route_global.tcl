@@ -29,10 +29,14 @@ report_worst_slack -min
 
 # Repair on routed parasitics
 repair_design
-# Flow-only setup margin. With M2 and M3 corrected, a sample of signal nets
-# reads 7% less wire capacitance here than once extracted, where before it
-# read 20% more and setup came out 11 ps better at sign-off than here.
-repair_timing -setup -setup_margin 5 -repair_tns 100
+# Flow-only setup margin. On rel-3, register endpoints within 30 ps of a
+# miss at sign-off read up to 30.4 ps better here than once extracted (1st
+# percentile), mostly on long M2 and M3 nets whose capacitance the length
+# correction cuts although they did not detour. The margin adds the 5 ps that
+# the ECO stage repairs to, so that the routed database needs no setup ECO
+# ("Setup at SS: the flow's view at global route against sign-off's").
+set setup_margin_routed 35
+repair_timing -setup -setup_margin $setup_margin_routed -repair_tns 100
 repair_timing -hold -hold_margin $hold_margin_routed
 
 global_route -start_incremental

@@ -1,5 +1,5 @@
-# Hold endpoints at FF, with the clock arrivals and data-path delay of each,
-# in one of three views of a database:
+# Hold endpoints at FF, or setup endpoints at SS, with the clock arrivals and
+# data-path delay of each, in one of three views of a database:
 #
 #   signoff   sign-off's view: SS/TT/FF libraries with its clock-gate arcs,
 #             one corner loaded, parasitics from SPEF (flow/eco_report.tcl)
@@ -12,14 +12,19 @@
 #   VIEW=estimate DB=5_1_grt.odb ENDPOINTS=x.tsv OUT=y.tsv
 #       openroad -no_init -exit scripts/report_hold_correlation.tcl
 #
-# CLOCK_CAPS=file also lists the wire capacitance of every clock net.
+# CHECK=setup times setup at SS instead of hold at FF. CLOCK_CAPS=file also
+# lists the wire capacitance of every clock net. STAGES=file lists every
+# stage of each data path, and NETS=file the wire capacitance, routed length
+# by layer and via count of every net on those paths (detailed routes with a
+# SPEF, global routes without).
 #
-# Without ENDPOINTS the session lists every endpoint under SLACK ps (hold, FF);
-# with it, it reports the endpoints in the first column of that file. Each
-# row: endpoint, startpoint, slack, launch clock arrival, capture clock
-# arrival, data-path delay, hold requirement less the capture arrival (library
-# hold time, uncertainty and pessimism removal), launch leaf net and tree,
-# capture leaf net and tree. Times in ps.
+# Without ENDPOINTS the session lists every endpoint under SLACK ps; with it,
+# it reports the endpoints in the first column of that file. WORST=n adds the
+# view's own n worst endpoints to either. Each row: endpoint, startpoint,
+# slack, launch clock arrival, capture clock arrival, data-path delay,
+# required time less the capture arrival (library hold or setup time,
+# uncertainty, pessimism removal and for setup the period), launch leaf net
+# and tree, capture leaf net and tree. Times in ps.
 
 foreach name {VIEW DB OUT} {
     if {![info exists ::env($name)]} {
@@ -29,18 +34,24 @@ foreach name {VIEW DB OUT} {
 set view $::env(VIEW)
 set mode [expr {[info exists ::env(MODE)] ? $::env(MODE) : "func"}]
 set slack_limit [expr {[info exists ::env(SLACK)] ? $::env(SLACK) : 15}]
+set check [expr {[info exists ::env(CHECK)] ? $::env(CHECK) : "hold"}]
+switch $check {
+    hold { lassign {min FF fast} side signoff_corner flow_corner }
+    setup { lassign {max SS slow} side signoff_corner flow_corner }
+    default { error "report_hold_correlation.tcl: CHECK is hold or setup, not $check" }
+}
 
 switch $view {
     signoff {
         source flow/eco_report.tcl
-        set corners {FF}
+        set corners [list $signoff_corner]
         read_timing_view $::env(DB) $::env(SPEF) $mode
-        set corner FF
+        set corner $signoff_corner
     }
     flow - estimate {
         source scripts/flow_view.tcl
         read_flow_view $::env(DB) $mode [expr {$view eq "flow" ? $::env(SPEF) : ""}]
-        set corner fast
+        set corner $flow_corner
     }
     default {
         error "report_hold_correlation.tcl: VIEW is signoff, flow or estimate, not $view"
@@ -72,7 +83,7 @@ proc row {path_end} {
         }
         lassign [clock_source $start_clock] launch_leaf launch_tree
         set vertex [lindex [$start_clock vertices] 0]
-        set launch [expr {[[sta::vertex_worst_arrival_path_rf $vertex rise min] arrival] * 1e12}]
+        set launch [expr {[[sta::vertex_worst_arrival_path_rf $vertex rise $::side] arrival] * 1e12}]
     }
     set end_cell [get_cells -of_objects $end]
     set end_clock [lindex [get_pins -quiet -of_objects $end_cell -filter "is_clock"] 0]
@@ -87,7 +98,72 @@ proc row {path_end} {
         $launch_leaf $launch_tree $capture_leaf $capture_tree
 }
 
+# The stages of one endpoint's data path, from the timing report: each pin
+# that drives a net gives the cell delay (or a port's drive) and the load, the
+# pin after it the wire delay and the slew. The report's pins are matched one
+# for one with the path's own, whose names are escaped as the database's.
+proc stages {path_end} {
+    set pin [$path_end pin]
+    set path_pins [lreverse [[$path_end path] pins]]
+    sta::redirect_string_begin
+    report_checks -path_delay $::side -corner $::corner -to $pin -format full -fields {input_pins cap slew net} -digits 3
+    set lines [split [sta::redirect_string_end] \n]
+    set last [lsearch -regexp $lines {data arrival time}]
+    set first [lindex [lsearch -all -regexp [lrange $lines 0 $last] {clock network delay|input external delay}] end]
+    if {$first eq "" || $last < $first} {
+        error "report_hold_correlation.tcl: cannot read the path to [get_full_name $pin]"
+    }
+    set points {}
+    for {set index [expr {$first + 1}]} {$index < $last} {incr index} {
+        set tokens [regexp -all -inline {\S+} [lindex $lines $index]]
+        if {[lindex $tokens end] eq "(net)"} {
+            lset points end 0 1
+            continue
+        }
+        if {[llength $tokens] < 5 || [lindex $tokens end-2] ni {^ v}
+                || ![string match (*) [lindex $tokens end]]} {
+            error "report_hold_correlation.tcl: cannot read line of the path to [get_full_name $pin]: [lindex $lines $index]"
+        }
+        set numbers [lrange $tokens 0 end-3]
+        # drives a net, cell or wire delay, load (fF), slew (ps), pin
+        lappend points [list 0 [lindex $numbers end-1] \
+            [expr {[llength $numbers] == 4 ? [lindex $numbers 0] : 0}] \
+            [expr {[llength $numbers] >= 3 ? [lindex $numbers end-2] : 0}] [lindex $tokens end-1]]
+    }
+    # The path's pins begin with the launch clock's tree.
+    set path_pins [lrange $path_pins end-[expr {[llength $points] - 1}] end]
+    foreach point $points path_pin $path_pins {
+        if {$path_pin eq "" || [lindex $point 4] ne [get_full_name $path_pin]} {
+            error "report_hold_correlation.tcl: the report's path to [get_full_name $pin] does not follow its pins at [lindex $point 4]"
+        }
+    }
+    set found {}
+    set driver {}
+    foreach point $points path_pin $path_pins {
+        lassign $point drives delay cap slew
+        if {$drives} {
+            set net [$path_pin net]
+            if {$net eq "NULL" && [$path_pin is_top_level_port]} {
+                set net [[$path_pin term] net]
+            }
+            if {$net eq "NULL"} {
+                error "report_hold_correlation.tcl: no net on [get_full_name $path_pin]"
+            }
+            set driver [list [get_full_name $path_pin] [get_full_name $net] $delay $cap]
+            lappend ::path_nets $net
+        } elseif {[llength $driver]} {
+            lassign $driver driver_name net_name cell_delay load
+            lappend found [join [list [get_full_name $pin] $driver_name $net_name $cell_delay $load \
+                $delay $slew [get_full_name $path_pin]] \t]
+            set driver {}
+        }
+    }
+    return $found
+}
+
 set rows {}
+set stage_rows {}
+set pins {}
 if {[info exists ::env(ENDPOINTS)]} {
     set stream [open $::env(ENDPOINTS)]
     set wanted {}
@@ -101,17 +177,43 @@ if {[info exists ::env(ENDPOINTS)]} {
         if {[llength $pin] == 0} {
             error "report_hold_correlation.tcl: endpoint $name is not in $::env(DB)"
         }
-        set ends [sta::find_timing_paths -path_delay min -corner $corner -to $pin \
-            -group_path_count 1 -endpoint_path_count 1]
-        if {[llength $ends] == 0} {
-            error "report_hold_correlation.tcl: no hold path to $name"
-        }
-        lappend rows [row [lindex $ends 0]]
+        lappend pins $pin
     }
-} else {
-    foreach path_end [sta::find_timing_paths -path_delay min -corner $corner -slack_max $slack_limit \
-            -group_path_count 100000 -endpoint_path_count 1] {
-        lappend rows [row $path_end]
+}
+set chosen [dict create]
+foreach pin $pins {
+    dict set chosen [get_full_name $pin] $pin
+}
+set queries {}
+set worst [expr {[info exists ::env(WORST)] ? $::env(WORST) : 0}]
+if {$worst > 0} {
+    lappend queries [list 1e30 $worst]
+}
+if {![info exists ::env(ENDPOINTS)]} {
+    lappend queries [list $slack_limit 100000]
+}
+foreach query $queries {
+    lassign $query slack_max count
+    set found [sta::find_timing_paths -path_delay $side -corner $corner -slack_max $slack_max \
+        -group_path_count $count -endpoint_path_count 1 -sort_by_slack]
+    foreach path_end [lrange $found 0 [expr {$count - 1}]] {
+        set name [get_full_name [$path_end pin]]
+        if {![dict exists $chosen $name]} {
+            dict set chosen $name [$path_end pin]
+        }
+    }
+}
+
+set path_nets {}
+foreach pin [dict values $chosen] {
+    set ends [sta::find_timing_paths -path_delay $side -corner $corner -to $pin \
+        -group_path_count 1 -endpoint_path_count 1]
+    if {[llength $ends] == 0} {
+        error "report_hold_correlation.tcl: no $check path to [get_full_name $pin]"
+    }
+    lappend rows [row [lindex $ends 0]]
+    if {[info exists ::env(STAGES)]} {
+        lappend stage_rows {*}[stages [lindex $ends 0]]
     }
 }
 
@@ -134,11 +236,75 @@ if {[info exists ::env(CLOCK_CAPS)]} {
 }
 
 set stream [open $::env(OUT).part w]
-puts $stream "# view $view, mode $mode, corner $corner, database $::env(DB)"
-puts $stream "# endpoint\tstartpoint\tslack\tlaunch_clock\tcapture_clock\tdata_path\thold_requirement\tlaunch_leaf\tlaunch_tree\tcapture_leaf\tcapture_tree"
+puts $stream "# view $view, check $check, mode $mode, corner $corner, database $::env(DB)"
+puts $stream "# endpoint\tstartpoint\tslack\tlaunch_clock\tcapture_clock\tdata_path\trequirement\tlaunch_leaf\tlaunch_tree\tcapture_leaf\tcapture_tree"
 foreach line $rows {
     puts $stream $line
 }
 close $stream
+
+if {[info exists ::env(STAGES)]} {
+    set stream [open $::env(STAGES).part w]
+    puts $stream "# view $view, check $check, corner $corner, database $::env(DB)"
+    puts $stream "# endpoint\tdriver\tnet\tcell_delay\tload_fF\twire_delay\tslew\tload_pin"
+    foreach line $stage_rows {
+        puts $stream $line
+    }
+    close $stream
+    file rename -force $::env(STAGES).part $::env(STAGES)
+}
+
+# Nets of the data paths: capacitance first, then lengths
+# report_wire_length looks nets up by name and misreads escaped hierarchy, so
+# each net gets a plain name in this session first.
+if {[info exists ::env(NETS)]} {
+    set scene [sta::find_scene $corner]
+    set records [dict create]
+    foreach net $path_nets {
+        set name [get_full_name $net]
+        if {[dict exists $records $name]} continue
+        set db_net [sta::sta_to_db_net $net]
+        set capacitance [expr {[$net wire_capacitance $scene max] * 1e15}]
+        dict set records $name [list $db_net [format %.3f $capacitance] [llength [$db_net getITerms]]]
+    }
+    set index 0
+    set plain_names {}
+    foreach name [dict keys $records] {
+        set plain path_net_[incr index]
+        [lindex [dict get $records $name] 0] rename $plain
+        lappend plain_names $plain
+    }
+    set source [expr {$view eq "estimate" ? "-global_route" : "-detailed_route"}]
+    report_wire_length -net $plain_names $source -verbose -file $::env(NETS).lengths
+    set stream [open $::env(NETS).lengths]
+    set header [gets $stream]
+    set columns [list #vias {*}[lmap layer {M2 M3 M4 M5 M6 M7} {string cat $layer _wl}]]
+    set positions [lmap column $columns {lsearch $header $column}]
+    if {-1 in $positions} {
+        error "report_hold_correlation.tcl: unexpected columns in $::env(NETS).lengths: $header"
+    }
+    set lengths [dict create]
+    while {[gets $stream line] >= 0} {
+        set fields [split [string trim $line] " "]
+        dict set lengths [lindex $fields 1] [lmap position $positions {lindex $fields $position}]
+    }
+    close $stream
+    file delete $::env(NETS).lengths
+    set stream [open $::env(NETS).part w]
+    puts $stream "# view $view, corner $corner, database $::env(DB), lengths $source"
+    puts $stream "# net\tpins\twire_capacitance_fF\tvias\tM2\tM3\tM4\tM5\tM6\tM7"
+    set index 0
+    foreach name [dict keys $records] {
+        set plain path_net_[incr index]
+        if {![dict exists $lengths $plain]} {
+            error "report_hold_correlation.tcl: no length for net $name"
+        }
+        lassign [dict get $records $name] db_net capacitance pin_count
+        puts $stream [join [list $name $pin_count $capacitance {*}[dict get $lengths $plain]] \t]
+    }
+    close $stream
+    file rename -force $::env(NETS).part $::env(NETS)
+}
+
 file rename -force $::env(OUT).part $::env(OUT)
 puts "report_hold_correlation.tcl: [llength $rows] endpoints written to $::env(OUT)"
