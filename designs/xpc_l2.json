@@ -77,7 +77,8 @@
       "+test=l2_power_core",
       "+test=l2_power_axi",
       "+test=l2_crossing",
-      "+test=l2_loopback_gap"
+      "+test=l2_loopback_gap",
+      "+test=l2_reset_edges"
     ]
   },
   "spec": "doc/specification.rst",

@@ -1324,7 +1324,10 @@ def case_loopback_gap():
 
     'ahead' cuts check that the source is one beat ahead, 'gap' cuts leave one cycle with lpb_ready high and
     no beat, in mid-pass, across a pass boundary, after the first beat of a pass and before the last two. Every
-    beat must still meet its slot in its own pass, which the next 'ahead' cut and the DAC data show."""
+    beat must still meet its slot in its own pass, which the next 'ahead' cut and the DAC data show.
+
+    STEP changes between 15 and 0 in passes 2, 4 and 7. The last beat of those passes (bin 63, channel 3, slot
+    510) is kept, and its second operand turn comes one cycle before the new step reaches the LMS."""
     case = Case('loopback_gap', 1111)
     rng = case.rng
     m = case.model
@@ -1352,6 +1355,9 @@ def case_loopback_gap():
         Event(at_pass(6, 200), 'coef_read', c=3, k=3, b=9, sees='next'),
         Event(at_pass(7, 400), 'status'),
         Event(at_pass(8, 110), 'coef_read', c=0, k=2, b=6),
+        Event(at_pass(2, P // 2), 'step', value=15),
+        Event(at_pass(4, 300), 'step', value=0),
+        Event(at_pass(7, 440), 'step', value=15),
     ]
     case.stream(channels, events, beats, cuts=cuts,
                 note='LMS at the full loopback rate, source one beat ahead, one-cycle gaps')
@@ -1371,9 +1377,60 @@ def case_loopback_gap():
     return case
 
 
+def case_reset_edges():
+    """Core resets next to a step start, and a capture with adaptation armed across a core reset.
+
+    rst_n falls in each cycle from 7 before to 2 after the start of step 0 and of step 1, so that it reaches
+    the sequencer in the cycle of a step start. Each is followed by a one-frame stream, whose first block
+    must read its overlap as zeros. Then CAPTURE and LMS_ENABLE are armed across rst_n three times, so the
+    next stream captures in pass 0 and reads the held slot from pass 1 on."""
+    case = Case('reset_edges', 1212)
+    rng = case.rng
+    m = case.model
+    case.prologue()
+    phasor = skew_phasor(rng)
+    coef = crosstalk_coef(rng, 1000)
+    case.load_tables(phasor, coef)
+
+    # rst_n around the step starts
+    k = 0
+    for step in (0, 1):
+        for offset in range(-7, 3):
+            events = [Event(at_step(step, offset), 'core_reset', phases=pin_phases(k))]
+            k += 1
+            case.stream(noise(rng, 2, 8000), events, pacing='cadence',
+                        note='rst_n %d cycles from the start of step %d, stream lost' % (offset, step))
+            case.wait(16)
+            case.stream(noise(rng, 1, 8000), pacing='cadence', note='one-frame stream, overlap of zeros')
+            case.cmd(OP_LATENCY)
+            case.idle_status()
+
+    # capture and adaptation armed across rst_n
+    case.write(REG_STEP, 1, note='STEP 1')
+    m.write_step(1)
+    crosstalk = crosstalk_coef(rng, 1500)
+    frames = 5
+    for n in range(3):
+        case.write(REG_CTRL, 3, note='CAPTURE and LMS_ENABLE')
+        m.write_ctrl(3)
+        case.cmd(OP_RESET_CORE, 16, 0, *pin_phases(n), note='rst_n while armed')
+        m.core_reset()
+        case.wait(16)
+        beats = {p: channel_beats(crosstalk, conj_table(phasor)) for p in range(1, frames - 1)}
+        case.stream(noise(rng, frames, 8000), beats=beats, pacing='cadence',
+                    note='capture in pass 0, held slot read from pass 1')
+        case.cmd(OP_LATENCY)
+        case.idle_status()
+        case.write(REG_CTRL, 0)
+        m.write_ctrl(0)
+    case.check_tables(4)
+    return case
+
+
 RUNS = [case_workload, case_latency, case_resets, case_flow, case_lms, case_tables, case_regs, case_power_core,
         case_power_axi, case_crossing]
-TWO_LANE_RUNS = [case_loopback_gap]
+# Runs for two lanes only. The one-lane vectors are locked copies, so later runs are not written for them.
+TWO_LANE_RUNS = [case_loopback_gap, case_reset_edges]
 
 
 def main(argv=None):
