@@ -87,6 +87,49 @@ proc driver_of {net} {
     return NULL
 }
 
+# Branches hung across a gated tree
+# A branch buffer that drives only buffers and stands more than 60 um from its
+# driver is driven from the first buffer below its clock gate instead. In the
+# two-lane grade the tree builder hung lane 1's eastern leaves on a western
+# branch, 74 um back east through a wire repair buffer, and those registers
+# were clocked 40 to 70 ps after the free tree's, which cost about 550 hold
+# buffers. The free trees have no gate and are left alone.
+set branch_reach [expr {60 * [$block getDbUnitsPerMicron]}]
+set rehung 0
+foreach inst [$block getInsts] {
+    if {![string match BUF* [[$inst getMaster] getName]]} continue
+    set input [$inst findITerm A]
+    set net [$input getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "CLOCK"} continue
+    set driver [driver_of $net]
+    if {$driver eq "NULL"} continue
+    lassign [$inst getLocation] x y
+    lassign [$driver getLocation] driver_x driver_y
+    if {abs($x - $driver_x) + abs($y - $driver_y) < $branch_reach} continue
+
+    set only_buffers 1
+    foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
+        if {[$iterm isInputSignal] && ![string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+            set only_buffers 0
+        }
+    }
+    if {!$only_buffers} continue
+
+    set first NULL
+    set up $driver
+    while {$up ne "NULL" && [string match BUF* [[$up getMaster] getName]]} {
+        set first $up
+        set up [driver_of [[$up findITerm A] getNet]]
+    }
+    if {$up eq "NULL" || ![string match ICG* [[$up getMaster] getName]] || $first eq $driver} continue
+    $input disconnect
+    $input connect [[$first findITerm Y] getNet]
+    incr rehung
+    puts [format "%s rehung from %s to %s, below %s" [$inst getName] [$driver getName] \
+        [$first getName] [$up getName]]
+}
+puts "branch buffers rehung below their gate: $rehung"
+
 set leaf_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
 set macro_leaves 0
 foreach entry $macro_clocks {

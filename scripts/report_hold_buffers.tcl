@@ -1,7 +1,8 @@
 # Hold buffers of a database, counted by the endpoint that they delay
 #   DB=build/flow/4_cts.odb openroad -no_init -exit scripts/report_hold_buffers.tcl
 #
-# A hold buffer is an instance named hold* by repair_timing. Its loads are
+# A hold buffer is a buffer that repair_timing named hold*; the two-lane LMS
+# has registers of that name (hold_word and others), which are not. Its loads are
 # followed through buffers and inverters to the pins that they reach, and its
 # input back through them to the launching pin. Clock groups are the free
 # trees of clk and aclk and each clock gate's tree.
@@ -83,7 +84,7 @@ proc is_register {inst} {
 set counts [dict create]
 set total 0
 foreach inst [$block getInsts] {
-    if {![string match hold* [lindex [split [$inst getName] /] end]]} continue
+    if {![string match hold* [lindex [split [$inst getName] /] end]] || ![is_repeater $inst]} continue
     incr total
     # Only the first buffer of a chain is classified; the rest follow it.
     set input_net [[pin_of $inst in] getNet]
