@@ -160,3 +160,76 @@ test or run that covers it. Rows 11 to 16 come from the second review.
        is outstanding.
      - bench ``test=resets``: SLVERR for an access in flight at a core
        reset, and AXI resets during table accesses (passes)
+
+Review of the full-rate grade
+-----------------------------
+
+The plan for the two-lane grade ``xpc_l2`` was reviewed in the same way,
+against the as-built RTL, model and specification, for what breaks at two
+lanes. That review numbered its findings 11 to 15, and they appear here as
+rows 17 to 21.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 8 28 20
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 17
+     - The die was to be fixed from the first two-lane synthesis, before the
+       long paths are fixed. For ``xpc`` that interval added 8.6% of cells,
+       so the frozen RTL would not fit the die at 53%.
+     - high
+     - The outline is provisional until the grade's RTL freeze and is then
+       sized from the synthesis at the freeze.
+     - ``scripts/check_outline.tcl`` on the grade's placed layout of run
+       ``l2-pass-1``: the core holds the synthesized area at 52.3% (passes)
+   * - 18
+     - The lane path was counted as 15 cycles with two spare, but it is 16 as
+       built. A stage added to lane 1 alone moves its corrected writes onto
+       even engine cycles or pairs its vector with the wrong coefficients,
+       and a stage on both of its inputs makes 18 cycles.
+     - high
+     - At most one added stage, the same for both lanes, with the write
+       delay, the coefficient start and the loopback slot moved together.
+       No stage was needed.
+     - ``tests/run_bound_check.sh`` and ``tests/run_pass_unit.sh`` at
+       ``LANES`` = 1 and 2: 16 cycles for every bin of both lanes (pass); the
+       grade's twelve bench runs (pass)
+   * - 19
+     - The generator kept one-lane constants, so a two-lane ``flow`` run set
+       the DAC at the one-lane sample rate and slipped with no RTL fault, and
+       its main entry overwrote the locked one-lane vectors.
+     - high
+     - ``model/gen_cases.py`` takes ``--lanes`` and ``--prefix``, derives the
+       DAC rate from the lane count and writes only its own folders.
+     - bench ``test=l2_flow`` (passes; failed before the fix); the
+       one-lane vectors come out byte for byte and ``signoff lock`` passes
+   * - 20
+     - A lane define given only to sign-off leaves the flow and the
+       random-start and four-state checks on the one-lane build, and the
+       outline would be sized from a one-lane netlist.
+     - high
+     - ``make GRADE=xpc_l2`` selects the grade's design description and
+       passes its define to synthesis and to every script that builds the
+       RTL.
+     - the synthesis stage stops unless its netlist holds the grade's lane
+       count (``scripts/check_lanes.sh``, seen failing on a one-lane
+       netlist); the four-state and random-start checks check the lane count
+       too; every grade run prints ``FIGURE lanes 2``
+   * - 21
+     - With two lanes the loopback slots are two cycles apart, and the
+       one-entry register with its registered ready made each beat due in
+       exactly the cycle before its slot. One idle cycle from the source made
+       a beat, and every beat behind it, wait a pass.
+     - medium
+     - With two lanes the register has a second entry, so a source runs one
+       beat ahead and rides out a one-cycle gap. The interface states the
+       timing for both lane counts.
+     - bench ``test=l2_loopback_gap``: four one-cycle gaps, every beat taken
+       in its pass, DAC data bit for bit (passes; with the one-entry register
+       it fails with 864 DAC mismatches)
+

@@ -20,6 +20,13 @@ missing::
 where ``BUILD`` is the folder that holds the run's ``flow`` and ``signoff``
 results and ``RUN`` is the name printed with the figures.
 
+A full-rate grade, ``xpc_l2``, is the same design with two matrix lanes
+(105.5 MS/s per channel) on a larger die, 361.80 x 92.07 um. It has the same
+pins, clocks, budgets and register map, except that ``ID.LANES`` reads 2 and
+the loopback register has a second entry (see "The loopback stream"). It
+does not sign off yet, and its views will come with its own release. These
+notes are for ``xpc``.
+
 Outline
 -------
 

@@ -1,6 +1,30 @@
 Releases
 ========
 
+Release 1.3, in preparation
+---------------------------
+
+Release 1.3 will add the full-rate grade ``xpc_l2``, the same RTL with two
+matrix lanes (512 cycles a frame, 105.5 MS/s per channel), as a second hard
+macro beside an unchanged ``xpc``. It is not released yet, and ``xpc``'s
+released figures are those of 1.2 below.
+
+RTL freeze of the full-rate grade
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The grade's RTL is frozen at commit ``09e36a5``, the last change to
+``rtl/``, which gave the loopback register its second entry at two lanes.
+The first full pass of the grade, ``l2-pass-1`` (``runs/l2_pass1.rst``),
+called for no further RTL change: what it missed is listed there by class,
+and each class has a cause in the flow or the floorplan. Later RTL changes
+need a reason from a report, a review finding or a failing test, named in
+the commit.
+
+The outline follows from the synthesis of that commit by the rule of
+``xpc``: 4:1, with the core holding the synthesized cell and macro area
+(17,054 um2 in LEF areas, 98,373 cells) at 53%. The core is
+359.64 x 89.91 um and the die 361.80 x 92.07 um, 33,310.93 um2.
+
 Release 1.2
 -----------
 

@@ -53,6 +53,8 @@ twice what the plan allowed. One lane is the nearer, and the LMS's
 multipliers then scale with the lane count, which brought the slice to
 70,281 cells (runs/synth_lanes.rst). The frame rate is therefore 52.7 MS/s
 per channel, which the requirements accept.
+The full-rate grade ``xpc_l2`` builds the same RTL with ``LANES`` = 2 as a
+second hard macro, at 105.5 MS/s per channel (section "Full-rate grade").
 
 Number formats
 --------------
@@ -611,3 +613,84 @@ delay lines became one register per tap, the pass control stores only the
 upper bits of ``snoop_time`` (bit 0 is always 1) and keeps ``run_kind`` in
 binary. The function is unchanged, and every bench run gives the same
 results.
+
+Full-rate grade
+---------------
+
+The full-rate grade ``xpc_l2`` is the same RTL built with two lanes, so a
+frame takes 512 cycles and each channel runs at 105.5 MS/s. The RTL top is
+still ``xpc``. Its design description ``designs/xpc_l2.json`` defines
+``XPC_LANES=2``, which the top takes as the default of ``LANES``, because the
+testbench instantiates ``xpc`` and never overrides a parameter. The hand-off
+views name the macro ``xpc_l2``, so that both grades can sit in one library.
+
+``make GRADE=xpc_l2`` builds the grade. It reads the grade's design
+description, gives the define to synthesis and to the four-state and
+random-start checks, and keeps its own build folders (``build/flow_l2`` and
+``build/signoff_l2``). The synthesis stage counts the lanes in its netlist
+and stops unless there are two, and every bench run prints
+``FIGURE lanes 2``. Without the define the one-lane netlist equals the
+release netlist apart from its ``src`` attributes
+(``scripts/compare_netlists.sh``).
+
+Everything above holds for both grades where it is given for either lane
+count. Lane 0 reads coefficient bank 0 (even bins) and lane 1 bank 1 (odd
+bins), the LMS adapts at the full loopback rate with its hold path in use,
+and the rotator serves the two lanes on alternate cycles. The lane path is
+16 cycles for every bin of both lanes. With two lanes the loopback register
+has a second entry, so that a source can run one beat ahead of its slots
+(the interface gives the exact timing).
+
+Cells by unit at the grade's synthesis (``scripts/synth_units.py``; the
+area includes each unit's SRAMs):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Cells, ``xpc_l2``
+     - Cells, ``xpc``
+   * - LMS and coefficient banks (``u_lms``)
+     - 25,682
+     - 15,344
+   * - transform engine (``u_engine``)
+     - 24,639
+     - 24,637
+   * - lane 1 (``g_lane[1]``)
+     - 11,162
+     - none
+   * - lane 0 (``g_lane[0]``)
+     - 10,987
+     - 11,022
+   * - rotator and phasor table (``u_rotator``)
+     - 9,884
+     - 9,716
+   * - spectrum banks and crossbar (``u_banks``)
+     - 6,093
+     - 6,055
+   * - top, AXI slave, loopback and output logic
+     - 4,387
+     - 4,143
+   * - input buffer (``u_input``)
+     - 3,955
+     - 3,926
+   * - pass control and sequencer
+     - 1,583
+     - 1,540
+   * - total
+     - 98,373
+     - 76,384
+
+The grade stays under the specification's 104,000 cells, which is twice the
+requirements' estimate for two lanes. The second lane adds 11,162 cells and
+the LMS's second multiplier entry 10,338.
+
+The floorplan keeps the zones and their order. Lane 0 sits beside
+coefficient bank 0 on the north edge and lane 1 beside bank 1 on the south
+edge, with the LMS between them and the rotator east of both. The outline
+follows the rule of ``xpc``, 4:1 with the core holding the synthesized cell
+and macro area at 53%. The grade's RTL is frozen at commit ``09e36a5``, and
+from its synthesis (17,054 um2 in the LEF areas) the core is
+359.64 x 89.91 um and the die 361.80 x 92.07 um (33,310.93 um2). Later RTL
+changes need a reason from a report, a review finding or a failing test.
+

@@ -152,6 +152,33 @@ Records of the runs that decided something are beside this table.
      - 0 router violations, sign-off DRC and LVS pass
      - 57.4% of 27,304 (core)
      - release_run.rst
+   * - setup-corr
+     - trial: rel-3's clock tree routed globally with the platform's M2 and M3 resistance and a 35 ps setup margin, not routed in detail
+     - +35.9 in the global-route view, +9.1 predicted at sign-off
+     - 0
+     - met at global route, 1,940 hold buffers (2.47%)
+     - 0
+     - not routed
+     - as rel-3
+     - setup_correlation.rst
+   * - l2-pass-1
+     - first full pass of xpc_l2 (RTL 09e36a5, flow 80ba8cd): placement, clock tree, routing, ECO, GDS, sign-off in both modes
+     - +5.2 (sign-off, func SS, after the ECO; -19.6 before it; +0.3 placed, flow's view)
+     - 0
+     - +7.7 func and shift at FF; 3,332 hold buffers (3.25%)
+     - 0
+     - 0 router violations, sign-off DRC and LVS pass; sign-off fails on IR drop, port skew and 2 slew pins
+     - 57.8% of 32,335 (core)
+     - l2_pass1.rst
+   * - l2-cts2
+     - trial: l2-pass-1's placement, clock tree with lane 1's far branch rehung, global route, not routed in detail
+     - +30.8 in the global-route view
+     - 0
+     - +9.3 at FF with margin, 3,122 hold buffers (3.05%)
+     - 0
+     - not routed
+     - as l2-pass-1
+     - hold_buffers_l2.rst
 
 Mutants that survive the bench (sign-off's mutant check on the RTL of
 route-1, which passes its bar): 93 writes one word into the held slot right
@@ -162,4 +189,5 @@ and their sources change only together with the step start. No test at the
 ports can see these, so they stay listed.
 The reasoning and the directed tests for these three are in
 mutants_directed.rst, and the RTL's runs from random start states in
-reset_random_start.rst.
+reset_random_start.rst. The full-rate grade's draw and survivors are in
+mutants_l2.rst.

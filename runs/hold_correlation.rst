@@ -63,6 +63,13 @@ extraction is untouched. It corrects the lengths, which are what is wrong on
 those layers, and it leaves the signal nets' capacitance at 0.97 of extracted
 instead of 1.27.
 
+The resistance part was later withdrawn. The extra length lies in one stub a
+pin, and a path from a driver to one sink crosses only two of them, so long
+M2 and M3 nets on setup paths read 1.6 times too fast (``setup_correlation.rst``).
+Only the capacitance is scaled now. Re-timing rel-2's hold endpoints with the
+platform's resistance moved each class's first percentile by at most 0.9 ps,
+so the tables below and the hold margins still stand.
+
 Before and after, on rel-2's database (``hold_endpoints_rel-2-platform.csv``
 with the platform's values, ``hold_endpoints_rel-2.csv`` with the correction):
 

@@ -91,9 +91,42 @@ estimate error against the free tree and its scan steps keep their 24 ps
 margin. The correction of M2 and M3 made the global-route setup view
 optimistic, and the ECO stage repaired six setup misses of up to 10.3 ps in
 `val-4`. The ECO stage's detailed route goes over the whole block (about
-28 GB, 27 minutes), since this OpenROAD has no incremental mode. One lane is
-built, the SRAMs have typical-only views and no layout, so power, IR drop
+28 GB, 27 minutes), since this OpenROAD has no incremental mode. `xpc` is built
+with one lane (the full-rate grade is below), the SRAMs have typical-only views and no layout, so power, IR drop
 and SRAM paths are estimates, and the supply netlist is not run through LVS.
+
+## Full-rate grade `xpc_l2`
+
+`xpc_l2` is the same RTL built with two matrix lanes: 512 cycles a frame and
+105.5 MS/s per channel, a second hard macro beside `xpc`. `make GRADE=xpc_l2`
+builds it in its own folders, and `signoff run signoff/xpc_l2.toml` judges
+it. It is not signed off. Its RTL is frozen at commit `09e36a5`, with core
+359.64 x 89.91 um and die 361.80 x 92.07 um by the rule of `xpc`, and its
+first full pass `l2-pass-1` fails sign-off on IR drop, port skew and two
+slew pins (`runs/l2_pass1.rst`).
+
+| Target | Requirement | Measured | Run |
+|---|---|---|---|
+| Throughput | 512 cycles a frame with two lanes | `FIGURE frame_cycles 512`, `FIGURE lanes 2` | bench `test=l2_workload` |
+| Function | bit-exact against the model | 12 bench runs pass on RTL and on the routed netlist (gatesim from random starts and all ones) | l2-pass-1 |
+| Coverage, mutants | sign-off's bars | lines and branches 100% with the LMS hold path live, 30 of 30 and 17 of 20 mutants caught | `runs/mutants_l2.rst` |
+| Cells | at most 104,000 | 98,373 after synthesis, 102,670 placed | l2-pass-1 |
+| Core clock | 889 ps at SS | setup WNS +5.2 ps in `func` after the ECO | l2-pass-1 |
+| Hold | at FF | +7.7 ps in both modes | l2-pass-1 |
+| IR drop | 3% per rail | 3.42% VDD, 3.52% VSS (missed; an estimate) | l2-pass-1 |
+| Port skew | sign-off's limit, 44.45 ps | 54.8 ps at FF on lane 1's registers (missed) | l2-pass-1 |
+| Slew | 320 ps at SS | 330.9 ps on one pass-control net (missed) | l2-pass-1 |
+| Hold buffers | at most 3% of placed cells | 3.25% (missed); 3.05% at global route with the later clock-tree fix | l2-pass-1, l2-cts2 |
+| Lane path | at most 17 cycles | 16 for every bin of both lanes | `tests/run_bound_check.sh` |
+| SLVT, fan-out | 32%, 24 sinks | 12.4%, at most 24 | l2-pass-1 |
+| Power | | 86.5 mW at TT on the workload (an estimate) | l2-pass-1 |
+
+Closed for the grade: function, the second loopback entry, vectors, coverage,
+mutants, random-start and four-state resets, scan shift, and CI of both
+grades (39 min 40 s on 6 threads). Open: the IR drop, lane 1's clock tree
+and port skew, the slew of one net, the hold-buffer share, lane 1's place 80
+um east of its coefficient bank, its hand-off views and a run that signs
+off. `signoff/pending` lists the sign-off rows.
 
 ## Hand-off views
 
@@ -134,6 +167,7 @@ power, scan and the open items, and `doc/release.rst` the release.
 
 The project needs the machine's `signoff` command, which is its sign-off:
 only `SIGNOFF PASS` from `signoff run signoff/xpc.toml` signs the block off.
+`signoff run signoff/xpc_l2.toml` judges the full-rate grade in the same way.
 It also needs OpenROAD with OpenSTA and OpenROAD-flow-scripts (`$FLOW_HOME`),
 Yosys with the slang front end, Verilator, Icarus Verilog, KLayout, Python 3
 and the ASAP7 platform of ORFS.
@@ -142,8 +176,10 @@ and the ASAP7 platform of ORFS.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: sign-off's lock, design, bench, coverage and mutant checks, the reset runs from random starts, the flow through global placement with its checks, and the early sign-off of that database |
-| `make model` | regenerates the vectors in `tests/cases/` from the model |
+| `make ci-grades` | the test command: `make ci` of `xpc`, then of `xpc_l2` (39 min 40 s for both on 6 threads from an empty build folder) |
+| `make ci` | one grade's CI: sign-off's lock, design, bench, coverage and mutant checks, the reset runs from random starts, the flow through global placement with its checks, and the early sign-off of that database |
+| `GRADE=xpc_l2` | given to any target, builds and checks the full-rate grade instead of `xpc`, in its own build folders |
+| `make model` | regenerates the vectors in `tests/cases/` from the model, the one-lane ones and the two-lane ones (`l2_*`) |
 | `make unit` | the unit tests of the engine, the lane pass, the control units and the lane-path bound |
 | `make synth`, `make floorplan`, `make place` | the flow up to each stage; a stage reruns when its inputs' content changes |
 | `make early` | `signoff run --early` on the placed database |
