@@ -116,6 +116,11 @@ Max slew          330.9 and 323.8 ps at SS (320 ps), on one    A long net from `
 Record            no row for ``xpc_l2`` in runs/signoff.csv     The grade has not signed off yet.
 ================  ===========================================  =========================================
 
+Each class stands in ``signoff/pending``. Run again on this layout with
+those rows (``--only ir,clocks,electrical,record``), the four checks read
+OPEN and the verdict ``SIGNOFF PARTIAL``, so every row matches a failing
+item.
+
 Beside sign-off's checks, the grade misses the aim of at most 3% hold
 buffers: 3,332 on the final layout (3.25% of 102,670 cells), 3,273 at global
 route. The causes and a first fix are in ``hold_buffers_l2.rst``. Clock skew
