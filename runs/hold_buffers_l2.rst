@@ -97,5 +97,78 @@ estimated at 100 to 150 fewer, but it would also drop the LMS gate's second
 delay buffer, whose effect was not measured. The counts above come from the
 routing stage's own repair, and the estimates from a model that sums each
 endpoint's deficit and overstates the base by about 19%. The stage logs of
-l2-pass-1 report 2,994 inserted buffers against 3,273 in the database, a gap
-of 279 that is not traced, as in ``xpc``'s runs.
+l2-pass-1 report 2,994 inserted buffers against 3,273 in the database. The
+279 that the logs miss were all inserted by the hold repair at global route,
+whose log line counts only its last buffers, and ``xpc``'s runs show the
+same (below).
+
+Logged and counted buffers
+--------------------------
+
+We counted the hold buffers on each stage database of l2-pass-1 and compared
+the instance names of consecutive stages. Every instance that a stage added
+under a ``hold`` name is a ``BUFx2_ASAP7_75t_L``, and none was removed or
+resized later. The other buffers of the repair steps have names of their own
+(``wire``, ``load_slew``, ``rebuffer``, ``clone``), so
+``scripts/report_hold_buffers.tcl`` counts the buffers that hold repair
+left and nothing else, and its 3,273 stands.
+
+==========================  ==========  ===========  ==========
+Stage                       RSZ-0032    Database     Difference
+                            in the log  increment
+==========================  ==========  ===========  ==========
+repair after the tree       2,326       2,326        0
+shift-mode repair           4           4            0
+global route                664         943          279
+at global route             2,994       3,273        279
+ECO stage, two rounds       58 + 1      59           0
+==========================  ==========  ===========  ==========
+
+The first row's increment is counted from placement's database, since the
+tree stage itself makes no ``hold`` instances and its own database was later
+overwritten. The
+repair log of that stage was overwritten too, by a rebuild that stopped in
+it, so its 2,326 is the figure read for this record before then.
+
+The whole gap lies in the one ``repair_timing -hold`` of the global-route
+stage. OpenROAD numbers every instance that the resizer makes from one
+counter. In that stage ``repair_design`` took numbers 11903 to 11920 (18
+buffers, as ``RSZ-0038`` reports) and setup repair 11921 to 11926 (4 clones
+and 2 buffers, as logged), and hold repair then made ``hold11927`` to
+``hold12872``. Numbers 11981, 12020 and 12208 are missing from the database,
+so three instances were made and deleted again during the repair. They cut
+the hold buffers into runs of 54, 38, 187 and 664 buffers, and the log gives
+exactly the last one::
+
+   [INFO RSZ-0046] Found 1050 endpoints with hold violations.
+       final |       0 |     664 |            0 |    +0.4% |  10.016 |   0.000 | ...
+   [INFO RSZ-0032] Inserted 664 hold buffers.
+
+We read this as the repair's count starting again each time it deletes an
+instance, so both ``RSZ-0032`` and the buffer column of its progress table
+leave out everything made before the last deletion. The four runs serve
+different endpoints (no two runs share more than 8 load pins), so they look
+like parts of one pass over the violations rather than repeated passes.
+
+=================================  ============  ============  =========
+Global-route hold repair           l2-pass-1     l2-cts2       rel-3
+=================================  ============  ============  =========
+``RSZ-0032`` in the log            664           367           384
+database increment                 943           1,081         538
+names missing in the hold range    3             1             1
+runs between them                  54, 38,       714, 367      154, 384
+                                   187, 664
+=================================  ============  ============  =========
+
+rel-3 has the figures that "Hold buffers", section "Release 1.2", gives for
+val-4, so its untraced 154 are the same effect. In all three runs every other
+repair stage logs what its database gained.
+
+What makes the repair delete an instance was not found, and repeating the
+hold repair in memory did not reproduce it. With a 15 ps margin on
+l2-pass-1's global-route database and its stored routes, 1,314 buffers were
+inserted and 1,314 reported, and with a 10 ps margin on the database after
+the tree and placement parasitics, 618 and 618. We only met it after a
+global route in the same session. Hold buffer figures should therefore be
+taken from the databases with ``scripts/report_hold_buffers.tcl``, never from
+the repair log of global route.
