@@ -67,10 +67,16 @@ unit:
 
 synth: $(BUILD)/1_synth.v
 
+# ORFS's synthesis runs in the checkout rather than in ORFS's folder, so the
+# src attributes name the RTL as rtl/xpc.sv. From ORFS's folder they held the
+# checkout's location, which the stage's digest leaves out, and a clone
+# elsewhere gave a netlist with other bytes.
+ORFS_SYNTH := $(ORFS) -C $(CURDIR) -f $(FLOW_HOME)/Makefile
+
 $(BUILD)/1_synth.v: FORCE
 	@mkdir -p $(BUILD)
 	@$(STAGE) synth $@ $(RTL_FILES) $(XPC_DESIGN) flow/config.mk -- \
-		bash -c '$(ORFS) clean_synth && $(ORFS) $(ORFS_RESULTS)/1_2_yosys.v && \
+		bash -c '$(ORFS_SYNTH) clean_synth && $(ORFS_SYNTH) $(ORFS_RESULTS)/1_2_yosys.v && \
 		cp $(ORFS_RESULTS)/1_2_yosys.v $@ && \
 		cp $(ORFS_WORK)/reports/asap7/xpc/base/synth_stat.txt $(BUILD)/1_synth_stat.txt && \
 		bash scripts/check_lanes.sh $@ $(LANES)'
@@ -223,8 +229,7 @@ OWN_CHECKS := scan-shift four-state lane-bound random-start final-checks
 signoff: signoff-run $(OWN_CHECKS)
 
 # The committed views under views/ are judged against the ones built here.
-# The full-rate grade has no committed views yet.
-signoff-run: $(BUILD)/6_final.gds $(if $(GRADE_SUFFIX),,handoff-views)
+signoff-run: $(BUILD)/6_final.gds handoff-views
 	$(SIGNOFF) $(SIGNOFF_ARGS) --out build/signoff$(GRADE_SUFFIX)
 
 scan-shift: $(BUILD)/6_final.odb
@@ -243,30 +248,39 @@ clean:
 	rm -rf $(BUILD) build/signoff$(GRADE_SUFFIX) build/signoff_early$(GRADE_SUFFIX) \
 		build/signoff_early_ci$(GRADE_SUFFIX) build/signoff_ci$(GRADE_SUFFIX) build/signoff_design \
 		build/scan_shift$(GRADE_SUFFIX) build/four_state$(GRADE_SUFFIX) build/random_start$(GRADE_SUFFIX) \
-		$(if $(GRADE_SUFFIX),,build/handoff build/handoff_broken)
+		build/handoff$(GRADE_SUFFIX) $(if $(GRADE_SUFFIX),,build/handoff_broken)
 
 FORCE:
 
 # Views for chip integration, written from the final layout into build/handoff
-# and each read back; make -k handoff-checks reruns the read-backs alone.
-# HANDOFF_FROM=FOLDER takes the final layout of another run. Each step's wall
-# time goes to build/handoff/times.txt and its output to build/handoff/logs.
-# make views copies the small views into views/, where they are committed.
+# (build/handoff_l2 for xpc_l2) and each read back; make -k handoff-checks
+# reruns the read-backs alone. HANDOFF_FROM=FOLDER takes the final layout of
+# another run. Each step's wall time goes to times.txt in the folder and its
+# output to logs. make views copies the small views into views/ (xpc) or
+# views/xpc_l2/, where they are committed.
+#
+# A chip places both grades, whose layout top is the RTL top xpc, so every
+# view names the macro after its grade: module, LEF macro, Liberty cell,
+# GDS top and SPEF design. In xpc_l2's GDS the top becomes xpc_l2 and the
+# vias of the DEF take the prefix xpc_l2_; xpc's GDS is the layout's own.
 
-HANDOFF ?= build/handoff
+HANDOFF ?= build/handoff$(GRADE_SUFFIX)
 HANDOFF_FROM ?= $(BUILD)
 HANDOFF_CORNERS ?= SS TT FF
 HANDOFF_MODES ?= func shift
+MACRO := $(GRADE)
+LAYOUT_TOP := xpc
 HANDOFF_STEP := bash flow/handoff/step.sh $(HANDOFF)
-HANDOFF_ENV := FINAL_DB=$(HANDOFF_FROM)/6_final.odb HANDOFF=$(HANDOFF) WORK=$(HANDOFF)/work \
-	SPEF=$(HANDOFF)/xpc.spef NETLIST=$(HANDOFF)/xpc.v
+HANDOFF_ENV := FINAL_DB=$(HANDOFF_FROM)/6_final.odb HANDOFF=$(HANDOFF) WORK=$(HANDOFF)/work MACRO=$(MACRO) \
+	SPEF=$(HANDOFF)/$(MACRO).spef NETLIST=$(HANDOFF)/$(MACRO).v
 HANDOFF_STA := sta -no_splash -exit
 HANDOFF_PYTHON := $(or $(PYTHON_EXE),python3)
 HANDOFF_CHECKS := handoff-check-gds handoff-check-lef handoff-check-lib handoff-check-sdc \
 	handoff-check-spef handoff-check-netlist
-HANDOFF_SMALL := xpc.lef $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),\
-	xpc_$(mode)_$(corner).lib xpc_$(mode)_$(corner)_min.lib xpc_$(mode)_$(corner).sdc))
-.PHONY: handoff handoff-views handoff-checks views $(HANDOFF_CHECKS)
+HANDOFF_SMALL := $(MACRO).lef $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),\
+	$(MACRO)_$(mode)_$(corner).lib $(MACRO)_$(mode)_$(corner)_min.lib $(MACRO)_$(mode)_$(corner).sdc))
+VIEWS := views$(if $(GRADE_SUFFIX),/$(MACRO))
+.PHONY: handoff handoff-views handoff-checks handoff-merge views $(HANDOFF_CHECKS)
 
 handoff: handoff-views
 	@$(MAKE) --no-print-directory -k handoff-checks
@@ -274,37 +288,38 @@ handoff: handoff-views
 handoff-views: $(HANDOFF_FROM)/6_final.gds $(HANDOFF_FROM)/6_final.odb
 	rm -rf $(HANDOFF)
 	mkdir -p $(HANDOFF)/work
-	@$(HANDOFF_STEP) gds cp $(HANDOFF_FROM)/6_final.gds $(HANDOFF)/xpc.gds
+	@$(HANDOFF_STEP) gds $(if $(filter $(LAYOUT_TOP),$(MACRO)),cp $(HANDOFF_FROM)/6_final.gds $(HANDOFF)/$(MACRO).gds,\
+		$(HANDOFF_PYTHON) flow/handoff/rename_gds.py $(HANDOFF_FROM)/6_final.gds $(HANDOFF)/$(MACRO).gds $(MACRO))
 	@$(HANDOFF_STEP) abstract env $(HANDOFF_ENV) $(OPENROAD) flow/handoff/abstract.tcl
 	@$(HANDOFF_STEP) spef env $(HANDOFF_ENV) $(OPENROAD) flow/handoff/extract.tcl
 	@for corner in $(HANDOFF_CORNERS); do \
 		$(HANDOFF_STEP) arrival_$$corner env $(HANDOFF_ENV) CORNER=$$corner \
 			ARRIVAL=$(HANDOFF)/work/arrival_$$corner.tsv $(OPENROAD) flow/handoff/arrival.tcl; \
 		for mode in $(HANDOFF_MODES); do \
-			$(HANDOFF_STEP) sdc_$${mode}_$$corner tclsh flow/handoff/sdc.tcl $$mode $$corner \
-				$(HANDOFF)/work/arrival_$$corner.tsv $(HANDOFF)/xpc_$${mode}_$$corner.sdc; \
+			$(HANDOFF_STEP) sdc_$${mode}_$$corner tclsh flow/handoff/sdc.tcl $(MACRO) $$mode $$corner \
+				$(HANDOFF)/work/arrival_$$corner.tsv $(HANDOFF)/$(MACRO)_$${mode}_$$corner.sdc; \
 			$(HANDOFF_STEP) liberty_$${mode}_$$corner env $(HANDOFF_ENV) MODE=$$mode CORNER=$$corner \
-				SDC=$(HANDOFF)/xpc_$${mode}_$$corner.sdc LIBERTY=$(HANDOFF)/xpc_$${mode}_$$corner.lib \
-				LIBERTY_MIN=$(HANDOFF)/xpc_$${mode}_$${corner}_min.lib $(OPENROAD) flow/handoff/model.tcl; \
+				SDC=$(HANDOFF)/$(MACRO)_$${mode}_$$corner.sdc LIBERTY=$(HANDOFF)/$(MACRO)_$${mode}_$$corner.lib \
+				LIBERTY_MIN=$(HANDOFF)/$(MACRO)_$${mode}_$${corner}_min.lib $(OPENROAD) flow/handoff/model.tcl; \
 		done; \
 	done
-	cd $(HANDOFF) && sha256sum xpc* > SHA256SUMS
+	cd $(HANDOFF) && sha256sum $(MACRO)* > SHA256SUMS
 
 handoff-checks: $(HANDOFF_CHECKS)
 
 handoff-check-gds:
-	@$(HANDOFF_STEP) check_gds $(HANDOFF_PYTHON) flow/handoff/check_gds.py $(HANDOFF)/xpc.gds \
-		$(HANDOFF_FROM)/6_final.gds $(HANDOFF_FROM)/6_final.def
+	@$(HANDOFF_STEP) check_gds $(HANDOFF_PYTHON) flow/handoff/check_gds.py \
+		$(HANDOFF)/$(MACRO).gds $(HANDOFF_FROM)/6_final.gds $(HANDOFF_FROM)/6_final.def $(MACRO)
 
 handoff-check-lef:
-	@$(HANDOFF_STEP) check_lef env LEF=$(HANDOFF)/xpc.lef DEF=$(HANDOFF_FROM)/6_final.def \
+	@$(HANDOFF_STEP) check_lef env MACRO=$(MACRO) LEF=$(HANDOFF)/$(MACRO).lef DEF=$(HANDOFF_FROM)/6_final.def \
 		$(OPENROAD) flow/handoff/check_lef.tcl
 
 handoff-check-lib:
 	@status=0; for mode in $(HANDOFF_MODES); do \
 		for corner in $(HANDOFF_CORNERS); do \
 			$(HANDOFF_STEP) check_lib_$${mode}_$$corner env $(HANDOFF_ENV) MODE=$$mode CORNER=$$corner \
-				LIBERTY=$(HANDOFF)/xpc_$${mode}_$$corner.lib LIBERTY_MIN=$(HANDOFF)/xpc_$${mode}_$${corner}_min.lib \
+				LIBERTY=$(HANDOFF)/$(MACRO)_$${mode}_$$corner.lib LIBERTY_MIN=$(HANDOFF)/$(MACRO)_$${mode}_$${corner}_min.lib \
 				$(HANDOFF_STA) flow/handoff/check_lib.tcl || status=1; \
 		done; \
 	done; exit $$status
@@ -315,7 +330,7 @@ handoff-check-sdc:
 			$(HANDOFF_STA) flow/handoff/effective.tcl || { status=1; continue; }; \
 		for corner in $(HANDOFF_CORNERS); do \
 			$(HANDOFF_STEP) check_sdc_$${mode}_$$corner env $(HANDOFF_ENV) MODE=$$mode CORNER=$$corner \
-				SDC=$(HANDOFF)/xpc_$${mode}_$$corner.sdc ARRIVAL=$(HANDOFF)/work/arrival_$$corner.tsv \
+				SDC=$(HANDOFF)/$(MACRO)_$${mode}_$$corner.sdc ARRIVAL=$(HANDOFF)/work/arrival_$$corner.tsv \
 				EFFECTIVE=$(HANDOFF)/work/flow_$$mode.sdc $(HANDOFF_STA) flow/handoff/check_sdc.tcl || status=1; \
 		done; \
 	done; exit $$status
@@ -324,8 +339,15 @@ handoff-check-spef:
 	@$(HANDOFF_STEP) check_spef env $(HANDOFF_ENV) $(HANDOFF_STA) flow/handoff/check_spef.tcl
 
 handoff-check-netlist:
-	@$(HANDOFF_STEP) check_netlist tclsh flow/handoff/check_netlist.tcl $(HANDOFF)/xpc.v $(HANDOFF)/xpc.pg.v
+	@$(HANDOFF_STEP) check_netlist tclsh flow/handoff/check_netlist.tcl $(MACRO) $(HANDOFF)/$(MACRO).v $(HANDOFF)/$(MACRO).pg.v
+
+# Both grades' GDS as the chip merges them: a structure name in both files
+# must be a kit cell or an SRAM abstract, with equal content.
+MERGE_GDS ?= build/handoff/xpc.gds build/handoff_l2/xpc_l2.gds
+
+handoff-merge:
+	$(HANDOFF_PYTHON) flow/handoff/check_gds_merge.py $(MERGE_GDS)
 
 views: $(HANDOFF)/SHA256SUMS
-	mkdir -p views
-	cp $(addprefix $(HANDOFF)/,$(HANDOFF_SMALL)) views/
+	mkdir -p $(VIEWS)
+	cp $(addprefix $(HANDOFF)/,$(HANDOFF_SMALL)) $(VIEWS)/

@@ -358,6 +358,145 @@ SPEF read-back                           20.9
 netlist read-back                        12.2
 =======================================  ==========================
 
+Full-rate grade
+---------------
+
+A chip places ``xpc`` and the full-rate grade ``xpc_l2`` side by side, and
+both layouts have the RTL top ``xpc`` as their top. ``make GRADE=xpc_l2
+handoff`` therefore writes the grade's views under the macro name ``xpc_l2``
+into ``build/handoff_l2``. The set is the same as for ``xpc``, with
+``xpc_l2`` in place of ``xpc`` in every file name (``xpc_l2.gds``,
+``xpc_l2_func_SS.lib``, ``xpc_l2.spef`` and so on). The views of ``xpc``
+keep the layout's names and came out byte for byte as before.
+
+==========  ==================================================================
+View        Name of the macro in ``xpc_l2``'s views
+==========  ==================================================================
+GDS         top cell ``xpc_l2``. The 27 vias that the DEF defines take the
+            prefix (``VIA_VIA12`` becomes ``xpc_l2_VIA_VIA12``). Kit cells and
+            the SRAM abstracts keep their names.
+LEF         ``MACRO xpc_l2`` with ``FOREIGN xpc_l2 0 0``
+Liberty     cell ``xpc_l2`` in the libraries ``xpc_l2_func_SS``,
+            ``xpc_l2_func_SS_min`` and the others
+Netlists    module ``xpc_l2``, with and without supply pins
+SPEF        ``*DESIGN "xpc_l2"``
+SDC         the heading names ``xpc_l2``. The SDCs set no ``current_design``.
+==========  ==================================================================
+
+KLayout writes the renamed GDS (``flow/handoff/rename_gds.py``) without
+timestamps, so the same layout gives the same digest. It writes the records
+in its own form, 153.8 MB against 147.3 MB for the layout's GDS, so the copy
+cannot be judged by its digest as ``xpc.gds`` is. Its read-back maps every
+cell of the layout's GDS to its new name and compares the two cell by cell,
+each layer's shapes by XOR and the instances one by one. Every other
+read-back takes the macro name from the grade as well. With a view named
+``xpc``, each of them fails:
+
+=======  ==========================================  ================================================================
+View     Fault                                       Read-back's message
+=======  ==========================================  ================================================================
+GDS      the layout's own GDS as ``xpc_l2.gds``      ``cell xpc_l2 is missing``, ``top cells ['xpc'], not xpc_l2
+                                                     alone`` (87 items)
+GDS      one box added to the top on M2              ``cell xpc_l2: layer 20/0: 1 polygons differ``
+LEF      ``MACRO``, ``FOREIGN`` and ``END`` ``xpc``  ``macros xpc, not xpc_l2 alone``
+Liberty  cell ``xpc`` in the SS ``-max`` model       ``xpc_l2_func_SS.lib holds the cells xpc, not xpc_l2 alone``
+Liberty  library ``xpc_func_SS_min``                 ``xpc_l2_func_SS_min.lib is not the library xpc_l2_func_SS_min``
+SDC      ``current_design xpc`` added                ``current_design xpc, not xpc_l2``
+SPEF     ``*DESIGN "xpc"``                           ``the header names no design xpc_l2``
+Netlist  module ``xpc`` in ``xpc_l2.pg.v``           ``xpc_l2.pg.v holds the modules {xpc}, not xpc_l2 alone``
+=======  ==========================================  ================================================================
+
+``tests/run_handoff_broken.sh`` still passes on ``xpc``'s views with the
+changed read-backs.
+
+Merged GDS
+~~~~~~~~~~
+
+A chip that streams both GDS files into one library keeps one structure per
+name. ``make handoff-merge`` (``flow/handoff/check_gds_merge.py``) reads
+``build/handoff/xpc.gds`` and ``build/handoff_l2/xpc_l2.gds`` and fails on
+any name that both hold unless it is a cell of the kit's GDS or an SRAM
+abstract (``fakeram*``, ``fakeregfile*``) with the same shapes and instances
+in both. On ``xpc.gds`` of ``rel-3`` and ``xpc_l2.gds`` of ``l2-pass-1`` it
+passed in 4.9 s::
+
+   shared: 157 names, 153 kit cells, 4 SRAM abstracts
+   check_gds_merge: PASS
+
+It fails on these pairs:
+
+==================================================  ===================================================
+Second file                                         Result
+==================================================  ===================================================
+``6_final.gds`` of ``l2-pass-1``, not renamed       32 items: 13 vias and ``xpc`` in both files, and
+                                                    ``xpc`` differs on 17 layers and in its instances
+``xpc_l2.gds``, a box added to INVx1_ASAP7_75t_L    ``INVx1_ASAP7_75t_L differs: layer 20/0: 1
+                                                    polygons differ``
+``xpc_l2.gds``, one via renamed back to VIA_VIA12   ``VIA_VIA12 is in both files and is neither a kit
+                                                    cell nor an SRAM abstract``
+==================================================  ===================================================
+
+The 13 vias of the first case had equal content in both layouts, and only the
+top would have been taken wrongly. The rule stays strict all the same, so
+that no structure of one block's own rests on the other block's copy.
+
+Committed views of the grade
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make GRADE=xpc_l2 views`` copies the LEF, the twelve Liberty files and the
+six SDCs into ``views/xpc_l2/``, and three ``[[rebuilt]]`` entries in
+``signoff/xpc_l2.toml`` compare them with ``build/handoff_l2``. They stand in
+a folder of their own, because ``xpc``'s pattern ``views/xpc_*.lib`` also
+matches ``views/xpc_l2_*.lib``. In a scratch copy with ``views/xpc_l2/``
+filled, ``signoff run signoff/xpc.toml --only rebuilt`` judged exactly its 19
+files and ``signoff/xpc_l2.toml`` its own 19, and both passed. A copy of
+``xpc_l2_func_SS.lib`` put into ``views/`` itself made ``xpc``'s check fail
+(``13 files are committed and 12 built``). ``signoff-run`` now builds the
+hand-off views of both grades. No views of ``l2-pass-1`` are committed,
+because it is not a release layout, and until they are, sign-off of the
+grade stops in ``rebuilt`` (``there is no file views/xpc_l2/xpc_l2.lef``).
+
+Run on l2-pass-1
+~~~~~~~~~~~~~~~~
+
+``make GRADE=xpc_l2 NUM_CORES=4 handoff`` on the final layout of
+``l2-pass-1`` took 15 min 35 s (1.6 GB at the peak) and passed every
+read-back. The earlier stages in ``build/flow_l2`` had been rebuilt for later
+trials, and make would have run the flow again from placement. The layout's
+files were therefore given to make as old (``-o build/flow_l2/6_final.gds -o
+build/flow_l2/6_final.odb``), and their digests were the same after the run.
+The machine was shared with other sessions (a clock-tree repair, a global
+placement and three timing sessions of another run).
+
+=======================================  ==========================
+Step                                     Time (s)
+=======================================  ==========================
+GDS, renamed                             3.6
+abstract and netlists                    10.2
+extraction                               29.3
+arrivals, SS / TT / FF                   48.2 / 47.3 / 49.2
+Liberty pair, func, SS / TT / FF         94.2 / 99.8 / 104.6
+Liberty pair, shift, SS / TT / FF        109.8 / 105.5 / 115.9
+GDS read-back                            27.6
+LEF read-back                            0.8
+Liberty read-back, each mode and corner  0.2
+flow's SDC as held, func / shift         12.9 / 13.0
+SDC read-back, each mode and corner      4.4 to 4.6
+SPEF read-back                           23.1
+netlist read-back                        10.5
+=======================================  ==========================
+
+The abstract has 260 pins on a 361.8 x 92.07 um outline, 183 signal pins on
+M4 and 75 on M5. The models matched the flat block within 0.003 ps on 490
+port paths in the functional mode and 492 in the scan mode. The SDCs hold
+963 and 962 commands, as for ``xpc``. The SPEF has 103,370 nets, and the
+netlist 102,680 instances, 175,586 with the taps and decaps. In the model's
+session at SS, which has no port drivers, ``lpb_valid`` has a derated setup
+slack of -2.06 ps, where ``rel-3``'s block has +10.8 ps. That session leaves
+out the clock pin's buffer that the SDC's arrivals include (20.3 ps at SS in
+route-1), and sign-off, with the drivers, found no setup miss in
+``l2-pass-1``. The chip's own driver decides the figure.
+
 Left out and estimated
 ----------------------
 

@@ -1,5 +1,5 @@
 # Read-back of the LEF abstract against the DEF
-#   LEF=... DEF=... openroad -exit flow/handoff/check_lef.tcl
+#   MACRO=... LEF=... DEF=... openroad -exit flow/handoff/check_lef.tcl
 
 read_lef $::env(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef
 read_lef $::env(LEF)
@@ -50,8 +50,24 @@ close $file
 if {[dict size $pins] != $count} { error "the DEF announces $count pins and lists [dict size $pins]" }
 
 # Abstract
-set master [[ord::get_db] findMaster xpc]
-if {$master eq "NULL"} { error "the abstract holds no macro xpc" }
+# One macro, named after the grade, and a FOREIGN cell of the same name,
+# which is the top of the GDS
+set macro $::env(MACRO)
+set file [open $::env(LEF)]
+set text [read $file]
+close $file
+set names [regexp -all -inline -line {^MACRO (\S+)$} $text]
+if {[llength $names] != 2 || [lindex $names 1] ne $macro} {
+    fail "macros [lmap {line name} $names { set name }], not $macro alone"
+}
+if {![regexp -line "^  FOREIGN $macro 0 0 ;\$" $text] || ![regexp -line "^END $macro\$" $text]} {
+    fail "no FOREIGN $macro or END $macro"
+}
+set master [[ord::get_db] findMaster $macro]
+if {$master eq "NULL"} {
+    puts "check_lef: FAIL (the abstract holds no macro $macro)"
+    exit 1
+}
 set nm [expr {1000.0 / [[ord::get_db_tech] getDbUnitsPerMicron]}]
 proc box_nm {box} {
     list [[$box getTechLayer] getName] {*}[lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] { expr {round($value * $::nm)} }]

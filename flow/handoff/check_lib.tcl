@@ -1,16 +1,35 @@
 # Read-back of a pair of Liberty models against the block's derated port timing
-#   MODE=func CORNER=SS LIBERTY=... LIBERTY_MIN=... NETLIST=... WORK=...
+#   MACRO=xpc MODE=func CORNER=SS LIBERTY=... LIBERTY_MIN=... NETLIST=... WORK=...
 #   sta -exit flow/handoff/check_lib.tcl
 
 set corner $::env(CORNER)
 set mode $::env(MODE)
 set work $::env(WORK)
+set macro $::env(MACRO)
 
 # Every port's worst slack in the model must match the flat block's, with
 # its derates, within this many ps. Setup and hold values are single numbers
 # and the output tables are set at the 4 fF load, so only the five decimals
 # of the file can differ.
 set tolerance 1.0
+
+# Library and cell names
+# The cell is the macro of the grade's name, and each library has a name of
+# its own, so that the chip can read both grades' models side by side.
+foreach {path library} [list $::env(LIBERTY) ${macro}_${mode}_$corner $::env(LIBERTY_MIN) ${macro}_${mode}_${corner}_min] {
+    set file [open $path]
+    set text [read $file]
+    close $file
+    set cells [regexp -all -inline -line {^\s*cell \("?([^")]+)"?\) \{} $text]
+    if {![regexp -line {^library \((\S+)\) \{} $text -> name] || $name ne $library} {
+        puts "check_lib: FAIL for $mode at $corner ([file tail $path] is not the library $library)"
+        exit 1
+    }
+    if {[llength $cells] != 2 || [lindex $cells 1] ne $macro} {
+        puts "check_lib: FAIL for $mode at $corner ([file tail $path] holds the cells [lmap {line name} $cells { set name }], not $macro alone)"
+        exit 1
+    }
+}
 
 sta::redirect_string_begin
 read_liberty -max $::env(LIBERTY)
@@ -33,14 +52,14 @@ while {[gets $file line] >= 0} {
 close $file
 if {![llength $names]} { error "no port declarations in $::env(NETLIST)" }
 set file [open $work/wrapper_${mode}_$corner.v w]
-puts $file "module xpc_wrapper ([join $names {, }]);"
+puts $file "module ${macro}_wrapper ([join $names {, }]);"
 puts $file [join $declarations \n]
-puts $file "  xpc u_xpc ([join [lmap name $names { format ".%s(%s)" $name $name }] {, }]);"
+puts $file "  $macro u_$macro ([join [lmap name $names { format ".%s(%s)" $name $name }] {, }]);"
 puts $file "endmodule"
 close $file
 read_verilog $work/wrapper_${mode}_$corner.v
 sta::redirect_string_begin
-set linked [link_design xpc_wrapper]
+set linked [link_design ${macro}_wrapper]
 set warnings [sta::redirect_string_end]
 if {!$linked || $warnings ne ""} { error "linking the model gave:\n$warnings" }
 

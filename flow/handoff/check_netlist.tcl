@@ -1,9 +1,18 @@
 # Read-back of the netlist with supplies against the plain one
-#   tclsh flow/handoff/check_netlist.tcl NETLIST NETLIST_WITH_SUPPLIES
+#   tclsh flow/handoff/check_netlist.tcl MACRO NETLIST NETLIST_WITH_SUPPLIES
 
-lassign $argv plain supplied
+lassign $argv macro plain supplied
 set failed {}
 proc fail {text} { lappend ::failed $text; puts "FAIL: $text" }
+
+# One module in each, named after the grade
+foreach path [list $plain $supplied] {
+    set file [open $path]
+    set modules [regexp -all -inline -line {^\s*module\s+(\S+)} [read $file]]
+    close $file
+    set names [lmap {line name} $modules { set name }]
+    if {$names ne [list $macro]} { fail "[file tail $path] holds the modules {$names}, not $macro alone" }
+}
 
 # Instances and the text of their connections, from one module's statements
 proc instances {path} {

@@ -1,18 +1,19 @@
 # Read-back of a stand-alone SDC on the netlist
-#   MODE=func CORNER=SS SDC=... NETLIST=... ARRIVAL=... EFFECTIVE=... WORK=...
+#   MACRO=xpc MODE=func CORNER=SS SDC=... NETLIST=... ARRIVAL=... EFFECTIVE=... WORK=...
 #   sta -exit flow/handoff/check_sdc.tcl
 
 source flow/handoff/libraries.tcl
 suppress_msg 1212
 set corner $::env(CORNER)
 set mode $::env(MODE)
+set macro $::env(MACRO)
 set failed {}
 proc fail {text} { lappend ::failed $text; puts "FAIL: $text" }
 
 read_corner_libraries $corner
 read_verilog $::env(NETLIST)
 sta::redirect_string_begin
-set linked [link_design xpc]
+set linked [link_design $macro]
 set warnings [sta::redirect_string_end]
 if {!$linked || $warnings ne ""} { error "linking the netlist gave:\n$warnings" }
 
@@ -21,8 +22,12 @@ if {!$linked || $warnings ne ""} { error "linking the netlist gave:\n$warnings" 
 set file [open $::env(SDC)]
 set text [read $file]
 close $file
+if {![string match "# Stand-alone constraints of $macro at $corner. *" $text]} {
+    fail "the heading does not name $macro at $corner"
+}
 foreach line [split $text \n] {
     if {[string match "#*" $line]} continue
+    if {[regexp {^\s*current_design\s+(\S+)} $line -> design] && $design ne $macro} { fail "current_design $design, not $macro" }
     if {[regexp {\$|\[expr|^\s*source\s|get_property|mean_arrival|-quiet} $line]} { fail "not plain: $line" }
 }
 

@@ -1,11 +1,20 @@
 # Read-back of the SPEF on the netlist
-#   SPEF=... NETLIST=... sta -exit flow/handoff/check_spef.tcl
+#   MACRO=xpc SPEF=... NETLIST=... sta -exit flow/handoff/check_spef.tcl
 
 source flow/handoff/libraries.tcl
 suppress_msg 1212
 read_corner_libraries TT
 read_verilog $::env(NETLIST)
-link_design xpc
+link_design $::env(MACRO)
+
+# The design in the header is the macro
+set file [open $::env(SPEF)]
+set header [read $file 2000]
+close $file
+if {![regexp -line {^\*DESIGN "([^"]*)"$} $header -> design] || $design ne $::env(MACRO)} {
+    puts "check_spef: FAIL (the header names no design $::env(MACRO))"
+    exit 1
+}
 
 sta::redirect_string_begin
 read_spef $::env(SPEF)

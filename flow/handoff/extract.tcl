@@ -16,13 +16,19 @@ extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/asap7/rcx_pattern
 write_spef $::env(WORK)/written.spef
 
 # The writer's date is left out, so that the digest of the same layout is
-# the same in every run.
+# the same in every run, and the design takes the macro's name.
 set in [open $::env(WORK)/written.spef]
 set out [open $::env(SPEF) w]
 fconfigure $in -translation binary
 fconfigure $out -translation binary
 set dated 0
+set named 0
 while {[gets $in line] >= 0} {
+    if {[regexp {^\*DESIGN } $line]} {
+        puts $out "*DESIGN \"$::env(MACRO)\""
+        set named 1
+        continue
+    }
     if {[regexp {^\*DATE } $line]} {
         puts $out {*DATE ""}
         set dated 1
@@ -30,7 +36,7 @@ while {[gets $in line] >= 0} {
     }
     puts $out $line
 }
-if {!$dated} { error "no *DATE line in the written SPEF" }
+if {!$named || !$dated} { error "no *DESIGN or *DATE line in the written SPEF header" }
 fcopy $in $out
 close $in
 close $out
