@@ -1,5 +1,5 @@
-# Timing ECO on the routed database, judged with sign-off's parasitics,
-# libraries and constraints
+# Timing and electrical ECO on the routed database, judged with sign-off's
+# parasitics, libraries and constraints
 
 source flow/eco_report.tcl
 
@@ -19,6 +19,12 @@ set started [clock seconds]
 set setup_margin 5
 set hold_margin 8
 set clock_slew_margin 4
+
+# Max slew and capacitance of an edited net are repaired to the limit less
+# this share (%). A new or rerouted net's capacitance is unknown here until it
+# is routed and extracted, and global route read the slew of l2-pass-1's
+# near-limit pins up to 1.35 times lower than extraction did (1 - 1/1.35).
+set electrical_margin 26
 
 proc elapsed {} {
     format "%d s" [expr {[clock seconds] - $::started}]
@@ -68,6 +74,42 @@ proc misses {figures} {
         incr count [dict get $figures $key]
     }
     return $count
+}
+
+proc timing_misses {figures} {
+    set count 0
+    foreach key {setup_count_SS setup_count_TT setup_count_FF hold_count_SS hold_count_TT hold_count_FF} {
+        incr count [dict get $figures $key]
+    }
+    return $count
+}
+
+# Misses of one mode by class, in words
+proc miss_words {figures} {
+    set words {}
+    foreach {keys label} {{setup_count_SS setup_count_TT setup_count_FF} setup
+                          {hold_count_SS hold_count_TT hold_count_FF} hold
+                          clock_slew_count "clock-pin slew" max_slew_count "max slew"
+                          max_capacitance_count "max capacitance"} {
+        set count 0
+        foreach key $keys {
+            incr count [dict get $figures $key]
+        }
+        if {$count > 0} {
+            lappend words "$count $label"
+        }
+    }
+    if {[llength $words] == 0} {
+        return none
+    }
+    join $words {, }
+}
+
+proc judged_words {func shift} {
+    if {[misses $func] + [misses $shift] == 0} {
+        return "no miss in either mode"
+    }
+    return "func [miss_words $func]; shift [miss_words $shift]"
 }
 
 # Figures side by side, one column for each {heading figures} pair
@@ -131,12 +173,228 @@ proc beside_macro {macro x y} {
     list [expr {double($x) / $micron}] [expr {double($y) / $micron}]
 }
 
+# A pin by the name that a report prints
+proc pin_named {name} {
+    get_pins [string map {[ \\[ ] \\]} $name]
+}
+
+proc net_named {name} {
+    get_nets [string map {[ \\[ ] \\]} $name]
+}
+
+# {kind pin limit value} for each row of report_check_types on max slew and
+# capacitance: the pins of one net with -net, the pins over the limit with
+# -violators
+proc electrical_rows {args} {
+    global report_dir
+    set file $report_dir/eco_electrical.txt
+    report_check_types -max_slew -max_capacitance -digits 3 -no_line_splits {*}$args > $file
+    set stream [open $file]
+    set text [read $stream]
+    close $stream
+    set rows {}
+    set kind ""
+    foreach line [split $text \n] {
+        if {[regexp {^max (slew|capacitance)$} $line -> kind] || [regexp {^(Pin\s|-+$|\s*$)} $line]} continue
+        if {$kind eq "" ||
+            ![regexp {^(\S+)\s+(-?[\d.]+)\s+(-?[\d.]+)\s+-?[\d.]+ \((VIOLATED|MET)\)$} $line -> pin limit value]} {
+            error "electrical checks: unparsed line in $file: $line"
+        }
+        lappend rows [list $kind $pin $limit $value]
+    }
+    return $rows
+}
+
+# Rows of a net over the limit less the margin
+proc electrical_over {net} {
+    set over {}
+    foreach row [electrical_rows -net $net -max_count 10000] {
+        lassign $row kind pin limit value
+        if {$value > $limit * (1 - $::electrical_margin / 100.0)} {
+            lappend over $row
+        }
+    }
+    return $over
+}
+
+# The row of a net nearest its limit, in words
+proc electrical_worst {net} {
+    set worst ""
+    set ratio -1
+    foreach row [electrical_rows -net $net -max_count 10000] {
+        lassign $row kind pin limit value
+        if {$value / $limit > $ratio} {
+            set ratio [expr {$value / $limit}]
+            set unit [expr {$kind eq "slew" ? "ps" : "fF"}]
+            set worst [format "%s %.1f %s of %.0f at %s" $kind $value $unit $limit $pin]
+        }
+    }
+    return $worst
+}
+
+# Stronger cells of a master's function and threshold flavour, weakest first
+proc stronger_cells {master} {
+    if {![regexp {^(.+)x(\d+)(f?)(_ASAP7_75t_S?L)$} $master -> function size fast flavour]} {
+        return {}
+    }
+    set strength [expr {$size + ($fast eq "f" ? 0.5 : 0)}]
+    set cell [lindex [get_lib_cells */$master] 0]
+    set found {}
+    foreach other [get_lib_cells */${function}x*$flavour] {
+        set name [get_name $other]
+        if {[dict exists $found $name] || ![regexp {x(\d+)(f?)_ASAP7} $name -> other_size other_fast]} continue
+        set other_strength [expr {$other_size + ($other_fast eq "f" ? 0.5 : 0)}]
+        if {$other_strength <= $strength || [get_property $other dont_use]} continue
+        if {[sta::equiv_cell_ports $cell $other]} {
+            dict set found $name $other_strength
+        }
+    }
+    dict keys [lsort -real -stride 2 -index 1 $found]
+}
+
+# Length of a routed net's wire in microns
+proc wire_length {net} {
+    set wire [$net getWire]
+    if {$wire eq "NULL"} {
+        return 0
+    }
+    set micron [[ord::get_db_block] getDbUnitsPerMicron]
+    set length 0
+    set paths [odb::dbWirePathItr]
+    set path [odb::dbWirePath]
+    set step [odb::dbWirePathShape]
+    $paths begin $wire
+    while {[$paths getNextPath $path]} {
+        while {[$paths getNextShape $step]} {
+            set shape [$step cget -shape]
+            if {[$shape isVia]} continue
+            set width [expr {[$shape xMax] - [$shape xMin]}]
+            set height [expr {[$shape yMax] - [$shape yMin]}]
+            set length [expr {$length + double(abs($width - $height)) / $micron}]
+        }
+    }
+    return $length
+}
+
+proc distance {from to} {
+    expr {abs([lindex $from 0] - [lindex $to 0]) + abs([lindex $from 1] - [lindex $to 1])}
+}
+
+# Pi model and Elmore delays of a net from its driver pin to its load pins,
+# with the wire's capacitance (fF) and resistance (kOhm) per micron
+proc set_wire_model {driver loads capacitance resistance} {
+    set from [pin_location $driver]
+    set total 0
+    set longest 0
+    foreach load $loads {
+        set length [expr {max(0.1, [distance $from [pin_location $load]])}]
+        set total [expr {$total + $length}]
+        set longest [expr {max($longest, $length)}]
+        set wire_r [expr {$resistance * $length}]
+        sta::set_elmore $driver $load [expr {$wire_r * $capacitance * $length / 2}]
+    }
+    set wire_c [expr {$capacitance * $total}]
+    sta::set_pi_model $driver [expr {$wire_c / 6}] [expr {0.48 * $resistance * $longest}] [expr {5 * $wire_c / 6}]
+}
+
+proc pin_location {pin} {
+    set micron [[ord::get_db_block] getDbUnitsPerMicron]
+    lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
+    list [expr {double($x) / $micron}] [expr {double($y) / $micron}]
+}
+
+# A buffer between a net's driver and the centroid of its loads. The driver
+# moves to a new net into the buffer, which drives the old one. Both nets
+# lose the old net's extracted parasitics, and nets made through the database
+# get none from this session's global route, so they are modelled here: the
+# old wire's capacitance per micron of Manhattan distance, its detour and the
+# platform's resistance.
+proc split_net {net driver master name} {
+    global scene
+    set block [ord::get_db_block]
+    set micron [$block getDbUnitsPerMicron]
+    set loads [get_pins -of_objects $net -filter "direction == input"]
+    set from [pin_location $driver]
+    set x 0
+    set y 0
+    set star 0
+    foreach load $loads {
+        set point [pin_location $load]
+        set x [expr {$x + [lindex $point 0] / [llength $loads]}]
+        set y [expr {$y + [lindex $point 1] / [llength $loads]}]
+        set star [expr {$star + [distance $from $point]}]
+    }
+    set x [expr {([lindex $from 0] + $x) / 2}]
+    set y [expr {([lindex $from 1] + $y) / 2}]
+    set core [$block getCoreArea]
+    set x [expr {min(max($x, double([$core xMin]) / $micron), double([$core xMax]) / $micron - 2)}]
+    set y [expr {min(max($y, double([$core yMin]) / $micron), double([$core yMax]) / $micron - 1)}]
+    foreach inst [$block getInsts] {
+        if {![[$inst getMaster] isBlock]} continue
+        set box [$inst getBBox]
+        if {$x * $micron >= [$box xMin] && $x * $micron <= [$box xMax] &&
+            $y * $micron >= [$box yMin] && $y * $micron <= [$box yMax]} {
+            lassign [beside_macro $inst [expr {$x * $micron}] [expr {$y * $micron}]] x y
+        }
+    }
+
+    set old [sta::sta_to_db_net $net]
+    set capacitance [expr {1e15 * [$net wire_capacitance $scene max] / max($star, 1.0)}]
+    set detour [expr {max(1.0, [wire_length $old] / max($star, 1.0))}]
+    set resistance [expr {1e-9 * $detour * [est::wire_signal_resistance $scene]}]
+
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+    $buffer setLocation [expr {round($x * $micron)}] [expr {round($y * $micron)}]
+    $buffer setPlacementStatus PLACED
+    set near [odb::dbNet_create $block ${name}_net]
+    set driver_term [sta::sta_to_db_pin $driver]
+    $driver_term disconnect
+    $driver_term connect $near
+    [$buffer findITerm A] connect $near
+    [$buffer findITerm Y] connect $old
+    return [list [get_cells $name] [get_nets ${name}_net] $capacitance $resistance]
+}
+
+# The round's report: what was judged, its figures and every edit
+proc write_round_report {lines} {
+    global round_report input func_before func_repaired shift_before
+    set stream [open $round_report w]
+    foreach line $lines {
+        puts $stream $line
+    }
+    puts $stream ""
+    figure_table $stream [list "func pre" $func_before "func est" $func_repaired "shift pre" $shift_before]
+    puts $stream ""
+    puts $stream "pre: extracted from $input"
+    puts $stream "est: after repair, with the edited nets estimated in this session"
+    puts $stream ""
+    set lists {clock_edits "clock edits" electrical_edits "electrical edits"
+               electrical_after "electrical nets after repair" electrical_left "electrical nets over the limit less the margin"
+               added "cells added" removed "cells removed" resized "cells resized" swapped "flavour swaps"
+               moved "cells moved" rewired "cells rewired" rerouted "nets rerouted"
+               edge_nets "kept nets rerouted at window edges"}
+    foreach {name title} $lists {
+        if {![info exists ::$name]} continue
+        set list [set ::$name]
+        puts $stream "$title: [llength $list]"
+        foreach item $list {
+            puts $stream "  $item"
+        }
+    }
+    close $stream
+}
+
 file mkdir $eco_dir $report_dir
 set round_report $report_dir/eco_round$round.rpt
 
-proc write_status {name status} {
+# For flow/eco.sh, three lines: the outcome (clean, applied, unrepaired,
+# not_applied and, from a judge, misses), the misses judged, and a sentence on
+# what came of them
+proc write_status {name status judged result} {
     set stream [open $::report_dir/$name.status w]
     puts $stream $status
+    puts $stream $judged
+    puts $stream $result
     close $stream
 }
 
@@ -152,12 +410,14 @@ if {[info exists ::env(ECO_JUDGE)]} {
     print_figures $func_final
     print_figures $shift_final
     set remaining [expr {[misses $func_final] + [misses $shift_final]}]
+    set judged [judged_words $func_final $shift_final]
     set stream [open $report_dir/eco_final.rpt w]
-    puts $stream "Sign-off's view of $input, extracted after the last ECO round: $remaining misses"
+    puts $stream "Sign-off's view of $input, extracted after the last ECO round: $judged"
     puts $stream ""
     figure_table $stream [list func $func_final shift $shift_final]
     close $stream
-    write_status eco_final [expr {$remaining ? "misses $remaining" : "clean"}]
+    write_status eco_final [expr {$remaining ? "misses" : "clean"}] $judged \
+        "final judgement of $input: $judged"
     exit 0
 }
 
@@ -175,6 +435,7 @@ puts "sign-off view read in [elapsed]"
 set shift_before [finish_judge $shift_before shift round${round}_before]
 print_figures $shift_before
 
+set judged [judged_words $func_before $shift_before]
 if {[misses $func_before] + [misses $shift_before] == 0} {
     puts "ECO: nothing to fix, $output is $input unchanged"
     write_db $output
@@ -183,7 +444,8 @@ if {[misses $func_before] + [misses $shift_before] == 0} {
     puts $stream ""
     figure_table $stream [list func $func_before shift $shift_before]
     close $stream
-    write_status eco_round$round clean
+    write_status eco_round$round clean $judged \
+        "round $round judged $input: $judged; not routed, $output is that database unchanged"
     exit 0
 }
 if {[misses $shift_before] > 0 && [misses $func_before] == 0} {
@@ -283,17 +545,108 @@ foreach edit $clock_edits {
     puts "clock edit: $edit"
 }
 
-# Slew and load of the data nets are not repaired here. repair_design on
-# this mix of extracted and global-route parasitics stopped with RSZ-0074 on
-# a net with a partial global route, and the one net class that missed (the
-# scan-enable tree, constant in this mode) gets its margin at placement.
-# Misses of that kind are reported and left standing.
+# Max slew and capacitance of data nets
+# Each net over its limit in sign-off's view first gets a stronger driver of
+# the same function and flavour. A resize keeps the net's extracted wire, so
+# the new size is timed on it. A net that no driver size brings under the
+# limit less the margin gets a buffer between its driver and its loads, wired
+# by hand as the clock buffers are. repair_design is not used: on this mix of
+# extracted and global-route parasitics it stopped with RSZ-0074 on a net
+# with a partial global route.
+set_cmd_units -resistance kOhm
+set scene [lindex [sta::find_scenes SS] 0]
+set electrical_edits {}
+set electrical_left {}
+set electrical_nets {}
+set edited_nets {}
+set electrical_buffers 0
+foreach row [electrical_rows -violators] {
+    set net [get_full_name [get_nets -of_objects [pin_named [lindex $row 1]]]]
+    if {$net ni $electrical_nets} {
+        lappend electrical_nets $net
+    }
+}
+foreach name $electrical_nets {
+    set net [net_named $name]
+    set before [electrical_worst $net]
+    set driver [get_pins -of_objects $net -filter "direction == output"]
+    if {[llength $driver] != 1 || [[sta::sta_to_db_net $net] getSigType] eq "CLOCK" ||
+        [llength [get_ports -quiet -of_objects $net]] > 0} {
+        lappend electrical_left "$name: $before, not a net from one cell to cells"
+        continue
+    }
+    set inst [get_cells -of_objects $driver]
+    set master [get_property $inst ref_name]
+    set size $master
+    foreach cell [stronger_cells $master] {
+        replace_cell $inst $cell
+        set size $cell
+        if {[llength [electrical_over $net]] == 0} break
+    }
+    if {[llength [electrical_over $net]] == 0} {
+        lappend electrical_edits "$name: [get_full_name $inst] $master to $size; $before, now [electrical_worst $net]"
+        lappend edited_nets $name
+        continue
+    }
+    if {$size ne $master} {
+        replace_cell $inst $master
+    }
 
-# Setup, then hold
-repair_timing -setup -setup_margin $setup_margin -repair_tns 100
-repair_timing -hold -hold_margin $hold_margin
+    # Buffer, then the driver, each up to the strength the limit needs
+    set buffer_name eco_electrical_[incr electrical_buffers]
+    lassign [split_net $net $driver BUFx2_ASAP7_75t_L $buffer_name] buffer near capacitance resistance
+    set buffer_pin [get_pins -of_objects $buffer -filter "direction == output"]
+    set buffer_size BUFx2_ASAP7_75t_L
+    set sizes [concat BUFx2_ASAP7_75t_L [stronger_cells BUFx2_ASAP7_75t_L]]
+    foreach cell $sizes {
+        if {$cell ne $buffer_size} {
+            replace_cell $buffer $cell
+            set buffer_size $cell
+        }
+        set_wire_model $buffer_pin [get_pins -of_objects $net -filter "direction == input"] $capacitance $resistance
+        set_wire_model $driver [get_pins -of_objects $near -filter "direction == input"] $capacitance $resistance
+        if {[llength [electrical_over $net]] == 0} break
+    }
+    set size $master
+    foreach cell [stronger_cells $master] {
+        if {[llength [electrical_over $near]] == 0} break
+        replace_cell $inst $cell
+        set size $cell
+        set driver [get_pins -of_objects $near -filter "direction == output"]
+        set_wire_model $driver [get_pins -of_objects $near -filter "direction == input"] $capacitance $resistance
+    }
+    lassign [pin_location $buffer_pin] x y
+    set edit [format "%s: %s %s at (%.1f, %.1f) um" $name $buffer_size $buffer_name $x $y]
+    if {$size ne $master} {
+        append edit ", [get_full_name $inst] $master to $size"
+    }
+    lappend electrical_edits "$edit; $before, now [electrical_worst $net], and [electrical_worst $near] on the driver's new net"
+    lappend edited_nets $name [get_full_name $near]
+}
+foreach edit $electrical_edits {
+    puts "electrical edit: $edit"
+}
+
+# Setup, then hold, where sign-off saw a miss or an edit above moved a path
+set edits [expr {[llength $clock_edits] + [llength $electrical_edits]}]
+if {[timing_misses $func_before] + [timing_misses $shift_before] > 0 || $edits > 0} {
+    repair_timing -setup -setup_margin $setup_margin -repair_tns 100
+    repair_timing -hold -hold_margin $hold_margin
+}
 set func_repaired [report_view func round${round}_repaired]
 print_figures $func_repaired
+
+# Nets of the electrical repair, timed again after the timing repair
+set electrical_after {}
+foreach name $edited_nets {
+    set net [net_named $name]
+    set over [electrical_over $net]
+    set state [expr {[llength $over] ? "[llength $over] pins over the limit less $electrical_margin%" : "met"}]
+    lappend electrical_after "$name: $state, [electrical_worst $net]"
+    if {[llength $over]} {
+        lappend electrical_left "$name: [electrical_worst $net]"
+    }
+}
 
 # Legal placement with every cell held but the new and resized ones
 set held {}
@@ -378,6 +731,29 @@ foreach name [lsort [dict keys $reroute]] {
 puts [format "ECO: %d cells added, %d removed, %d resized, %d swapped in flavour, %d moved, %d rewired; %d nets rerouted" \
     [llength $added] [llength $removed] [llength $resized] [llength $swapped] [llength $moved] \
     [llength $rewired] [llength $rerouted]]
+
+# A round without an edit routes nothing. Threshold swaps alone keep every
+# cell's pin shapes, so the routed wires stand as they are.
+set changes [expr {[llength $added] + [llength $removed] + [llength $resized] + [llength $swapped] +
+                   [llength $moved] + [llength $rewired]}]
+if {$changes == 0} {
+    puts "ECO: no edit, so nothing to route; $output is $input unchanged"
+    file copy -force $input $output
+    write_round_report [list "ECO round $round on $input: no edit, not routed" \
+        "$output is that database unchanged, and its misses are left: $judged"]
+    write_status eco_round$round unrepaired $judged \
+        "round $round judged $input: $judged; no edit, so not routed, $output is that database unchanged and these misses are left"
+    exit 0
+}
+if {[llength $rerouted] == 0} {
+    puts "ECO: threshold swaps only, so nothing to route"
+    write_db $output
+    write_round_report [list "ECO round $round on $input, written to $output" "judged: $judged" \
+        "not routed: threshold swaps only"]
+    write_status eco_round$round applied $judged \
+        "round $round judged $input: $judged; [llength $swapped] threshold swaps, not routed, written to $output"
+    exit 0
+}
 
 # Routes for the touched nets
 global_route -end_incremental -congestion_report_file $report_dir/eco_congestion.rpt
@@ -546,13 +922,10 @@ while {1} {
 if {$route_failure ne ""} {
     puts "ECO NOT APPLIED: detailed routing failed ($route_failure); $output is $input unchanged"
     file copy -force $input $output
-    set stream [open $round_report w]
-    puts $stream "ECO round $round on $input NOT APPLIED: detailed routing failed ($route_failure)."
-    puts $stream "$output is that database unchanged, and the misses below stand."
-    puts $stream ""
-    figure_table $stream [list func $func_before shift $shift_before]
-    close $stream
-    write_status eco_round$round not_applied
+    write_round_report [list "ECO round $round on $input NOT APPLIED: detailed routing failed ($route_failure)." \
+        "$output is that database unchanged, and its misses are left: $judged"]
+    write_status eco_round$round not_applied $judged \
+        "round $round judged $input: $judged; detailed routing failed ($route_failure), $output is that database unchanged and these misses are left"
     exit 0
 }
 puts "detailed routing attempts: $route_attempts"
@@ -569,24 +942,8 @@ puts "$output written in [elapsed]"
 # Change report
 # The result is judged by the next session, once this one and its router's
 # memory are gone.
-set stream [open $round_report w]
-puts $stream "ECO round $round on $input, written to $output"
-puts $stream "detailed routing: $route_violations violations, $route_attempts attempts"
-puts $stream ""
-figure_table $stream [list "func pre" $func_before "func est" $func_repaired "shift pre" $shift_before]
-puts $stream ""
-puts $stream "pre: extracted from $input"
-puts $stream "est: after repair, with the edited nets timed from global routes"
-puts $stream ""
-foreach {title list} [list "clock edits" $clock_edits "cells added" $added "cells removed" $removed \
-                          "cells resized" $resized "flavour swaps" $swapped "cells moved" $moved \
-                          "cells rewired" $rewired "nets rerouted" $rerouted \
-                          "kept nets rerouted at window edges" $edge_nets] {
-    puts $stream "$title: [llength $list]"
-    foreach item $list {
-        puts $stream "  $item"
-    }
-}
-close $stream
-write_status eco_round$round applied
+write_round_report [list "ECO round $round on $input, written to $output" "judged: $judged" \
+    "detailed routing: $route_violations violations, $route_attempts attempts"]
+write_status eco_round$round applied $judged \
+    "round $round judged $input: $judged; [llength $added] cells added, [llength $resized] resized, [llength $swapped] swapped, routed with $route_violations violations into $output"
 puts "ECO round $round done in [elapsed], changes and figures in $round_report"

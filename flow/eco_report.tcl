@@ -10,8 +10,9 @@ set report_dir $build_dir/reports
 set macro_names {fakeram_256x64 fakeram7_128x64 fakeram7_256x32 fakeregfile_32x46}
 set corners {SS TT FF}
 
-# The specification's clock-pin slew limit, judged at TT (ps)
-set clock_slew_limit 60
+# Clock-pin slew target at TT (ps). Sign-off's limit is 60 ps, and the flow
+# repairs to 55 ps so that the extracted tree keeps a margin.
+set clock_slew_limit 55
 
 suppress_message STA 1212
 

@@ -28,7 +28,11 @@ report_tns
 report_worst_slack -min
 
 # Repair on routed parasitics
-repair_design
+# Extracted slew of l2-pass-1's pins within 20% of the limit was up to 1.35
+# times this stage's estimate (pass-control net _0377_: 284 ps here, 331 ps
+# at sign-off against 320), so slew and load are repaired 26% below their
+# limits.
+repair_design -slew_margin 26 -cap_margin 26
 # Flow-only setup margin. On rel-3, register endpoints within 30 ps of a
 # miss at sign-off read up to 30.4 ps better here than once extracted (1st
 # percentile), mostly on long M2 and M3 nets whose capacitance the length

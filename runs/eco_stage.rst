@@ -5,20 +5,22 @@ ECO stage on the routed database
 ``flow/eco_report.tcl`` as its judge) runs between detailed routing and
 fill. Since release 1.1 it works in rounds, each in a session of its own.
 Round 1 repairs the routed database. Round 2 first judges round 1's result
-on extracted parasitics, after round 1's router has ended, and repairs once
-more only if a miss is left. A session after round 2 judges the final
-result. Each session's wall time and peak memory go to
-``reports/eco_sessions.txt``, and the hold margin is 8 ps, the error of
-7.2 ps measured on rel-1 rounded up. The description below is of one round.
+on extracted parasitics, after round 1's router has ended, and repairs and
+routes once more only if a miss is left and the repair edits something. A
+session after a second round that changed the database judges the result.
+Each session's wall time and peak memory go to ``reports/eco_sessions.txt``,
+and the hold margin is 8 ps, the error of 7.2 ps measured on rel-1 rounded
+up. The description below is of one round.
 
 Each round extracts its input database with the same OpenRCX rules and via
 resistances that sign-off uses, and times each mode at SS, TT and FF in a
 session of its own, with sign-off's SDCs and derates. With those parasitics it
-repairs clock-pin slew, setup and hold (margins of 4, 5 and 8 ps; the hold
-margin was 4 ps up to rel-1), legalizes the new cells with every old cell
-locked, destroys the wires of each net whose pins changed and of each kept net
-whose wire ends on a pin across a routing-window edge (see "Cause of DRT-1231"
-below), and routes again. The round's report (``reports/eco_roundN.rpt``,
+repairs clock-pin slew, max slew and capacitance, setup and hold (margins of
+4 ps, 26% of the limit, 5 ps and 8 ps; the hold margin was 4 ps up to rel-1),
+legalizes the new cells with every old cell locked, destroys the wires of
+each net whose pins changed and of each kept net whose wire ends on a pin
+across a routing-window edge (see "Cause of DRT-1231" below), and routes
+again. The round's report (``reports/eco_roundN.rpt``,
 gathered into ``reports/eco.rpt``) gives the figures before and after repair
 and every change. The detailed router of this OpenROAD has no incremental
 mode: it keeps the other nets' wires as a start, but goes over the whole block
@@ -41,9 +43,11 @@ Two trials on route-2's database stopped, and each left a fix in the stage:
 
 * ``repair_design`` on the mix of extracted and global-route parasitics
   stopped with ``RSZ-0074 Failed to build tree from global routes for pin
-  g_lane[0].u_lane/u_partial/_10674_/Y``. The stage no longer repairs data-net
-  slew. The one class of slew miss (the scan-enable tree, a constant in the
-  functional mode) gets its margin at placement instead.
+  g_lane[0].u_lane/u_partial/_10674_/Y``. The stage stopped repairing
+  data-net slew, and the one class of slew miss then known (the scan-enable
+  tree, a constant in the functional mode) got its margin at placement. Since
+  l2-pass-1 the stage repairs max slew and capacitance again, without
+  ``repair_design`` (see "Max slew and capacitance" below).
 * After the repair (42 cells, 84 nets), ``detailed_route`` stopped at 40% of
   its first pass with ``[ERROR DRT-1231] Pin u_engine/input_i\[0\]$_DFF_P_/SE
   does not have access point``, on a net that the ECO had not touched. The
@@ -311,3 +315,153 @@ result clean, so no final judge session ran::
 
 Sign-off of val-4 then passed setup and hold in both modes at every corner
 (setup +6.5 ps at SS, hold +8.0 ps in func and +5.8 ps in shift at FF).
+
+Max slew and capacitance
+------------------------
+
+Run l2-pass-1 ended with two max-slew misses at SS in both modes, 330.9 ps
+and 323.8 ps against 320 ps, on one net. ``u_pass_control/_0377_`` runs from
+``u_pass_control/_1259_``, an ``AO21x1`` at (265.0, 59.0) um, to a single
+load, the placement buffer ``u_pass_control/place4461`` (``BUFx3``) at
+(170.4, 65.2) um, which drives the signal another 58 um west to
+``u_pass_control/_1261_``. The net is 100.8 um by half-perimeter, 124.3 um in
+global route (95.2 um on M6, 29.1 um on M5) and about 122 um once routed, on
+the same two layers. Every view before extraction read it under its target:
+
+=======================================  =========  ===========  =========
+View at SS                               Wire (fF)  Driver (ps)  Load (ps)
+=======================================  =========  ===========  =========
+placement estimate, ``3_place_repair``   17.47      230.4        243.8
+global route, ``5_1_grt``                21.54      279.7        284.4
+global route, platform's M2 and M3       21.58      280.2        284.9
+extracted, ``5_2_route``                 24.78      323.8        330.9
+=======================================  =========  ===========  =========
+
+Placement's ``repair_design`` repairs to 256 ps (a 20% margin) and saw
+244 ps, and global route's repairs to 320 ps and saw 284 ps, so neither
+touched the net. Extraction finds 0.203 fF per micron on this wire, against
+0.172 and 0.176 fF in the platform's M5 and M6 values, and the x1 driver turns
+that 15% of extra load almost fully into slew. The correction of M2 and M3 at
+global route plays no part here, because the net has no wire on those layers,
+and no clone is involved. The placement buffer sits 95 um from the driver and
+58 um from its own load, so the weaker of the two cells drives the longer
+wire.
+
+Over all 95 pins within 20% of the limit in either view (13 nets), the
+extracted slew was a median 1.14 and at most 1.35 times the slew at global
+route. With the platform's M2 and M3 values it was a median 1.00 and at most
+1.17 times. For most near-limit nets, such as the held copies of the
+coefficient banks and the enables of the pass control, it is the M2 and M3
+correction that reads low, and for this net it is the upper layers. A margin
+of 26% on global route's ``repair_design`` (1 - 1/1.35) covers all of them.
+On l2-pass-1's ``5_1_grt.odb`` it found 13 slew violations, resized 5 cells
+and added 16 buffers in 8 nets, and brought this net to 155 ps. The routing
+stage does not have that margin yet.
+
+The ECO stage now repairs max slew and capacitance wherever sign-off's view
+misses them. Each such net first gets a stronger driver of the same function
+and threshold flavour, weakest first, until every pin of the net is under the
+limit less 26%. We use the same share as at global route, since a rerouted or
+new wire is just as unknown to the stage until it is extracted. A resized
+driver keeps its net's extracted wire in the stage's view, so the new size
+is timed on the old wire exactly. A net that no driver size brings under the
+target is cut by a buffer halfway between the driver and the centroid of its
+loads (beside a macro, if that point falls on one), and the buffer and then
+the driver are sized up as far as needed. Note that connecting or
+disconnecting a pin drops the extracted parasitics of its net, and that the
+stage's incremental global route gives no parasitics to nets made through
+the database. Both pieces of a cut net therefore get a pi model and Elmore
+delays, built from the old net's extracted capacitance per micron of
+Manhattan distance, its detour and the platform's wire resistance. Every
+edited net is timed again after the timing repair, and the round's report
+lists the edits, the edited nets after repair and any net still over the
+target. ``repair_design`` is still not used, because of the RSZ-0074 stop
+described above.
+
+When a round routes
+-------------------
+
+A round counts the setup, hold, clock-pin slew, max slew and max capacitance
+misses of sign-off's view of its input, in either mode. It ends with one of
+these outcomes:
+
+===============  ============================================================
+Status           Round
+===============  ============================================================
+``clean``        no miss: the input is written unchanged, nothing is routed
+``unrepaired``   misses, but no edit: the input is copied, nothing is routed
+``applied``      edits: routed, or written without routing if they are only
+                 threshold swaps, which keep every pin shape
+``not_applied``  the detailed route failed: the input is copied
+===============  ============================================================
+
+Timing repair runs only when sign-off saw a setup or hold miss or the round
+edited a clock or data net, so that the hold margin alone never starts a
+route. Round 2 still runs only after a round 1 that changed the database, and
+the judge session only after a round 2 that did. ``reports/eco.rpt`` begins
+with a line from each session on what it judged and what came of it, and
+ends that head with what is left in sign-off's view of ``5_3_eco.odb``. The
+same misses, or ``clean``, go to ``reports/eco.status``.
+
+Trials of the repair and the decision
+-------------------------------------
+
+The detailed route of the full-rate grade takes about 36 GB, so the new code
+was tried on copies of l2-pass-1's databases with a copy of the stage script
+that writes the round's report and stops where the router would start. Each
+session ran on 2 threads, with the shift-mode judge on a third. The peak is
+that of the largest process, and the shift-mode judge (about 3.4 GB) runs
+beside the main session for a minute or two.
+
+============================================  ========  =========  ============================================
+Trial                                         Time      Peak (GB)  Outcome
+============================================  ========  =========  ============================================
+round 1 on ``5_2_route.odb``                  4 m 55 s  5.0        ``_1259_`` to ``AO21x2``, 330.9 to 182.9 ps;
+                                                                   setup repair and 58 hold buffers as before;
+                                                                   830 nets to reroute
+round 2 on ``5_3_eco.odb``                    4 m 36 s  5.0        judged 2 max-slew misses a mode, setup and
+                                                                   hold met; same upsize, then 4 hold buffers
+                                                                   (7.73 to 8.00 ps at FF); 673 nets to reroute
+round 2, driver sizes withheld                4 m 35 s  5.0        ``BUFx2`` at (207.9, 62.3) um: 70.6 ps on the
+                                                                   old net, 190.9 ps on the driver's new net
+round 2, repair made to find nothing          3 m 44 s  4.7        no edit, no timing repair, not routed, output
+                                                                   identical to input (``unrepaired``)
+round 2, margin set to 99%                    4 m 40 s  5.0        ``BUFx24`` and ``AO21x2``, both nets listed
+                                                                   over the target
+round 2, ``_1259_`` swapped to ``AO21x2``     3 m 19 s  3.4        no miss in either mode, not routed
+in ``5_3_eco.odb`` with its wires kept                             (``clean``)
+judge session on ``5_3_eco.odb``              3 m 10 s  3.4        ``func 2 max slew; shift 2 max slew``
+============================================  ========  =========  ============================================
+
+Round 1's view after repair, from its report::
+
+   figure                         func pre   func est  shift pre
+   setup WNS SS (ps)                -19.55       5.48     826.34
+   hold WNS FF (ps)                   1.94       8.11       1.94
+   max slew misses                       2          0          2
+   electrical edits: 1
+     u_pass_control/_0377_: u_pass_control/_1259_ AO21x1_ASAP7_75t_L to AO21x2_ASAP7_75t_L;
+     slew 330.9 ps of 320 at u_pass_control/place4461/A, now slew 182.9 ps of 320 at u_pass_control/place4461/A
+
+Extracted with the ``AO21x2`` in place and the old wire kept, the net read
+182.9 ps at the buffer's input, as the stage had estimated. The cut net's
+model gave 14.5 and 9.5 fF for the two pieces, against 24.8 fF extracted for
+the whole. With the new code the stage takes ``5_3_eco.odb`` to another
+detailed route, because its slew misses are now repairable. In l2-pass-1's
+sequence round 1 would repair them together with the setup misses, and round
+2 would then stop without a route if the new route comes out as estimated.
+
+The full stage with its detailed route has not run with this code, and
+sign-off has not judged any result of it. The buffer's wire model has not been
+compared with extraction, a round that ends with threshold swaps alone has not
+been seen, and the rerouted ``AO21x2`` net has not been extracted. In round 1
+of l2-pass-1, the nets that were rerouted with their pins kept changed by
+under 1% of their extracted capacitance wherever it exceeded 5 fF (6 nets).
+
+Two weaknesses of the stage's estimate showed up on the way and are not
+fixed. A net whose pins are changed through the database loses its extracted
+parasitics, and a net that ``repair_timing`` edits but the incremental global
+route does not reach reads no wire at all. For example the driver net of a
+hold buffer, ``u_banks/_00334_``, read 0 fF of wire after the hold repair.
+The ``est`` column is therefore optimistic on such nets, and the leaf net of
+a clock-pin buffer is likely read the same way.
