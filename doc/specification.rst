@@ -558,9 +558,9 @@ gate starts a subtree of its own, and the tree builder balances those against
 the free registers. The SRAM clock pins are not sinks of the tree builder,
 because it would give them a separate tree clocked well ahead of the
 registers that talk to them. Each SRAM clock pin instead gets a ``BUFx12f``
-of its own beside the pin, driven two levels above the nearest register leaf
-of its clock (the free ``clk`` tree, or the engine's gated tree for the delay
-line). An SRAM is then clocked about one buffer stage ahead of its
+of its own beside the pin, driven from two levels above a register leaf of
+its clock (the free ``clk`` tree, or the engine's gated tree for the delay
+line), from the one such net whose driver is nearest to the pin. An SRAM is then clocked about one buffer stage ahead of its
 registers, which eases the 50 ps hold of its inputs and gives its read paths
 the same time, and no SRAM pin loads a register leaf.
 
@@ -685,9 +685,20 @@ The grade stays under the specification's 104,000 cells, which is twice the
 requirements' estimate for two lanes. The second lane adds 11,162 cells and
 the LMS's second multiplier entry 10,338.
 
-The floorplan keeps the zones and their order. Lane 0 sits beside
-coefficient bank 0 on the north edge and lane 1 beside bank 1 on the south
-edge, with the LMS between them and the rotator east of both. The outline
+The floorplan keeps the zones and their order, with one change for the
+second lane. The LMS, with its two multiplier entries and the 256-bit held
+spectrum from the banks, takes the room next to the crossbar, and placement
+puts both lanes east of it. With coefficient bank 1 beside bank 0, as in
+``xpc``, lane 1 was placed 76 um past bank 1's pins, under the rotator (run
+l2-pass-1). In the grade, bank 1 therefore stands at 80% of the core width on
+the south edge, west of the phasor table, and each lane is centred about
+25 um past its bank's pins (trial l2-place-m in "Lane 1 beside its bank").
+Moving both banks 19 um west instead gave the room beside them to the LMS,
+and both lanes were placed 75 um past their banks. Global placement has
+regions in this OpenROAD, but a region for each lane made it diverge
+(GPL-0305), because it counted 2,625 um2 of fixed cells in every region,
+whatever its size. The floorplan check requires every lane to be centred
+0 to 40 um past its bank's pin edge. The outline
 follows the rule of ``xpc``, 4:1 with the core holding the synthesized cell
 and macro area at 53%. The grade's RTL is frozen at commit ``09e36a5``, and
 from its synthesis (17,054 um2 in the LEF areas) the core is

@@ -42,8 +42,8 @@ clock_tree_synthesis \
 # Each SRAM gets a leaf buffer of its own beside its clock pin. Hung on a
 # register leaf directly, an SRAM pin 50 um from the leaf's driver slowed the
 # edge at the leaf's other pins to 73 ps. The buffer is driven from two
-# levels above the nearest register leaf, so the SRAM is clocked about 40 ps
-# ahead of the registers around it. Its inputs need 50 ps of hold, which
+# levels above a register leaf, so the SRAM is clocked about 40 ps ahead of
+# the registers around it. Its inputs need 50 ps of hold, which
 # otherwise took two to four hold buffers a pin, and its outputs gain the
 # same time. The registers that write it launch straight into its pins and
 # have the period to spare.
@@ -139,8 +139,10 @@ foreach entry $macro_clocks {
     set pin_y [[$iterm getBBox] yMin]
     set best ""
     set best_distance 1e18
+    set leaves {}
     foreach net [tree_nets $root] {
         if {![drives_register $net]} continue
+        lappend leaves $net
         lassign [[driver_of $net] getLocation] x y
         set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
         if {$distance < $best_distance} {
@@ -151,11 +153,32 @@ foreach entry $macro_clocks {
     if {$best eq ""} {
         error "no leaf of $net_name's tree for [[$iterm getInst] getName]"
     }
-    set parent [[[driver_of $best] findITerm A] getNet]
-    for {set level 1} {$level < $macro_levels_up} {incr level} {
-        set driver [driver_of $parent]
-        if {$driver eq "NULL" || ![string match BUF* [[$driver getMaster] getName]]} break
-        set parent [[$driver findITerm A] getNet]
+
+    # Of the nets two levels above any register leaf, the one whose driver is
+    # nearest to the pin. Climbing from the nearest leaf alone reached a
+    # driver 123 um from spectrum bank 1's pin in the two-lane grade, and the
+    # long wire clocked that SRAM late, which cost about 300 hold buffers on
+    # its inputs.
+    set parent ""
+    set parent_distance 1e18
+    foreach net $leaves {
+        for {set level 0} {$level < $macro_levels_up} {incr level} {
+            set driver [driver_of $net]
+            if {$driver eq "NULL" || ![string match BUF* [[$driver getMaster] getName]]} break
+            set net [[$driver findITerm A] getNet]
+        }
+        if {$level < $macro_levels_up} continue
+        set driver [driver_of $net]
+        if {$driver eq "NULL"} continue
+        lassign [$driver getLocation] x y
+        set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+        if {$distance < $parent_distance} {
+            set parent $net
+            set parent_distance $distance
+        }
+    }
+    if {$parent eq ""} {
+        error "no net two levels above a leaf of $net_name's tree for [[$iterm getInst] getName]"
     }
     set buffer [odb::dbInst_create $block $leaf_master "clkbuf_macro_$macro_leaves"]
     set leaf [odb::dbNet_create $block "clknet_macro_$macro_leaves"]
@@ -173,9 +196,9 @@ foreach entry $macro_clocks {
     $buffer setLocation $buffer_x $pin_y
     $buffer setPlacementStatus PLACED
     incr macro_leaves
-    puts [format "%s/%s on its own leaf from %s, nearest leaf driver %.1f um away" \
+    puts [format "%s/%s on its own leaf from %s (driver %.1f um away), nearest leaf driver %.1f um away" \
         [[$iterm getInst] getName] [[$iterm getMTerm] getName] [$parent getName] \
-        [expr {$best_distance / 1000.0}]]
+        [expr {$parent_distance / 1000.0}] [expr {$best_distance / 1000.0}]]
 }
 
 detailed_placement

@@ -102,7 +102,24 @@ set coefficient_0 [find_macro fakeram_256x64 {u_lms*g_bank\[0\]*}]
 set coefficient_1 [find_macro fakeram_256x64 {u_lms*g_bank\[1\]*}]
 set phasor_table [find_macro fakeram7_256x32 {u_rotator*}]
 place_on_edge $coefficient_0 [zone 0.58] north MY
-place_on_edge $coefficient_1 [expr {[east_of $coefficient_0] + $pin_halo + $macro_gap}] south MY
+
+# With two lanes, the LMS takes the room beside the crossbar and both lanes
+# go east of it, so bank 1 stands at 80%, where placement puts lane 1. Next
+# to bank 0 it left lane 1 76 um past its pins, under the rotator.
+set lanes 0
+foreach inst [$block getInsts] {
+    if {[regexp {^g_lane\\?\[([0-9]+)\\?\]\.} [$inst getName] -> lane]} {
+        set lanes [expr {max($lanes, $lane + 1)}]
+    }
+}
+if {$lanes ni {1 2}} {
+    error "$lanes lanes found in the netlist, not 1 or 2"
+}
+if {$lanes == 2} {
+    place_on_edge $coefficient_1 [zone 0.80] south MY
+} else {
+    place_on_edge $coefficient_1 [expr {[east_of $coefficient_0] + $pin_halo + $macro_gap}] south MY
+}
 place_on_edge $phasor_table [expr {[zone 0.88] - [width_of $phasor_table]}] north R0
 
 # Pin-side keep-outs

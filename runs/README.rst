@@ -179,6 +179,33 @@ Records of the runs that decided something are beside this table.
      - not routed
      - as l2-pass-1
      - hold_buffers_l2.rst
+   * - l2-place-w
+     - trial: both coefficient banks 19 um west, placement only
+     - +0.9 (flow's view, placed)
+     - 0
+     - not timed
+     - n/a
+     - not routed
+     - as l2-pass-1
+     - lane_placement_l2.rst
+   * - l2-place-m
+     - trial: coefficient bank 1 at 80%, SRAM leaves from the nearest net two levels above a leaf, clock tree and global route
+     - +0.6 placed; -1.4 after the routing stage's repair (flow's view, 35 ps flow margin)
+     - -2.5
+     - +8.5 at FF with margin, 2,763 hold buffers (2.73%)
+     - 0
+     - not routed
+     - as l2-pass-1
+     - lane_placement_l2.rst
+   * - l2-place-mn
+     - trial: l2-place-m without the rehang of far branch buffers
+     - +15.7 after the routing stage's repair
+     - 0
+     - +8.8 at FF with margin, 2,914 hold buffers (2.87%)
+     - 0
+     - not routed
+     - as l2-pass-1
+     - lane_placement_l2.rst
 
 Mutants that survive the bench (sign-off's mutant check on the RTL of
 route-1, which passes its bar): 93 writes one word into the held slot right

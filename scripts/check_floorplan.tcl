@@ -134,6 +134,53 @@ foreach inst $macros {
     }
 }
 
+# Lanes beside their coefficient banks
+# A lane's cells are centred at most 40 um past the pin edge of a bank that
+# it reads: bank N for lane N with two lanes, either bank with one. Lane 1 of
+# the two-lane grade was once placed 76 um past its bank's pins.
+
+set lane_reach [expr {40.0 * $dbu}]
+set lane_sums [dict create]
+foreach inst [$block getInsts] {
+    if {[regexp {^g_lane\[([0-9]+)\]\.} [plain_name $inst] -> lane]} {
+        lassign [$inst getLocation] x y
+        if {![dict exists $lane_sums $lane]} {
+            dict set lane_sums $lane {0 0.0}
+        }
+        lassign [dict get $lane_sums $lane] count sum_x
+        dict set lane_sums $lane [list [incr count] [expr {$sum_x + $x}]]
+    }
+}
+if {[dict size $lane_sums] ni {1 2}} {
+    fail "[dict size $lane_sums] lanes found, not 1 or 2"
+}
+dict for {lane sums} $lane_sums {
+    lassign $sums count sum_x
+    set centre [expr {$sum_x / $count}]
+    set banks [expr {[dict size $lane_sums] == 1 ? {0 1} : [list $lane]}]
+    set nearest ""
+    foreach bank_index $banks {
+        foreach inst $macros {
+            if {[string first "u_lms/g_bank\[$bank_index\]." [plain_name $inst]] != 0} continue
+            set box [$inst getBBox]
+            set reach [expr {[$inst getOrient] eq "MY" ? $centre - [$box xMax] : [$box xMin] - $centre}]
+            if {$nearest eq "" || abs($reach - $lane_reach / 2) < abs([lindex $nearest 1] - $lane_reach / 2)} {
+                set nearest [list $bank_index $reach]
+            }
+        }
+    }
+    if {$nearest eq ""} {
+        fail "lane $lane: no coefficient bank found"
+        continue
+    }
+    lassign $nearest bank_index reach
+    puts [format "lane %s: %d cells centred at x = %s um, %s um past the pins of coefficient bank %s" \
+        $lane $count [um $centre] [um $reach] $bank_index]
+    if {$reach < 0 || $reach > $lane_reach} {
+        fail "lane $lane is centred [um $reach] um past the pins of coefficient bank $bank_index, not 0 to 40 um"
+    }
+}
+
 # Pins by interface
 
 set sides {
