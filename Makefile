@@ -244,6 +244,16 @@ lane-bound:
 final-checks: $(BUILD)/6_final.odb
 	$(MAKE) --no-print-directory -k checks CHECK_DB=$<
 
+# Pins within 5% of max slew or capacitance in sign-off's view of the final
+# layout, extracted as the ECO stage does it, into reports/electrical_margin_MODE.txt
+.PHONY: electrical-margin
+electrical-margin: $(BUILD)/6_final.odb
+	env XPC_BUILD=$(BUILD) ECO_DB=$< $(OPENROAD) flow/eco_report.tcl > $(BUILD)/logs/extract_final.log
+	for mode in func shift; do \
+		DB=$< SPEF=$(BUILD)/eco/6_final.spef MODE=$$mode OUT=$(BUILD)/reports/electrical_margin_$$mode.txt \
+			$(OPENROAD) scripts/report_electrical_margin.tcl || exit 1; \
+	done
+
 clean:
 	rm -rf $(BUILD) build/signoff$(GRADE_SUFFIX) build/signoff_early$(GRADE_SUFFIX) \
 		build/signoff_early_ci$(GRADE_SUFFIX) build/signoff_ci$(GRADE_SUFFIX) build/signoff_design \
