@@ -1,5 +1,5 @@
 # Hold endpoints at FF, or setup endpoints at SS, with the clock arrivals and
-# data-path delay of each, in one of three views of a database:
+# data-path delay of each, in one of four views of a database:
 #
 #   signoff   sign-off's view: SS/TT/FF libraries with its clock-gate arcs,
 #             one corner loaded, parasitics from SPEF (flow/eco_report.tcl)
@@ -7,9 +7,16 @@
 #             (flow/common.tcl), parasitics from SPEF
 #   estimate  the flow's view with parasitics from a new global route, as
 #             the routing stage times the database before detailed routing
+#   stage     the routing stage's own view, setup only: flow/route_global.tcl
+#             runs again on XPC_BUILD/4_cts.odb (DB) and writes its
+#             5_1_grt.odb there
+#
+# GLOBAL_ROUTE_RC=platform times the estimate and stage views with the
+# platform's M2 and M3 values instead of the stage's correction.
 #
 #   VIEW=signoff DB=6_final.odb SPEF=FF.spef OUT=x.tsv [MODE=func] [SLACK=15]
 #   VIEW=estimate DB=5_1_grt.odb ENDPOINTS=x.tsv OUT=y.tsv
+#   VIEW=stage XPC_BUILD=dir DB=dir/4_cts.odb ENDPOINTS=x.tsv OUT=z.tsv
 #       openroad -no_init -exit scripts/report_hold_correlation.tcl
 #
 # CHECK=setup times setup at SS instead of hold at FF. CLOCK_CAPS=file also
@@ -53,8 +60,24 @@ switch $view {
         read_flow_view $::env(DB) $mode [expr {$view eq "flow" ? $::env(SPEF) : ""}]
         set corner $flow_corner
     }
+    stage {
+        # The stage keeps the routes of the nets that repair did not touch
+        # from its first global route, so a new route of its 5_1_grt.odb can
+        # read some paths tens of picoseconds apart from what it repaired on.
+        # Its hold checks carry the flow-only margins, so it times setup only.
+        if {$check ne "setup" || $mode ne "func" || ![info exists ::env(XPC_BUILD)]
+                || [file normalize $::env(DB)] ne [file normalize $::env(XPC_BUILD)/4_cts.odb]} {
+            error "report_hold_correlation.tcl: VIEW=stage times setup in the functional mode of XPC_BUILD/4_cts.odb"
+        }
+        source flow/route_global.tcl
+        if {[info exists ::env(GLOBAL_ROUTE_RC)] && $::env(GLOBAL_ROUTE_RC) eq "platform"} {
+            set_parasitics
+            estimate_parasitics -global_routing
+        }
+        set corner $flow_corner
+    }
     default {
-        error "report_hold_correlation.tcl: VIEW is signoff, flow or estimate, not $view"
+        error "report_hold_correlation.tcl: VIEW is signoff, flow, estimate or stage, not $view"
     }
 }
 set_cmd_units -time ps -capacitance fF
@@ -274,7 +297,7 @@ if {[info exists ::env(NETS)]} {
         [lindex [dict get $records $name] 0] rename $plain
         lappend plain_names $plain
     }
-    set source [expr {$view eq "estimate" ? "-global_route" : "-detailed_route"}]
+    set source [expr {$view in {estimate stage} ? "-global_route" : "-detailed_route"}]
     report_wire_length -net $plain_names $source -verbose -file $::env(NETS).lengths
     set stream [open $::env(NETS).lengths]
     set header [gets $stream]
