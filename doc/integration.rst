@@ -8,12 +8,12 @@ each. A slice is a flat ASAP7 hard macro with ten SRAM macros, clocked at
 the DAC serializer, takes loopback spectra from the capture path and is set
 up over AXI4-Lite.
 
-Every measured figure here is from the release run ``rel-3``, which is
-``make signoff`` from a fresh clone of the release commit ``4f378da``. The figures were
-read from its final database and from sign-off's report on it. The script
-``scripts/integration_figures.py`` prints all of them from a run's build
-folder, one per line, and stops with an error if a file or a figure is
-missing::
+Every measured figure of ``xpc`` here is from the release run ``rel-3``,
+which is ``make signoff`` from a fresh clone of the release commit
+``4f378da``. The figures were read from its final database and from
+sign-off's report on it. The script ``scripts/integration_figures.py``
+prints all of them from a run's build folder, one per line, and stops with
+an error if a file or a figure is missing::
 
    python3 scripts/integration_figures.py BUILD RUN
 
@@ -21,11 +21,13 @@ where ``BUILD`` is the folder that holds the run's ``flow`` and ``signoff``
 results and ``RUN`` is the name printed with the figures.
 
 A full-rate grade, ``xpc_l2``, is the same design with two matrix lanes
-(105.5 MS/s per channel) on a larger die, 361.80 x 92.07 um. It has the same
-pins, clocks, budgets and register map, except that ``ID.LANES`` reads 2 and
-the loopback register has a second entry (see "The loopback stream"). It
-does not sign off yet, and its views will come with its own release. These
-notes are for ``xpc``.
+(105.5 MS/s per channel) on a larger die. It has the same pins, clocks,
+budgets and register map, except that ``ID.LANES`` reads 2 and the loopback
+register has a second entry. These notes describe ``xpc``. The section
+"Full-rate grade" at the end gives what differs for ``xpc_l2``: outline, pin
+positions, clock latency, the loopback stream at two lanes, power, IR drop,
+scan chains and timing, with figures from its closing run ``l2-close``, and
+then its hand-off views and open items.
 
 Outline
 -------
@@ -172,13 +174,10 @@ The loopback stream
 The capture path sends its beats in pass order, and the slice must take each
 one at the latest one cycle before its slot. With one lane the slots of a
 full pass are four cycles apart, which leaves every beat a window of three
-cycles. With two lanes they are two cycles apart, so the slice keeps a second
-entry behind its loopback register. A capture path that holds ``lpb_valid``
-high while it has beats then stays one beat ahead and may drop ``lpb_valid``
-for one cycle without losing a pass. A pipeline stage on the ``lpb_*`` wires
-must keep the beats in order and pass them back to back, or the source no
-longer runs ahead. The interface description gives the exact window of each
-beat.
+cycles. A beat taken later waits a whole pass, and every beat behind it waits
+too. A pipeline stage on the ``lpb_*`` wires must keep the beats in order.
+The interface description gives the exact window of each beat, and
+"The loopback stream at two lanes" gives the timing of the full-rate grade.
 
 Resets
 ------
@@ -412,3 +411,249 @@ These limits of the sign-off remain:
 * DRC and LVS take the SRAMs as black boxes, and LVS extracts no devices
   because the kit has no LVS deck (see Hand-off views).
 * The kit has no antenna rules, so no antenna check was run.
+
+Full-rate grade
+---------------
+
+``xpc_l2`` is the same RTL as ``xpc``, built with two matrix lanes. A frame
+takes 512 ``clk`` cycles, so each channel runs at 105.5 MS/s. The grade is a
+hard macro of its own on a larger die.
+
+The grade signs off. In its closing run ``l2-close``,
+``make GRADE=xpc_l2 signoff`` ended ``SIGNOFF PASS``, and the project's own
+checks passed.
+
+The figures of the grade below were printed from the run's folders with::
+
+   python3 scripts/integration_figures.py --grade xpc_l2 BUILD l2-close
+
+where ``BUILD`` holds the run's ``flow_l2`` and ``signoff_l2`` folders. The
+script stops unless the bench, the layout and the grade's design description
+agree on two lanes.
+
+What stays the same
+~~~~~~~~~~~~~~~~~~~
+
+Everything in the sections above holds for the grade unless it is given
+below. The pins have the names, edges and layers of ``xpc`` and keep their
+order along each edge. The clocks, resets, port budgets, port drivers and
+loads, supply domain, strap layers and routing layers are the same, and so
+are the Liberty models' modes and corners. The register map is the same,
+except that ``ID.LANES`` reads 2. The latency from ``smp_start`` to the
+first DAC sample of a frame is again one constant, 2,496 ``clk`` cycles in
+every frame of the bench runs of ``l2-close``.
+
+Outline and pins
+~~~~~~~~~~~~~~~~
+
+The outline follows the rule of ``xpc``, 4:1 with the core sized for the
+grade's synthesized area at 53% utilization, and sign-off holds the die to
+at most 33,311 um2.
+
+==========================  =======================================  =========
+Quantity                    Value                                    Run
+==========================  =======================================  =========
+Die                         361.80 x 92.07 um (33,311 um2)           l2-close
+Core                        359.64 x 89.91 um, 1.08 um inside        l2-close
+                            the die on every side
+Cells                       101,285, without taps, decaps and        l2-close
+                            fillers
+Utilization                 57.5% of the core, taps and macros       l2-close
+                            counted
+SRAM macros                 10, 4,707 um2, the instances of ``xpc``  l2-close
+==========================  =======================================  =========
+
+Positions are pin centres in um from the lower left corner of the die, as in
+"Pins", read from the final database of ``l2-close``. The pins have the
+size and tracks of ``xpc`` (24 nm wide, 192 nm deep, on 48 nm tracks), and
+single steps differ from the mean pitch by up to 45 nm.
+
+======  =====  ===========================================  ========  ========  ==========
+Edge    Layer  Pins, in order                               First     Last      Mean pitch
+======  =====  ===========================================  ========  ========  ==========
+north   M5     ``smp_chan[1:0]``                            33.804    36.252    2.448
+north   M5     ``smp_data[31:0]``                           38.652    114.444   2.445
+north   M5     ``smp_ready``, ``smp_start``, ``smp_valid``  116.892   121.788   2.448
+north   M5     ``clk``, ``rst_n``                           179.100   182.700   3.600
+south   M5     ``dac_chan[1:0]``                            33.804    36.348    2.544
+south   M5     ``dac_data[31:0]``                           38.844    116.748   2.513
+south   M5     ``dac_ready``, ``dac_valid``                 119.244   121.740   2.496
+east    M4     ``lpb_bin[5:0]``                             5.436     13.740    1.661
+east    M4     ``lpb_chan[1:0]``                            15.372    17.052    1.680
+east    M4     ``lpb_data[31:0]``                           18.684    70.044    1.657
+east    M4     ``lpb_frame[7:0]``                           71.724    83.340    1.659
+east    M4     ``lpb_ready``, ``lpb_valid``                 84.972    86.652    1.680
+west    M4     ``scan_en``                                  3.084
+west    M4     ``scan_in[7:0]``                             3.756     8.316     0.651
+west    M4     ``scan_out[7:0]``                            8.940     13.500    0.651
+west    M4     ``aclk``, ``aresetn``                        14.172    14.796    0.624
+west    M4     ``axi_awaddr[15:0]``                         15.468    25.212    0.650
+west    M4     ``axi_awready``, ``axi_awvalid``             25.884    26.508    0.624
+west    M4     ``axi_wdata[31:0]``                          27.180    47.340    0.650
+west    M4     ``axi_wready``                               47.964
+west    M4     ``axi_wstrb[3:0]``                           48.636    50.604    0.656
+west    M4     ``axi_wvalid``, ``axi_bready``               51.228    51.900    0.672
+west    M4     ``axi_bresp[1:0]``                           52.524    53.196    0.672
+west    M4     ``axi_bvalid``                               53.820
+west    M4     ``axi_araddr[15:0]``                         54.492    64.236    0.650
+west    M4     ``axi_arready``, ``axi_arvalid``             64.908    65.580    0.672
+west    M4     ``axi_rdata[31:0]``                          66.204    86.364    0.650
+west    M4     ``axi_rready``                               87.036
+west    M4     ``axi_rresp[1:0]``                           87.660    88.332    0.672
+west    M4     ``axi_rvalid``                               89.004
+======  =====  ===========================================  ========  ========  ==========
+
+Clock latency
+~~~~~~~~~~~~~
+
+The mean latencies from each pin to its registers, as sign-off measured them
+on the routed layout, are the same in both modes:
+
+======  ===================  ====================  ==========================  =========
+Corner  ``clk`` mean (ps)    ``aclk`` mean (ps)    ``aclk`` less ``clk`` (ps)  Run
+======  ===================  ====================  ==========================  =========
+SS      348.4                346.9                 -1.5                        l2-close
+TT      261.0                258.6                 -2.4                        l2-close
+FF      211.8                206.7                 -5.0                        l2-close
+======  ===================  ====================  ==========================  =========
+
+In ``l2-close``, ``clk`` reaches 11,295 registers and ``aclk`` 210, and the
+tree of ``aclk`` took nine delay buffers ahead of its root. The port
+registers were within 41.2 ps of the mean on ``clk`` and within 6.4 ps on
+``aclk``, at SS and at FF alike, where sign-off allows 44.45 ps on ``clk``.
+The worst slew at a clock pin is 46.1 ps at TT, against 60 ps.
+
+The loopback stream at two lanes
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+With two lanes the slots of a full pass are two cycles apart, and the
+grade's loopback register has a second entry (two entries in the layout of
+``l2-close``). A beat can be taken from the edge after the beat two ahead of it has left, and
+must be taken by the edge before its slot, as with one lane. A capture path
+that holds ``lpb_valid`` high while it has beats therefore runs one beat
+ahead. Each beat then goes into the second entry three cycles before its
+slot, and the source may drop ``lpb_valid`` for one cycle without losing a
+pass. A pipeline stage on the ``lpb_*`` wires must pass the beats back to
+back, or the source no longer runs ahead. The section "Loopback input" of
+the slice interface gives the window of each beat. The bench run
+``l2_loopback_gap`` leaves four one-cycle gaps in the source, in mid-pass
+and across a pass boundary. It passed on RTL and on the routed netlist of
+``l2-close``, as did every other run (12 of 12 on RTL, 12 of 12 on the
+netlist).
+
+The ``lpb_*`` inputs also feed the second entry, and in ``l2-close`` they
+set the grade's worst hold slack, +2.6 ps at FF from ``lpb_data[27]``. It
+was timed with the ``BUFx4`` driver of "Port budgets" and the input changing
+as the edge reaches the slice's registers. A capture path that drives the
+``lpb_*`` pins through a stronger cell or a shorter wire must hold its data
+longer by the difference.
+
+Power and IR drop
+~~~~~~~~~~~~~~~~~
+
+In ``l2-close`` the grade has 17 ``VDD`` straps on M9 centred at
+x = 8.28 + 21.6k um and 17 ``VSS`` straps at x = 5.08 + 21.6k um
+(k = 0 to 16), each 1.6 um wide and running from y = 1.07 to 91.00 um. The
+chip's grid connects to every one of them on M9. M8 carries ``VDD`` at
+y = 8.28 + 21.6k um and ``VSS`` at y = 5.08 + 21.6k um (k = 0 to 3), and
+one more pair near the top edge, ``VDD`` at y = 86.99 um and ``VSS`` at
+y = 83.79 um.
+
+Power was measured as for ``xpc``, at TT in functional mode over the bench's
+two-lane workload (40.5 us), and the static drop at that power with the M9
+pins at 0.70 V.
+
+==========================  =============================================  =========
+Figure                      Value                                          Run
+==========================  =============================================  =========
+Power                       86.3 mW                                        l2-close
+Clock network power         8.4 mW                                         l2-close
+Leakage power               1.5 mW                                         l2-close
+Added SRAM power            18.4 mW, the specification's, on top of        l2-close
+                            their Liberty views
+IR drop on ``VDD``          1.55% (10.8 mV) at (52.6, 82.3) um             l2-close
+IR drop on ``VSS``          1.35% (9.4 mV) at (172.3, 11.5) um             l2-close
+==========================  =============================================  =========
+
+The worst node on ``VDD`` is a buffer of the ``clk`` tree, and the one on
+``VSS`` is at spectrum bank 3 (``u_banks/g_bank[3]``).
+
+Scan chains
+~~~~~~~~~~~
+
+The chains are balanced for the larger flop count. Chain n still runs from
+``scan_in[n]`` to ``scan_out[n]``, and every scan flop inverts at its stage.
+
+=============  ========  ==============  ==========  =========
+Chains         Clock     Flops a chain   Data out    Run
+=============  ========  ==============  ==========  =========
+0, 1, 2, 4, 5  ``clk``   1,613           inverted    l2-close
+3, 6           ``clk``   1,614           unchanged   l2-close
+7              ``aclk``  208             unchanged   l2-close
+=============  ========  ==============  ==========  =========
+
+Timing
+~~~~~~
+
+Sign-off timed each mode and corner of ``l2-close`` in a session of its own:
+
+=====  ======  ================  ===============  =========
+Mode   Corner  Setup WNS (ps)    Hold WNS (ps)    Run
+=====  ======  ================  ===============  =========
+func   SS      +4.7              +10.4            l2-close
+func   TT      +119.2            +5.9             l2-close
+func   FF      +153.3            +2.6             l2-close
+shift  SS      +846.6            +10.4            l2-close
+shift  TT      +860.2            +5.9             l2-close
+shift  FF      +867.9            +2.6             l2-close
+=====  ======  ================  ===============  =========
+
+As for ``xpc``, the SRAMs have typical views only. The grade's power, clock
+and leakage power, its IR drop and every slack of a path through an SRAM are
+therefore estimates. The Liberty models' port arcs do not rest on the SRAM
+views, because no data port reaches an SRAM without a register between.
+
+Views of the grade
+~~~~~~~~~~~~~~~~~~
+
+``make GRADE=xpc_l2 handoff`` builds the grade's views from its last routed
+database into ``build/handoff_l2/``, and ``make GRADE=xpc_l2 views`` copies
+the LEF, Liberty and SDC files into ``views/xpc_l2/``. The set is that of
+``xpc``, with ``xpc_l2`` in place of ``xpc``:
+
+======================================  ==================================================
+File                                    Contents
+======================================  ==================================================
+``xpc_l2.gds``                          the routed block, top cell ``xpc_l2``
+``xpc_l2.lef``                          ``MACRO xpc_l2``, the abstract
+``xpc_l2_func_SS.lib``, TT, FF          functional mode, ``-max``, cell ``xpc_l2``
+``xpc_l2_func_SS_min.lib``, TT, FF      functional mode, ``-min``
+``xpc_l2_shift_SS.lib``, TT, FF         scan mode, ``-max``
+``xpc_l2_shift_SS_min.lib``, TT, FF     scan mode, ``-min``
+``xpc_l2.v``, ``xpc_l2.pg.v``           netlists, module ``xpc_l2``, without and with
+                                        supply pins
+``xpc_l2.spef``                         one, for SS, TT and FF
+``xpc_l2_func_SS.sdc``, TT, FF          functional mode, standing alone
+``xpc_l2_shift_SS.sdc``, TT, FF         scan mode, likewise
+``SHA256SUMS``                          SHA-256 digests of every file above
+======================================  ==================================================
+
+The vias that the layout's DEF defines carry the prefix ``xpc_l2_`` in the
+GDS (``xpc_l2_VIA_VIA12``), so a chip that streams both grades into one
+library shares only the kit's cells and the SRAM abstracts between them.
+``make handoff-merge`` checks that on the two GDS files.
+
+Open items of the grade
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The limits of the sign-off in "Open items" hold for the grade as well: the
+SRAMs' typical-only views and assumed power, DRC and LVS with the SRAMs as
+black boxes and no devices extracted, and no antenna check. Beyond them:
+
+* ``l2-close`` was not a release run, so the grade has no release commit
+  and no digests of its views.
+* The views of ``l2-close`` were built into ``build/handoff_l2/`` before
+  sign-off, but their read-backs were not run on them, and they are not
+  committed under ``views/xpc_l2/``. Sign-off of the grade therefore
+  compares no committed view with the layout.
+

@@ -35,7 +35,7 @@ Mean clock arrival at FF less the free tree's, from the same run:
 
 =========================  ==========  ==========  ==========
 Tree                       l2, tree    l2, routed  rel-3,
-                                       globally    routed
+                                         globally    routed
 =========================  ==========  ==========  ==========
 lane 1 (829 registers)     +14.3       +10.0       none
 lane 0                     +4.5        -6.0        -6.2
@@ -172,3 +172,33 @@ the tree and placement parasitics, 618 and 618. We only met it after a
 global route in the same session. Hold buffer figures should therefore be
 taken from the databases with ``scripts/report_hold_buffers.tcl``, never from
 the repair log of global route.
+
+The SRAM leaf rule on both grades
+---------------------------------
+
+For the closing run l2-close, ``flow/cts.tcl`` drove each SRAM's leaf buffer
+from the net two levels above any register leaf whose driver is nearest to
+the pin (``lane_placement_l2.rst``). On ``xpc`` that rule moved three SRAM
+leaves to other nets of the same level, whose drivers stood as far from the
+pins but fed other branches, and ``xpc`` took 2,140 hold buffers at global
+route on the closing commit, over its aim of 2,000. We reran the clock tree
+and global route from each grade's closing placement with three rules:
+
+Rule A is rel-3's, a climb of two levels from the nearest register leaf.
+Rule B is l2-close's. Rule C keeps rel-3's climb and takes the nearest net of
+that level only when the climbed driver stands more than 60 um from the pin.
+
+======================================  ========  ========  ========
+Trial, 2 threads, up to global route    rule A    rule B    rule C
+======================================  ========  ========  ========
+``xpc`` hold buffers after the tree     1,396     1,456     1,396
+``xpc`` hold buffers, global route      1,940     2,140     1,940
+``xpc`` setup, flow's view (ps)         +35.8     +35.4     +35.8
+``xpc_l2`` hold buffers after tree      not run   1,926     1,846
+``xpc_l2`` hold buffers, global route   not run   2,763     2,699
+``xpc_l2`` setup, flow's view (ps)      not run   -1.4      -3.9
+======================================  ========  ========  ========
+
+Rule C gives ``xpc`` exactly rel-3's tree and keeps spectrum bank 1's near
+driver in the full-rate grade. It is the flow's rule after l2-close (trials
+``build/lane21/XO``, ``XC`` and ``LC``).

@@ -16,3 +16,19 @@ xpc,setup_slack_ns,0.00653
 xpc,synth_cells,76374
 xpc,timed_endpoints,50578
 xpc,wire_length_um,439070
+xpc_l2,bench_frame_cycles,512
+xpc_l2,bench_lanes,2
+xpc_l2,bench_latency_cycles,2496
+xpc_l2,cell_area_um2,13739.1
+xpc_l2,core_area_um2,32335.2
+xpc_l2,die_area_um2,33310.9
+xpc_l2,excepted_endpoints,8
+xpc_l2,exceptions,5
+xpc_l2,hold_slack_ns,0.002647
+xpc_l2,max_delays_ns,0.889
+xpc_l2,period_ns,0.889
+xpc_l2,power_mw,86.2941
+xpc_l2,setup_slack_ns,0.004699
+xpc_l2,synth_cells,98363
+xpc_l2,timed_endpoints,59076
+xpc_l2,wire_length_um,530139

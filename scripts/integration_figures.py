@@ -2,6 +2,7 @@
 """Figures of doc/integration.rst from one run's build folder, as key<TAB>value lines."""
 
 import argparse
+import hashlib
 import json
 import os
 import re
@@ -11,7 +12,11 @@ import sys
 from collections import Counter, defaultdict
 
 DATABASE_SCRIPT = os.path.join(os.path.dirname(os.path.abspath(__file__)), "integration_figures.tcl")
+REPOSITORY = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 OPENROAD_TIMEOUT_S = 1200
+# Folder suffix and design description of each grade
+GRADES = {"xpc": ("", None), "xpc_l2": ("_l2", "designs/xpc_l2.json")}
+NEW_SAMPLES_PER_BLOCK = 48
 MODES = ("func", "shift")
 CORNERS = ("SS", "TT", "FF")
 CLOCKS = ("clk", "aclk")
@@ -96,12 +101,12 @@ class Report:
 
 # Layout records of the database
 
-def read_layout(odb):
+def read_layout(odb, threads):
     if not os.path.isfile(odb):
         raise FigureError(f"{odb}: no such file")
     if not os.path.isfile(DATABASE_SCRIPT):
         raise FigureError(f"{DATABASE_SCRIPT}: no such file")
-    command = ["openroad", "-no_init", "-no_splash", "-exit", "-threads", "4", DATABASE_SCRIPT]
+    command = ["openroad", "-no_init", "-no_splash", "-exit", "-threads", str(threads), DATABASE_SCRIPT]
     try:
         result = subprocess.run(command, env=dict(os.environ, DB=odb), capture_output=True,
                                 text=True, timeout=OPENROAD_TIMEOUT_S)
@@ -137,7 +142,7 @@ def to_int(values, what):
 
 # Figures
 
-def outline_figures(out, report, records):
+def outline_figures(out, report, records, area_limit):
     dbu = to_int(only(records, "dbu"), "dbu")[0]
     die = to_int(only(records, "die"), "die")
     core = to_int(only(records, "core"), "core")
@@ -149,8 +154,9 @@ def outline_figures(out, report, records):
                               f"the database {value}")
     out("die.size_um", f"{plain(width)} x {plain(height)}")
     out("die.area_um2", fixed(report.figure("die_area_um2"), 0))
-    limit = report.parse("goals", "die_area_um2", r"\(at most ([0-9.]+)\)")
-    out("die.area_limit_um2", limit.group(1))
+    if area_limit:
+        limit = report.parse("goals", "die_area_um2", r"\(at most ([0-9.]+)\)")
+        out("die.area_limit_um2", limit.group(1))
     out("core.size_um", f"{plain(report.figure('core_width_um'))} x "
                         f"{plain(report.figure('core_height_um'))}")
     margins = {core[0] - die[0], core[1] - die[1], die[2] - core[2], die[3] - core[3]}
@@ -348,7 +354,7 @@ def bench_figures(out, report):
     out("bench.lanes", fixed(report.figure("bench_lanes"), 0))
 
 
-def power_figures(out, report, build, instances):
+def power_figures(out, report, signoff, instances):
     match = report.parse("power", "total",
                          r"^([0-9.]+) mW on the run (\S+), mode (\w+), corner (\w+)$")
     out("power.run", match.group(2))
@@ -363,7 +369,7 @@ def power_figures(out, report, build, instances):
         out(f"power.workload.{clock}_ps", fixed(float(match.group(1)) * 1000, 0))
 
     # Power that sign-off adds to the macros over their Liberty
-    path = os.path.join(build, "signoff", "power", "instances.tsv")
+    path = os.path.join(signoff, "power", "instances.tsv")
     if not os.path.isfile(path):
         raise FigureError(f"{path}: no such file")
     liberty_w = 0.0
@@ -400,7 +406,7 @@ def power_figures(out, report, build, instances):
     out("ir.supply_v", fixed(supply, 2))
 
 
-def grid_figures(out, records, dbu):
+def grid_figures(out, records, dbu, last=False):
     pins = defaultdict(list)
     for net, layer, *box in records.get("supply_pin", []):
         pins[net, layer].append(to_int(box, f"supply pin {net}"))
@@ -430,6 +436,8 @@ def grid_figures(out, records, dbu):
                 raise FigureError(f"database: no {net} strap on {layer}")
             out(f"grid.{layer}.{net}.count", str(len(centres)))
             out(f"grid.{layer}.{net}.first_um", plain(centres[0] / dbu))
+            if last:
+                out(f"grid.{layer}.{net}.last_um", plain(centres[-1] / dbu))
             if len(centres) > 1:
                 steps = Counter(round(b - a) for a, b in zip(centres, centres[1:]))
                 out(f"grid.{layer}.{net}.pitch_um", plain(steps.most_common(1)[0][0] / dbu))
@@ -512,11 +520,97 @@ def signoff_figures(out, report):
         out(f"failed.{name}", " ".join(text.split()))
 
 
+def grade_figures(out, report, records, grade, design_path):
+    out("grade", grade)
+    name = GRADES[grade][1]
+    try:
+        with open(design_path, "rb") as handle:
+            content = handle.read()
+        design = json.loads(content)
+    except (OSError, ValueError) as error:
+        raise FigureError(f"{design_path}: cannot be read as JSON ({error})")
+    signed_off = report.data.get("inputs", {}).get(name)
+    if signed_off is None:
+        raise FigureError(f"{report.path}: sign-off recorded no digest of {name}")
+    if hashlib.sha256(content).hexdigest() != signed_off:
+        raise FigureError(f"{design_path} differs from the one that sign-off read")
+    out("design.description", name)
+
+    # Lane count, from the design's define, the bench and the layout
+    lanes = 1
+    for define in design.get("defines") or []:
+        key, _, value = define.partition("=")
+        if key == "XPC_LANES":
+            if value not in ("1", "2"):
+                raise FigureError(f"{design_path}: {define}, the top takes 1 or 2 lanes")
+            lanes = int(value)
+    out("design.lanes", str(lanes))
+    if report.figure("bench_lanes") != lanes:
+        raise FigureError(f"the bench ran {report.figure('bench_lanes'):.0f} lanes, "
+                          f"the design description builds {lanes}")
+    lane_records = {int(index): int(count) for index, count in records.get("lane", [])}
+    if sorted(lane_records) != list(range(lanes)):
+        raise FigureError(f"database: registers of lanes {sorted(lane_records)}, "
+                          f"expected {lanes} lanes")
+    for index in sorted(lane_records):
+        out(f"lane.{index}.registers", str(lane_records[index]))
+
+    # The interface gives the loopback register one entry a lane.
+    second = to_int(only(records, "loopback_second"), "loopback_second")[0]
+    entries = 2 if second else 1
+    if entries != lanes:
+        raise FigureError(f"database: {second} registers in the loopback's second entry "
+                          f"with {lanes} lanes")
+    out("loopback.entries", str(entries))
+    out("loopback.second_entry_registers", str(second))
+
+    period_ns = report.figure("period_clk_ns")
+    rate = NEW_SAMPLES_PER_BLOCK / (report.figure("bench_frame_cycles") * period_ns) * 1000
+    out("bench.channel_rate_msps", fixed(rate, 1))
+
+    # Bench runs, on RTL and on the final netlist
+    tests = [item["name"].split("/", 1)[1] for item in report.check("bench").get("items", [])
+             if item.get("name", "").startswith("run/")]
+    if not tests:
+        raise FigureError(f"{report.path}: checks.bench lists no run")
+    passed = sum(report.item("bench", f"run/{test}").get("status") == "pass" for test in tests)
+    out("bench.tests", ",".join(tests))
+    out("bench.runs_passed", f"{passed} of {len(tests)}")
+    passed = sum(report.item("gatesim", f"final/{test}").get("status") == "pass" for test in tests)
+    out("gatesim.final_passed", f"{passed} of {len(tests)}")
+
+    # Worst paths, their slacks as in timing.*
+    for mode in MODES:
+        for corner in CORNERS:
+            for kind in ("setup", "hold"):
+                match = report.parse("slack", f"{kind}/{mode}/{corner}",
+                                     r"^[0-9.eE+-]+ ns \(at least [0-9.]+\), (\S+) to (\S+)$")
+                out(f"timing.{mode}.{corner}.{kind}_path", f"{match.group(1)} {match.group(2)}")
+
+    # Goals that sign-off judged, in place of the die-area limit of xpc
+    for item in report.check("goals").get("items", []):
+        out(f"goal.{item.get('name')}", f"{item.get('status')}, {' '.join(item.get('text', '').split())}")
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("build", help="build folder of the run, holding flow/ and signoff/")
+    parser.add_argument("build", help="build folder of the run, holding its flow and signoff "
+                                      "folders (flow_l2 and signoff_l2 for xpc_l2)")
     parser.add_argument("run", help="name of the run, printed with the figures")
+    parser.add_argument("--grade", choices=sorted(GRADES), default="xpc",
+                        help="grade of the run (default xpc)")
+    parser.add_argument("--flow", help="flow folder, in place of the grade's folder under BUILD")
+    parser.add_argument("--signoff", help="sign-off folder, in place of the grade's folder under BUILD")
+    parser.add_argument("--design", help="copy of the grade's design description to read in place "
+                                         "of the repository's")
+    parser.add_argument("--threads", type=int, default=2, help="threads of OpenROAD (default 2)")
     args = parser.parse_args()
+    suffix, design = GRADES[args.grade]
+    flow = args.flow or os.path.join(args.build, "flow" + suffix)
+    signoff = args.signoff or os.path.join(args.build, "signoff" + suffix)
+    if args.design and not design:
+        parser.error(f"{args.grade} has no design description")
+    design = args.design or (design and os.path.join(REPOSITORY, design))
 
     lines = []
     seen = set()
@@ -530,19 +624,24 @@ def main():
         lines.append(f"{key}\t{value}")
 
     try:
-        report = Report(os.path.join(args.build, "signoff", "report.json"))
-        records = read_layout(os.path.join(args.build, "flow", "6_final.odb"))
+        report = Report(os.path.join(signoff, "report.json"))
+        if report.data.get("name") != args.grade:
+            raise FigureError(f"{report.path}: sign-off judged {report.data.get('name')}, "
+                              f"not {args.grade}")
+        records = read_layout(os.path.join(flow, "6_final.odb"), args.threads)
         out("run", args.run)
-        dbu, die, instances = outline_figures(out, report, records)
+        dbu, die, instances = outline_figures(out, report, records, area_limit=design is None)
         pin_figures(out, records, dbu, die)
         clock_figures(out, report, records)
         bench_figures(out, report)
-        power_figures(out, report, args.build, instances)
-        grid_figures(out, records, dbu)
+        power_figures(out, report, signoff, instances)
+        grid_figures(out, records, dbu, last=design is not None)
         routing_figures(out, report, records, dbu)
         scan_figures(out, records)
         timing_figures(out, report)
         signoff_figures(out, report)
+        if design:
+            grade_figures(out, report, records, args.grade, design)
     except FigureError as error:
         print(f"integration_figures: {error}", file=sys.stderr)
         return 1

@@ -117,8 +117,10 @@ foreach port {clk aclk} {
     record clock_tree $port $registers $macros
 }
 
+# Flops by kind, and the registers of each lane and of the loopback's second entry
 set scan_flops 0
 set other_flops 0
+set second_entry 0
 foreach inst [$block getInsts] {
     if {![is_register $inst]} continue
     if {[string match SDFH* [master_of $inst]]} {
@@ -126,8 +128,18 @@ foreach inst [$block getInsts] {
     } else {
         incr other_flops
     }
+    set name [string map {\\ {}} [$inst getName]]
+    if {[regexp {^g_lane\[([0-9]+)\]\.} $name -> lane]} {
+        incr lane_registers($lane)
+    } elseif {[string match u_loopback.g_second.* $name]} {
+        incr second_entry
+    }
 }
 record flops $scan_flops $other_flops
+foreach lane [lsort -integer [array names lane_registers]] {
+    record lane $lane $lane_registers($lane)
+}
+record loopback_second $second_entry
 
 # Scan chains
 # Each chain is walked from scan_in along the SI pins, through repeaters, to
