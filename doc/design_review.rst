@@ -185,8 +185,9 @@ rows 17 to 21.
      - high
      - The outline is provisional until the grade's RTL freeze and is then
        sized from the synthesis at the freeze.
-     - ``scripts/check_outline.tcl`` on the grade's placed layout of run
-       ``l2-pass-1``: the core holds the synthesized area at 52.3% (passes)
+     - ``scripts/check_outline.tcl`` on the grade's final layout of the
+       closing run ``l2-close``: the core holds the synthesized area at
+       52.3% (passes), and sign-off's die-area goal of 33,311 um2 passes
    * - 18
      - The lane path was counted as 15 cycles with two spare, but it is 16 as
        built. A stage added to lane 1 alone moves its corrected writes onto

@@ -25,6 +25,16 @@ The outline follows from the synthesis of that commit by the rule of
 (17,054 um2 in LEF areas, 98,373 cells) at 53%. The core is
 359.64 x 89.91 um and the die 361.80 x 92.07 um, 33,310.93 um2.
 
+Closure of the full-rate grade
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The grade's closing run ``l2-close`` (``runs/l2_close.rst``) ended
+``SIGNOFF PASS`` at commit ``b8adc7d``, with the lock and the die-area goal,
+and every own check passed. It ran in the working checkout, so it is not the
+release run. The release needs the grade's hand-off views committed under
+``views/xpc_l2/`` and both grades signed off from a fresh clone of the
+release commit.
+
 Release 1.2
 -----------
 

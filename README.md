@@ -100,33 +100,34 @@ and SRAM paths are estimates, and the supply netlist is not run through LVS.
 `xpc_l2` is the same RTL built with two matrix lanes: 512 cycles a frame and
 105.5 MS/s per channel, a second hard macro beside `xpc`. `make GRADE=xpc_l2`
 builds it in its own folders, and `signoff run signoff/xpc_l2.toml` judges
-it. It is not signed off. Its RTL is frozen at commit `09e36a5`, with core
-359.64 x 89.91 um and die 361.80 x 92.07 um by the rule of `xpc`, and its
-first full pass `l2-pass-1` fails sign-off on IR drop, port skew and two
-slew pins (`runs/l2_pass1.rst`).
+it. Its RTL is frozen at commit `09e36a5`, with core 359.64 x 89.91 um and
+die 361.80 x 92.07 um by the rule of `xpc`. Its closing run `l2-close`
+(`make -k GRADE=xpc_l2 signoff` from an empty build folder at commit
+`b8adc7d`) ended `SIGNOFF PASS` with the lock and the die-area goal, and
+every own check passed (`runs/l2_close.rst`). It is not released yet: its
+hand-off views are not committed, and the run was made in the working
+checkout rather than from a fresh clone of a release commit.
 
 | Target | Requirement | Measured | Run |
 |---|---|---|---|
 | Throughput | 512 cycles a frame with two lanes | `FIGURE frame_cycles 512`, `FIGURE lanes 2` | bench `test=l2_workload` |
-| Function | bit-exact against the model | 12 bench runs pass on RTL and on the routed netlist (gatesim from random starts and all ones) | l2-pass-1 |
+| Function | bit-exact against the model | 12 bench runs pass on RTL and on the routed netlist (gatesim from random starts and all ones) | l2-close |
 | Coverage, mutants | sign-off's bars | lines and branches 100% with the LMS hold path live, 30 of 30 and 17 of 20 mutants caught | `runs/mutants_l2.rst` |
-| Cells | at most 104,000 | 98,373 after synthesis, 102,670 placed | l2-pass-1 |
-| Core clock | 889 ps at SS | setup WNS +5.2 ps in `func` after the ECO | l2-pass-1 |
-| Hold | at FF | +7.7 ps in both modes | l2-pass-1 |
-| IR drop | 3% per rail | 3.42% VDD, 3.52% VSS (missed; an estimate) | l2-pass-1 |
-| Port skew | sign-off's limit, 44.45 ps | 54.8 ps at FF on lane 1's registers (missed) | l2-pass-1 |
-| Slew | 320 ps at SS | 330.9 ps on one pass-control net (missed) | l2-pass-1 |
-| Hold buffers | at most 3% of placed cells | 3.25% (missed); 3.05% at global route with the later clock-tree fix | l2-pass-1, l2-cts2 |
+| Cells | at most 104,000 | 98,363 after synthesis, 101,285 placed | l2-close |
+| Die area | at most 33,311 um2 (goal at the freeze) | 33,310.9 um2 | l2-close |
+| Core clock | 889 ps at SS | setup WNS +4.7 ps in `func`, no ECO edit | l2-close |
+| Hold | at FF | +2.6 ps in both modes | l2-close |
+| IR drop | 3% per rail | 1.55% VDD, 1.35% VSS (an estimate) | l2-close |
+| Clock-pin slew | 60 ps at TT | 46.1 ps | l2-close |
+| Slew | 320 ps at SS | no pin over its limit | l2-close |
+| Hold buffers | at most 3% of placed cells | 2,763 (2.73%) | l2-close |
 | Lane path | at most 17 cycles | 16 for every bin of both lanes | `tests/run_bound_check.sh` |
-| SLVT, fan-out | 32%, 24 sinks | 12.4%, at most 24 | l2-pass-1 |
-| Power | | 86.5 mW at TT on the workload (an estimate) | l2-pass-1 |
+| SLVT, fan-out | 32%, 24 sinks | 12.5%, at most 24 | l2-close |
+| Power | | 86.3 mW at TT on the workload (an estimate) | l2-close |
 
-Closed for the grade: function, the second loopback entry, vectors, coverage,
-mutants, random-start and four-state resets, scan shift, and CI of both
-grades (39 min 40 s on 6 threads). Open: the IR drop, lane 1's clock tree
-and port skew, the slew of one net, the hold-buffer share, lane 1's place 80
-um east of its coefficient bank, its hand-off views and a run that signs
-off. `signoff/pending` lists the sign-off rows.
+Open for the grade: its hand-off views in `views/xpc_l2/` and the release
+run; hold at FF is +2.6 ps on the `lpb_data` inputs, and clock skew is
+106 ps against `xpc`'s 64 ps.
 
 ## Hand-off views
 
