@@ -74,6 +74,12 @@ ECO stage                               62.0 min, 2      3.1 min, none
                                         routes
 ======================================  ===============  ===============
 
+``make GRADE=xpc_l2 electrical-margin``, run on this layout after the run
+(all stages kept, 6 min), extracts it as the ECO stage does and lists the
+pins within 5% of max slew or max capacitance in both modes at every
+corner: there are none among the 455,728 pins with a limit in func mode. On
+l2-pass-1's ECO result the same script listed the two slew misses.
+
 Sign-off's clock check passed on every port register (the integration notes
 give a spread of 41.2 ps on ``clk`` against 44.45), and its electrical check
 found no pin over a limit. Power and IR drop are estimates, since the SRAMs

@@ -404,3 +404,35 @@ The trials ran the stage's ``repair_design`` as l2-pass-1 had it, without
 the slew and load margins that the stage has had since. The extra wire
 resistance that extraction finds on long M2 and M3 nets (1.38 times the
 platform's on ``place5339``) was not measured over all nets.
+
+After lane 1 moved: the closing run
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The closing run l2-close (``l2_close.rst``) still repaired setup on the
+corrected estimate with the 35 ps margin. Its routing stage ended at -1.4 ps
+in its own view, on the ``lpb_valid`` input, and sign-off's view of the
+detailed route read +4.7 ps, so no ECO edit was needed. We measured the run
+with ``STAGE=yes scripts/setup_correlation.sh l2-close`` (3 threads; the
+rerun stage reproduced its log), which wrote ``setup_endpoints_l2-close.csv``:
+
+Register endpoints, slack extracted less the slack in the stage's own view
+(ps):
+
+=========================================  =====  ======  ======  ======
+Endpoints                                  Count  p1      p5      median
+=========================================  =====  ======  ======  ======
+all                                        306    -80.5   -72.5   -23.8
+within 30 ps of a miss once extracted      102    -80.6   -38.4   -24.6
+of those, LMS                              61     -82.8   -42.9   -27.0
+of those, lane 0                           30     -33.7   -32.4   -21.6
+of those, lane 1                           8      -43.3   -43.3   -27.0
+=========================================  =====  ======  ======  ======
+
+Lane 1 now reads like lane 0, but the estimate still reads 24 ps fast at the
+median and up to 83 ps fast on LMS endpoints. Those endpoints had that much
+slack in the stage's view, so the margin was not what kept them, and the
+run met setup with 4.7 ps to spare. The flow keeps the 35 ps margin for the
+release, since that is the setting both grades met setup with at sign-off
+(``xpc`` +4.67 ps on the same commit). The change proposed above, repair on
+the platform's M2 and M3 values with 15 ps, has not run through a detailed
+route and stays open.
