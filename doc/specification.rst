@@ -558,9 +558,11 @@ gate starts a subtree of its own, and the tree builder balances those against
 the free registers. The SRAM clock pins are not sinks of the tree builder,
 because it would give them a separate tree clocked well ahead of the
 registers that talk to them. Each SRAM clock pin instead gets a ``BUFx12f``
-of its own beside the pin, driven from two levels above a register leaf of
-its clock (the free ``clk`` tree, or the engine's gated tree for the delay
-line), from the one such net whose driver is nearest to the pin. An SRAM is then clocked about one buffer stage ahead of its
+of its own beside the pin, driven from two levels above the nearest
+register leaf of its clock (the free ``clk`` tree, or the engine's gated
+tree for the delay line). Where that driver stands more than 60 um from the
+pin, the buffer is driven instead from the net two levels above any leaf
+whose driver is nearest to the pin. An SRAM is then clocked about one buffer stage ahead of its
 registers, which eases the 50 ps hold of its inputs and gives its read paths
 the same time, and no SRAM pin loads a register leaf.
 

@@ -48,6 +48,7 @@ clock_tree_synthesis \
 # same time. The registers that write it launch straight into its pins and
 # have the period to spare.
 set macro_levels_up 2
+set macro_reach [expr {60 * [$block getDbUnitsPerMicron]}]
 proc tree_nets {root} {
     set nets {}
     set queue [list $root]
@@ -154,14 +155,23 @@ foreach entry $macro_clocks {
         error "no leaf of $net_name's tree for [[$iterm getInst] getName]"
     }
 
-    # Of the nets two levels above any register leaf, the one whose driver is
-    # nearest to the pin. Climbing from the nearest leaf alone reached a
-    # driver 123 um from spectrum bank 1's pin in the two-lane grade, and the
-    # long wire clocked that SRAM late, which cost about 300 hold buffers on
-    # its inputs.
-    set parent ""
-    set parent_distance 1e18
-    foreach net $leaves {
+    # Two levels above the nearest register leaf, or, where that driver
+    # stands more than 60 um from the pin, the net two levels above any leaf
+    # whose driver is nearest. In the two-lane grade the climb from spectrum
+    # bank 1's nearest leaf reached a driver 123 um away, and the long wire
+    # clocked that SRAM late, which cost about 300 hold buffers on its inputs.
+    # Taking the nearest net for every SRAM moved three of xpc's to other
+    # branches and cost it 200.
+    set parent [[[driver_of $best] findITerm A] getNet]
+    for {set level 1} {$level < $macro_levels_up} {incr level} {
+        set driver [driver_of $parent]
+        if {$driver eq "NULL" || ![string match BUF* [[$driver getMaster] getName]]} break
+        set parent [[$driver findITerm A] getNet]
+    }
+    lassign [[driver_of $parent] getLocation] x y
+    set parent_distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+    set candidates [expr {$parent_distance > $macro_reach ? $leaves : {}}]
+    foreach net $candidates {
         for {set level 0} {$level < $macro_levels_up} {incr level} {
             set driver [driver_of $net]
             if {$driver eq "NULL" || ![string match BUF* [[$driver getMaster] getName]]} break
@@ -176,9 +186,6 @@ foreach entry $macro_clocks {
             set parent $net
             set parent_distance $distance
         }
-    }
-    if {$parent eq ""} {
-        error "no net two levels above a leaf of $net_name's tree for [[$iterm getInst] getName]"
     }
     set buffer [odb::dbInst_create $block $leaf_master "clkbuf_macro_$macro_leaves"]
     set leaf [odb::dbNet_create $block "clknet_macro_$macro_leaves"]

@@ -139,3 +139,9 @@ and is centred 9.1 um past bank 1's pins in rel-3. ``scripts/check_floorplan.tcl
 fails on a lane centred more than 40 um past the pins of a bank it reads; it
 fails on l2-pass-1's placement (76.2 um) and passes on l2-place-m and rel-3.
 
+After the closing run l2-close, the SRAM leaf rule was narrowed once more:
+the climb from the nearest leaf stands unless its driver is more than 60 um
+from the pin (``hold_buffers_l2.rst``, section "The SRAM leaf rule on both
+grades"), because taking the nearest net for every SRAM cost ``xpc`` 200
+hold buffers.
+
