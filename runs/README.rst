@@ -206,6 +206,24 @@ Records of the runs that decided something are beside this table.
      - not routed
      - as l2-pass-1
      - lane_placement_l2.rst
+   * - l2-close
+     - closing run of xpc_l2 at b8adc7d from an empty build folder: make -k signoff, sign-off with --record, own checks
+     - +4.7 (sign-off, func SS, no ECO edit)
+     - 0
+     - +2.6 func and shift at FF; 2,763 hold buffers (2.73%)
+     - 0
+     - 0 router violations; SIGNOFF PASS (28 passed)
+     - 57.5% of 32,335 (core)
+     - l2_close.rst
+   * - xpc at b8adc7d
+     - xpc rebuilt from an empty build folder on the closing commit, 6 threads; make -k signoff, then views and signoff-run again
+     - +4.7 (sign-off, func SS, no ECO edit)
+     - 0
+     - +1.3 at FF; 2,140 hold buffers (2.72%)
+     - 0
+     - 0 router violations; SIGNOFF PASS (29 passed) once the views were renewed
+     - 57.5% of 27,304 (core)
+     - l2_close.rst
 
 Mutants that survive the bench (sign-off's mutant check on the RTL of
 route-1, which passes its bar): 93 writes one word into the held slot right

@@ -96,6 +96,34 @@ Own checks, all run by the same make::
    check_fanout: passed             control copies at most 24 sinks (reset copies)
    check_floorplan: passed          lane 1 24.44 um and lane 0 24.68 um past their banks' pins
 
+``xpc`` on the same commit
+--------------------------
+
+``xpc`` was rebuilt from an empty ``build/flow`` at the same commit with
+``NUM_CORES=6``, its placement, tree and global route beside l2-close and
+its detailed route after l2-close's had ended, then ``make -k signoff``
+(1 h 8 min for the stages from the detailed route on and the checks, peak
+25.0 GB). Its routed database met setup (+4.67 ps) and hold (+1.25 ps at
+FF) in sign-off's view, so its ECO stage routed nothing either. Every own
+check passed, and sign-off failed only ``rebuilt``, because the committed
+views were still rel-3's. ``make views`` copied the new ones, and
+``make signoff-run SIGNOFF_ARGS=--record`` on the same layout then ended
+``SIGNOFF PASS xpc: 29 passed``, which renewed ``xpc``'s row in
+``runs/signoff.csv``.
+
+=====================================  ==============  ==============
+``xpc`` figure                         rel-3           this commit
+=====================================  ==============  ==============
+Placed cells                           78,503          78,705
+Hold buffers (final layout)            1,955           2,140
+Setup, func, SS (ps)                   +6.5            +4.7
+Hold, FF (ps)                          +5.8            +1.3
+Clock-pin slew, TT (ps)                47.9            50.6
+Clock skew (ps)                        64.0            71.6
+IR drop, VDD / VSS (%)                 2.04 / 1.97     1.56 / 1.66
+Total power at TT (mW)                 79.5            79.5
+=====================================  ==============  ==============
+
 Open after this run
 -------------------
 
@@ -107,9 +135,11 @@ Open after this run
 * The grade's hand-off views were built by this run into
   ``build/handoff_l2`` but are not committed, so sign-off's rebuilt check
   did not apply. They come with the release.
-* The same flow gives ``xpc`` 2,140 hold buffers at global route, over the
-  aim of 2,000 (rel-3: 1,934). The cause is the new SRAM leaf rule; see
-  ``hold_buffers_l2.rst``.
+* The same flow gives ``xpc`` 2,140 hold buffers, over the aim of 2,000
+  (rel-3: 1,934 at global route). The cause is the SRAM leaf rule of this
+  commit. Rule C, committed after both runs, gave 1,940 in a trial to global
+  route (``hold_buffers_l2.rst``), but no full run of either grade has been
+  made with it.
 * The run is not a release run: it ran in the working checkout, not in a
   fresh clone of a release commit.
 
