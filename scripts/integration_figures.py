@@ -159,6 +159,7 @@ def outline_figures(out, report, records, area_limit):
         out("die.area_limit_um2", limit.group(1))
     out("core.size_um", f"{plain(report.figure('core_width_um'))} x "
                         f"{plain(report.figure('core_height_um'))}")
+    out("core.area_um2", fixed(report.figure("core_area_um2"), 0))
     margins = {core[0] - die[0], core[1] - die[1], die[2] - core[2], die[3] - core[3]}
     out("core.margin_um", " ".join(plain(margin / dbu) for margin in sorted(margins)))
 
@@ -181,7 +182,22 @@ def outline_figures(out, report, records, area_limit):
     if counts["cells"] != report.figure("placed_cells"):
         raise FigureError(f"placed cells: sign-off has {report.figure('placed_cells'):.0f}, "
                           f"the database {counts['cells']} without taps, decaps and fillers")
+    out("cells.synthesized", fixed(report.figure("synth_cells"), 0))
     out("cells.placed", str(counts["cells"]))
+    hold_buffers = to_int(only(records, "hold_buffers"), "hold_buffers")[0]
+    out("cells.hold_buffers", str(hold_buffers))
+    out("cells.hold_buffers_pct", fixed(100 * hold_buffers / counts["cells"], 2))
+
+    # SLVT share as scripts/check_vt.tcl counts it
+    flavours = Counter()
+    for name, count, *_size, kind in records.get("master", []):
+        if kind == "block" or name.startswith(("FILLER", "DECAP", "TAPCELL")):
+            continue
+        match = re.search(r"_ASAP7_75t_(L|SL|R)$", name)
+        if not match:
+            raise FigureError(f"database: master {name} has no threshold suffix")
+        flavours[match.group(1)] += int(count)
+    out("cells.slvt_pct", fixed(100 * flavours["SL"] / sum(flavours.values()), 1))
     for kind in ("taps", "decaps", "fillers"):
         out(f"cells.{kind}", str(counts[kind]))
     # Taps and macros count towards utilization, decaps and fillers do not.
@@ -342,6 +358,7 @@ def clock_figures(out, report, records):
                 out(f"clock.{mode}.{corner}.{clock}.port_spread_limit_ps",
                     fixed(float(match.group(2)) * 1000, 2))
                 out(f"clock.{mode}.{corner}.{clock}.port_registers", match.group(4))
+    out("clock.skew_ps", fixed(report.figure("clock_skew_ns") * 1000, 1))
     match = report.parse("clocks", "slew/func/TT", r"^([0-9.]+) ps \(at most ([0-9.]+)\)")
     out("clock.slew.func.TT_ps", fixed(float(match.group(1)), 1))
     out("clock.slew.limit_ps", plain(float(match.group(2))))
@@ -352,6 +369,9 @@ def bench_figures(out, report):
         out(f"bench.{name}_cycles", fixed(report.figure(f"bench_{name}_cycles"), 0))
     out("bench.frame_cycles", fixed(report.figure("bench_frame_cycles"), 0))
     out("bench.lanes", fixed(report.figure("bench_lanes"), 0))
+    period_ns = report.figure("period_clk_ns")
+    rate = NEW_SAMPLES_PER_BLOCK / (report.figure("bench_frame_cycles") * period_ns) * 1000
+    out("bench.channel_rate_msps", fixed(rate, 1))
 
 
 def power_figures(out, report, signoff, instances):
@@ -362,7 +382,7 @@ def power_figures(out, report, signoff, instances):
     out("power.corner", match.group(4))
     out("power.total_mw", fixed(report.figure("power_mw"), 1))
     out("power.clock_mw", fixed(report.figure("clock_power_mw"), 1))
-    out("power.leakage_mw", fixed(report.figure("leakage_power_mw"), 1))
+    out("power.leakage_mw", fixed(report.figure("leakage_power_mw"), 2))
     out("power.workload_us", fixed(report.figure("workload_ns") / 1000, 1))
     for clock in CLOCKS:
         match = report.parse("power", f"period/{clock}", rf"runs {clock} at ([0-9.]+) ns")
@@ -564,10 +584,6 @@ def grade_figures(out, report, records, grade, design_path):
     out("loopback.entries", str(entries))
     out("loopback.second_entry_registers", str(second))
 
-    period_ns = report.figure("period_clk_ns")
-    rate = NEW_SAMPLES_PER_BLOCK / (report.figure("bench_frame_cycles") * period_ns) * 1000
-    out("bench.channel_rate_msps", fixed(rate, 1))
-
     # Bench runs, on RTL and on the final netlist
     tests = [item["name"].split("/", 1)[1] for item in report.check("bench").get("items", [])
              if item.get("name", "").startswith("run/")]
@@ -645,6 +661,8 @@ def main():
     except FigureError as error:
         print(f"integration_figures: {error}", file=sys.stderr)
         return 1
+    print(f"# Figures of run {args.run}, written by scripts/integration_figures.py "
+          f"from its build folder; do not edit")
     print("\n".join(lines))
     return 0
 

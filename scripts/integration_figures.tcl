@@ -25,6 +25,7 @@ record die {*}[box_of [$block getDieArea]]
 record core {*}[box_of [$block getCoreArea]]
 
 # Instances by master
+set hold_buffers 0
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
     set name [$master getName]
@@ -39,7 +40,12 @@ foreach inst [$block getInsts] {
     if {[string match aclk_delay* [$inst getName]]} {
         record aclk_delay [$inst getName] $name
     }
+    # Buffers that repair_timing named hold*; some LMS registers share the prefix.
+    if {[string match hold* [lindex [split [$inst getName] /] end]] && [is_repeater $inst]} {
+        incr hold_buffers
+    }
 }
+record hold_buffers $hold_buffers
 foreach name [lsort [array names count]] {
     record master $name $count($name) {*}$size($name)
 }
