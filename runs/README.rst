@@ -224,6 +224,24 @@ Records of the runs that decided something are beside this table.
      - 0 router violations; SIGNOFF PASS (29 passed) once the views were renewed
      - 57.5% of 27,304 (core)
      - l2_close.rst
+   * - rc-4
+     - release candidate of 1.3 for xpc: make -k signoff NUM_CORES=8 in the working checkout at 677fcc0 (flow of b8c7afd, clock tree rule C), empty stage folder
+     - +3.3 (sign-off, func SS, no ECO edit)
+     - 0
+     - +2.9 func and shift at FF; 1,940 hold buffers (2.47%)
+     - 0
+     - 0 router violations, sign-off DRC and LVS pass; rebuilt failed on the committed views of the 6-thread run at b8adc7d until make views
+     - 57.4% of 27,304 (core)
+     - release_run.rst
+   * - rc-4-l2
+     - release candidate of 1.3 for xpc_l2: make -k GRADE=xpc_l2 signoff NUM_CORES=8 in the working checkout at 677fcc0, resumed from l2-close's placement (stage inputs unchanged)
+     - +8.5 (sign-off, func SS)
+     - 0
+     - +8.1 func and shift at FF after the ECO (-6.6 on smp_valid before it, 31 buffers added); 2,730 hold buffers (2.70%)
+     - 0
+     - 0 router violations, sign-off DRC and LVS pass; rebuilt failed until the views were committed
+     - 57.4% of 32,335 (core)
+     - release_run.rst
 
 Mutants that survive the bench (sign-off's mutant check on the RTL of
 route-1, which passes its bar): 93 writes one word into the held slot right

@@ -117,3 +117,18 @@ reason = "AXI reset pin, synchronized for assertion and release in the aclk doma
 what = "unread_input"
 names = ["axi_awaddr[0]", "axi_awaddr[1]", "axi_araddr[0]", "axi_araddr[1]", "axi_wstrb"]
 reason = "every register and table access is a whole 32-bit word, so the byte address bits and the write strobes are not used"
+
+# Views committed for chip integration, equal to those that make GRADE=xpc_l2
+# handoff builds. They stand in a folder of their own, where the patterns of
+# xpc's entries do not reach.
+[[rebuilt]]
+committed = "views/xpc_l2/xpc_l2.lef"
+built = "build/handoff_l2/xpc_l2.lef"
+
+[[rebuilt]]
+committed = "views/xpc_l2/xpc_l2_*.lib"
+built = "build/handoff_l2/xpc_l2_*.lib"
+
+[[rebuilt]]
+committed = "views/xpc_l2/xpc_l2_*.sdc"
+built = "build/handoff_l2/xpc_l2_*.sdc"

@@ -4,8 +4,8 @@
 #
 # Port budgets count from these clock arrivals of the routed block at SS (ps):
 #   clock register                                           early      late
-#   clk   u_input/ahead[3][6]$_SDFF_PP0_/CLK               294.792   342.864
-#   aclk  u_axi.flush_request$_SDFFE_PP0P_/CLK             309.359   351.762
+#   clk   u_rotator/u_partial/im_im[3][13]$_DFF_P_/CLK     287.690   341.069
+#   aclk  u_axi.table_is_coef$_DFFE_PP_/CLK                308.379   350.544
 
 # Clocks
 # aclk is divided upstream from the source of clk, so both start from one
@@ -50,28 +50,28 @@ set_load 4 [all_outputs]
 # the budgets of clk and aclk against the block's own tree.
 
 # Samples, north edge
-set_input_delay -clock clk -max 652.864 [get_ports {smp_chan[*] smp_data[*] smp_start smp_valid}]
-set_input_delay -clock clk -min 294.792 [get_ports {smp_chan[*] smp_data[*] smp_start smp_valid}]
-set_output_delay -clock clk -max -32.864 [get_ports smp_ready]
-set_output_delay -clock clk -min -294.792 [get_ports smp_ready]
+set_input_delay -clock clk -max 651.069 [get_ports {smp_chan[*] smp_data[*] smp_start smp_valid}]
+set_input_delay -clock clk -min 287.690 [get_ports {smp_chan[*] smp_data[*] smp_start smp_valid}]
+set_output_delay -clock clk -max -31.069 [get_ports smp_ready]
+set_output_delay -clock clk -min -287.690 [get_ports smp_ready]
 
 # DAC stream, south edge
-set_input_delay -clock clk -max 697.864 [get_ports dac_ready]
-set_input_delay -clock clk -min 294.792 [get_ports dac_ready]
-set_output_delay -clock clk -max 12.136 [get_ports {dac_chan[*] dac_data[*] dac_valid}]
-set_output_delay -clock clk -min -294.792 [get_ports {dac_chan[*] dac_data[*] dac_valid}]
+set_input_delay -clock clk -max 696.069 [get_ports dac_ready]
+set_input_delay -clock clk -min 287.690 [get_ports dac_ready]
+set_output_delay -clock clk -max 13.931 [get_ports {dac_chan[*] dac_data[*] dac_valid}]
+set_output_delay -clock clk -min -287.690 [get_ports {dac_chan[*] dac_data[*] dac_valid}]
 
 # Loopback, east edge
-set_input_delay -clock clk -max 832.864 [get_ports {lpb_bin[*] lpb_chan[*] lpb_data[*] lpb_frame[*] lpb_valid}]
-set_input_delay -clock clk -min 294.792 [get_ports {lpb_bin[*] lpb_chan[*] lpb_data[*] lpb_frame[*] lpb_valid}]
-set_output_delay -clock clk -max 147.136 [get_ports lpb_ready]
-set_output_delay -clock clk -min -294.792 [get_ports lpb_ready]
+set_input_delay -clock clk -max 831.069 [get_ports {lpb_bin[*] lpb_chan[*] lpb_data[*] lpb_frame[*] lpb_valid}]
+set_input_delay -clock clk -min 287.690 [get_ports {lpb_bin[*] lpb_chan[*] lpb_data[*] lpb_frame[*] lpb_valid}]
+set_output_delay -clock clk -max 148.931 [get_ports lpb_ready]
+set_output_delay -clock clk -min -287.690 [get_ports lpb_ready]
 
 # AXI4-Lite, west edge
-set_input_delay -clock aclk -max 1151.762 [get_ports {axi_araddr[*] axi_arvalid axi_awaddr[*] axi_awvalid axi_bready axi_rready axi_wdata[*] axi_wstrb[*] axi_wvalid}]
-set_input_delay -clock aclk -min 309.359 [get_ports {axi_araddr[*] axi_arvalid axi_awaddr[*] axi_awvalid axi_bready axi_rready axi_wdata[*] axi_wstrb[*] axi_wvalid}]
-set_output_delay -clock aclk -max 448.238 [get_ports {axi_arready axi_awready axi_bresp[*] axi_bvalid axi_rdata[*] axi_rresp[*] axi_rvalid axi_wready}]
-set_output_delay -clock aclk -min -309.359 [get_ports {axi_arready axi_awready axi_bresp[*] axi_bvalid axi_rdata[*] axi_rresp[*] axi_rvalid axi_wready}]
+set_input_delay -clock aclk -max 1150.544 [get_ports {axi_araddr[*] axi_arvalid axi_awaddr[*] axi_awvalid axi_bready axi_rready axi_wdata[*] axi_wstrb[*] axi_wvalid}]
+set_input_delay -clock aclk -min 308.379 [get_ports {axi_araddr[*] axi_arvalid axi_awaddr[*] axi_awvalid axi_bready axi_rready axi_wdata[*] axi_wstrb[*] axi_wvalid}]
+set_output_delay -clock aclk -max 449.456 [get_ports {axi_arready axi_awready axi_bresp[*] axi_bvalid axi_rdata[*] axi_rresp[*] axi_rvalid axi_wready}]
+set_output_delay -clock aclk -min -308.379 [get_ports {axi_arready axi_awready axi_bresp[*] axi_bvalid axi_rdata[*] axi_rresp[*] axi_rvalid axi_wready}]
 
 # Resets
 # rst_n and aresetn are asynchronous and enter only the two-flop
@@ -93,15 +93,15 @@ set_false_path -hold -from [get_ports aresetn]
 # Scan, west edge
 # Chains 0 to 6 hold clk flops and chain 7 the aclk ones. Each budget is 30%
 # of the chain's clock period: 266.7 ps on clk, 533.4 ps on aclk.
-set_input_delay -clock clk -max 609.564 [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
-set_input_delay -clock clk -min 294.792 [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
-set_output_delay -clock clk -max -76.164 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
-set_output_delay -clock clk -min -294.792 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
-set_input_delay -clock aclk -max 885.162 [get_ports {scan_in[7]}]
-set_input_delay -clock aclk -min 309.359 [get_ports {scan_in[7]}]
-set_output_delay -clock aclk -max 181.638 [get_ports {scan_out[7]}]
-set_output_delay -clock aclk -min -309.359 [get_ports {scan_out[7]}]
-set_input_delay -clock clk -max 609.564 [get_ports scan_en]
-set_input_delay -clock clk -min 294.792 [get_ports scan_en]
-set_input_delay -clock aclk -max 885.162 [get_ports scan_en] -add_delay
-set_input_delay -clock aclk -min 309.359 [get_ports scan_en] -add_delay
+set_input_delay -clock clk -max 607.769 [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
+set_input_delay -clock clk -min 287.690 [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
+set_output_delay -clock clk -max -74.369 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
+set_output_delay -clock clk -min -287.690 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
+set_input_delay -clock aclk -max 883.944 [get_ports {scan_in[7]}]
+set_input_delay -clock aclk -min 308.379 [get_ports {scan_in[7]}]
+set_output_delay -clock aclk -max 182.856 [get_ports {scan_out[7]}]
+set_output_delay -clock aclk -min -308.379 [get_ports {scan_out[7]}]
+set_input_delay -clock clk -max 607.769 [get_ports scan_en]
+set_input_delay -clock clk -min 287.690 [get_ports scan_en]
+set_input_delay -clock aclk -max 883.944 [get_ports scan_en] -add_delay
+set_input_delay -clock aclk -min 308.379 [get_ports scan_en] -add_delay
