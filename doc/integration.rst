@@ -8,10 +8,12 @@ each. A slice is a flat ASAP7 hard macro with ten SRAM macros, clocked at
 the DAC serializer, takes loopback spectra from the capture path and is set
 up over AXI4-Lite.
 
-Every measured figure of ``xpc`` here is from the release run ``rel-3``,
-which is ``make signoff`` from a fresh clone of the release commit
-``4f378da``. The figures were read from its final database and from
-sign-off's report on it. The script ``scripts/integration_figures.py``
+Every measured figure of ``xpc`` here is from run ``rc-4``, which built
+release 1.3's flow for ``xpc`` at 8 threads in the working checkout and
+whose views are those of the release commit ``ee416d4``. The release run of
+``xpc`` from a fresh clone of that commit, ``rel-4``, is still to be made.
+The figures were read from the run's final database and from sign-off's
+report on it. The script ``scripts/integration_figures.py``
 prints all of them from a run's build folder, one per line, and stops with
 an error if a file or a figure is missing::
 
@@ -26,8 +28,8 @@ budgets and register map, except that ``ID.LANES`` reads 2 and the loopback
 register has a second entry. These notes describe ``xpc``. The section
 "Full-rate grade" at the end gives what differs for ``xpc_l2``: outline, pin
 positions, clock latency, the loopback stream at two lanes, power, IR drop,
-scan chains and timing, with figures from its closing run ``l2-close``, and
-then its hand-off views and open items.
+scan chains and timing, with figures from its release run ``rel-4-l2``,
+and then its hand-off views and open items.
 
 Outline
 -------
@@ -39,14 +41,14 @@ synthesized area at 53% utilization. The specification caps the die at
 ==========================  =======================================  =======
 Quantity                    Value                                    Run
 ==========================  =======================================  =======
-Die                         332.64 x 84.78 um (28,201 um2)           rel-3
-Core                        330.48 x 82.62 um, 1.08 um inside        rel-3
+Die                         332.64 x 84.78 um (28,201 um2)           rc-4
+Core                        330.48 x 82.62 um, 1.08 um inside        rc-4
                             the die on every side
-Cells                       78,503, without taps, decaps and         rel-3
+Cells                       78,502, without taps, decaps and         rc-4
                             fillers
-Utilization                 57.4% of the core, taps and macros       rel-3
+Utilization                 57.4% of the core, taps and macros       rc-4
                             counted, decaps and fillers not
-SRAM macros                 10, 4,707 um2                            rel-3
+SRAM macros                 10, 4,707 um2                            rc-4
 ==========================  =======================================  =======
 
 The block is placed with its long edges north and south. Each edge faces one
@@ -71,7 +73,7 @@ along the north and south edges and y along the east and west edges. Bit 0 of a
 bus is at the first position. Every pin sits on a 48 nm routing track, so
 single steps differ from the mean pitch by up to 42 nm. A pin is 24 nm wide
 and reaches 192 nm into the die. These positions were read from the final
-database of ``rel-3``.
+database of ``rc-4``.
 
 ======  =====  ===========================================  ========  ========  ==========
 Edge    Layer  Pins, in order                               First     Last      Mean pitch
@@ -124,18 +126,18 @@ pins, and whatever skew the chip's tree leaves there comes out of the clock
 uncertainty (27 ps for setup, 8 ps for hold).
 
 Inside, the block balances its own two trees. ``aclk`` reaches only 210
-registers in ``rel-3``, so during clock tree synthesis delay buffers go in
+registers in ``rc-4``, so during clock tree synthesis delay buffers go in
 ahead of its root until the estimated mean register latency at the slow
-corner is no more than 12 ps short of ``clk``'s. Run ``rel-3`` needed eight
+corner is no more than 12 ps short of ``clk``'s. Run ``rc-4`` needed eight
 ``BUFx4``. The mean latencies from each pin to its registers, as sign-off
 measured them on the routed layout, are the same in both modes:
 
 ======  ===================  ====================  =======
 Corner  ``clk`` mean (ps)    ``aclk`` mean (ps)    Run
 ======  ===================  ====================  =======
-SS      314.6                329.7                 rel-3
-TT      235.0                247.4                 rel-3
-FF      190.2                199.2                 rel-3
+SS      314.4                329.5                 rc-4
+TT      234.8                247.1                 rc-4
+FF      190.0                199.0                 rc-4
 ======  ===================  ====================  =======
 
 On the routed layout, sign-off measured ``aclk``'s mean 15.1 ps later than
@@ -146,8 +148,8 @@ The port budgets below count from these mean arrivals. The chip's tree must
 therefore treat each clock pin as a sink with the block's insertion delay
 behind it, so that the slice's registers and the neighbours' registers see
 the same edge together. The registers beside the pins are close to the mean.
-At SS in ``rel-3`` the ``clk`` port registers were within 35.6 ps of the
-mean and the ``aclk`` ones within 9.4 ps.
+At SS in ``rc-4`` the ``clk`` port registers were within 36.3 ps of the
+mean and the ``aclk`` ones within 8.6 ps.
 
 The common start pulse
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -156,7 +158,7 @@ A stream starts with a one-cycle pulse on ``smp_start``. The latency from
 that pulse to the first DAC sample of a frame is one constant for every
 frame, reset and slice, because it counts from the pulse and nothing in
 between waits. With the built lane count it is 4,544 ``clk`` cycles, which
-the bench measured in the sign-off of ``rel-3``. The pulse must reach all
+the bench measured in the sign-off of ``rc-4``. The pulse must reach all
 sixteen slices in the same ``clk`` cycle, so that the 64 channels leave the
 DACs in step. Where the
 chip pipelines the pulse on its way from the playback engine, every branch
@@ -243,7 +245,7 @@ Power
 -----
 
 The block has one supply domain, ``VDD`` and ``VSS``, with its supply pins on
-its M9 straps. In ``rel-3`` there are 15 ``VDD`` straps centred at
+its M9 straps. In ``rc-4`` there are 15 ``VDD`` straps centred at
 x = 8.28 + 21.6k um (k = 0 to 14) and 16 ``VSS`` straps centred at
 x = 5.08 + 21.6k um (k = 0 to 15), each 1.6 um wide and running the height of
 the core, from y = 1.07 to 83.71 um. The chip's grid connects to every one
@@ -274,18 +276,18 @@ figures.
 ==========================  ===============================  =======
 Figure                      Value                            Run
 ==========================  ===============================  =======
-Power                       79.5 mW                          rel-3
-Clock network power         7.7 mW                           rel-3
-Leakage power               1.5 mW                           rel-3
-IR drop on ``VDD``          2.04% (14.3 mV)                  rel-3
-IR drop on ``VSS``          1.97% (13.8 mV)                  rel-3
+Power                       79.5 mW                          rc-4
+Clock network power         7.7 mW                           rc-4
+Leakage power               1.50 mW                          rc-4
+IR drop on ``VDD``          1.56% (11.0 mV)                  rc-4
+IR drop on ``VSS``          1.66% (11.6 mV)                  rc-4
 ==========================  ===============================  =======
 
-The specification allows 3% on each rail. The worst drop on both rails is at
-the engine's register file, at (87.3, 75.4) um on ``VDD`` and (87.3, 74.6) um
-on ``VSS``. For power and IR drop, sign-off adds the specification's assumed
+The specification allows 3% on each rail. The worst drop on ``VDD`` is at
+spectrum bank 0 (``u_banks/g_bank[0]``), at (140.4, 72.9) um, and on ``VSS``
+at the engine's register file, at (87.3, 74.6) um. For power and IR drop, sign-off adds the specification's assumed
 power to every SRAM instance, on top of what the macros' Liberty views give.
-In ``rel-3`` that comes to 18.4 mW:
+In ``rc-4`` that comes to 18.4 mW:
 
 ======================  =========  =======================================================
 Macro                   Power      Instances
@@ -300,8 +302,8 @@ Routing over the block
 ----------------------
 
 The block routes its signals on M2 to M7. Its clock nets use M2 to M6 in
-``rel-3``. Over the block, M8 and M9 carry power only, and signals of the top
-must stay off M1 to M7 over it. Sign-off's routing check of ``rel-3`` found
+``rc-4``. Over the block, M8 and M9 carry power only, and signals of the top
+must stay off M1 to M7 over it. Sign-off's routing check of ``rc-4`` found
 no signal net above M7.
 
 Scan
@@ -316,9 +318,9 @@ passes its data through unchanged and one of odd length inverts it.
 ==========  ========  ==============  ==========  =======
 Chains      Clock     Flops a chain   Data out    Run
 ==========  ========  ==============  ==========  =======
-0, 2, 4     ``clk``   1,370           unchanged   rel-3
-1, 3, 5, 6  ``clk``   1,371           inverted    rel-3
-7           ``aclk``  208             unchanged   rel-3
+0, 2, 4     ``clk``   1,370           unchanged   rc-4
+1, 3, 5, 6  ``clk``   1,371           inverted    rc-4
+7           ``aclk``  208             unchanged   rc-4
 ==========  ========  ==============  ==========  =======
 
 Both clocks shift at 100 MHz (10 ns). In functional mode ``scan_en`` is held
@@ -343,18 +345,18 @@ neither clock uncertainty nor port drivers, which the chip's own analysis
 supplies. The kit has one set of extraction rules, so the three corners
 share one set of parasitics.
 
-Sign-off timed each mode and corner of ``rel-3`` in a session of its own,
+Sign-off timed each mode and corner of ``rc-4`` in a session of its own,
 with extracted parasitics. The worst slacks were:
 
 =====  ======  ================  ===============  =======
 Mode   Corner  Setup WNS (ps)    Hold WNS (ps)    Run
 =====  ======  ================  ===============  =======
-func   SS      +6.5              +18.5            rel-3
-func   TT      +121.6            +15.4            rel-3
-func   FF      +175.4            +8.0             rel-3
-shift  SS      +842.9            +18.5            rel-3
-shift  TT      +857.9            +15.4            rel-3
-shift  FF      +867.0            +5.8             rel-3
+func   SS      +3.3              +17.0            rc-4
+func   TT      +141.3            +10.2            rc-4
+func   FF      +187.8            +2.9             rc-4
+shift  SS      +843.0            +17.0            rc-4
+shift  TT      +857.9            +10.2            rc-4
+shift  FF      +867.1            +2.9             rc-4
 =====  ======  ================  ===============  =======
 
 Hand-off views
@@ -389,18 +391,22 @@ The two Liberty files of a mode and corner are read as a pair, for example
 xpc_func_SS_min.lib``. Both carry the block's own on-chip variation, so the
 chip must not derate the ``xpc`` cell again.
 
-DRC and LVS of ``rel-3`` took the SRAMs as black boxes with their LEF
+DRC and LVS of ``rc-4`` took the SRAMs as black boxes with their LEF
 pins. The kit has no LVS deck, so the check traced the metal and vias to the
 cells' pins and extracted no devices.
 
 Open items
 ----------
 
-The block signs off. ``make signoff NUM_CORES=8 SIGNOFF_ARGS=--release``
-from a fresh clone of the release commit ``4f378da`` (run ``rel-3``) ends
-``SIGNOFF PASS`` with the lock compared and nothing pending. It met setup at
-SS by 6.5 ps, hold at FF by 8.0 ps in the functional mode and 5.8 ps in the
-shift mode, and clock-pin slew with 47.9 ps at TT.
+``xpc`` was last signed off from a release commit in release 1.2 (run
+``rel-3``, commit ``4f378da``). Release 1.3's commit ``ee416d4`` holds the
+views of run ``rc-4``, whose sign-off passed every check except the
+comparison with the views committed before it, and the release run
+``rel-4`` from a fresh clone of that commit is still to be made. ``rc-4``
+met setup at SS by 3.3 ps, hold at FF by 2.9 ps in both modes, and
+clock-pin slew with 49.5 ps at TT. ``signoff help closing`` reports hold
+inside a block 4 to 6 ps worse in flat chip timing than alone on this kit,
+so the chip's flat timing must confirm the hold margin.
 
 These limits of the sign-off remain:
 
@@ -419,13 +425,14 @@ Full-rate grade
 takes 512 ``clk`` cycles, so each channel runs at 105.5 MS/s. The grade is a
 hard macro of its own on a larger die.
 
-The grade signs off. In its closing run ``l2-close``,
-``make GRADE=xpc_l2 signoff`` ended ``SIGNOFF PASS``, and the project's own
+The grade signs off. In its release run ``rel-4-l2``, ``make GRADE=xpc_l2
+signoff NUM_CORES=8 SIGNOFF_ARGS=--release`` from a fresh clone of the
+release commit ``ee416d4`` ended ``SIGNOFF PASS``, and the project's own
 checks passed.
 
 The figures of the grade below were printed from the run's folders with::
 
-   python3 scripts/integration_figures.py --grade xpc_l2 BUILD l2-close
+   python3 scripts/integration_figures.py --grade xpc_l2 BUILD rel-4-l2
 
 where ``BUILD`` holds the run's ``flow_l2`` and ``signoff_l2`` folders. The
 script stops unless the bench, the layout and the grade's design description
@@ -441,7 +448,7 @@ loads, supply domain, strap layers and routing layers are the same, and so
 are the Liberty models' modes and corners. The register map is the same,
 except that ``ID.LANES`` reads 2. The latency from ``smp_start`` to the
 first DAC sample of a frame is again one constant, 2,496 ``clk`` cycles in
-every frame of the bench runs of ``l2-close``.
+every frame of the bench runs of ``rel-4-l2``.
 
 Outline and pins
 ~~~~~~~~~~~~~~~~
@@ -453,18 +460,18 @@ at most 33,311 um2.
 ==========================  =======================================  =========
 Quantity                    Value                                    Run
 ==========================  =======================================  =========
-Die                         361.80 x 92.07 um (33,311 um2)           l2-close
-Core                        359.64 x 89.91 um, 1.08 um inside        l2-close
+Die                         361.80 x 92.07 um (33,311 um2)           rel-4-l2
+Core                        359.64 x 89.91 um, 1.08 um inside        rel-4-l2
                             the die on every side
-Cells                       101,285, without taps, decaps and        l2-close
+Cells                       101,252, without taps, decaps and        rel-4-l2
                             fillers
-Utilization                 57.5% of the core, taps and macros       l2-close
+Utilization                 57.4% of the core, taps and macros       rel-4-l2
                             counted
-SRAM macros                 10, 4,707 um2, the instances of ``xpc``  l2-close
+SRAM macros                 10, 4,707 um2, the instances of ``xpc``  rel-4-l2
 ==========================  =======================================  =========
 
 Positions are pin centres in um from the lower left corner of the die, as in
-"Pins", read from the final database of ``l2-close``. The pins have the
+"Pins", read from the final database of ``rel-4-l2``. The pins have the
 size and tracks of ``xpc`` (24 nm wide, 192 nm deep, on 48 nm tracks), and
 single steps differ from the mean pitch by up to 45 nm.
 
@@ -512,23 +519,25 @@ on the routed layout, are the same in both modes:
 ======  ===================  ====================  ==========================  =========
 Corner  ``clk`` mean (ps)    ``aclk`` mean (ps)    ``aclk`` less ``clk`` (ps)  Run
 ======  ===================  ====================  ==========================  =========
-SS      348.4                346.9                 -1.5                        l2-close
-TT      261.0                258.6                 -2.4                        l2-close
-FF      211.8                206.7                 -5.0                        l2-close
+SS      348.6                347.0                 -1.5                        rel-4-l2
+TT      261.2                258.7                 -2.5                        rel-4-l2
+FF      212.0                206.8                 -5.2                        rel-4-l2
 ======  ===================  ====================  ==========================  =========
 
-In ``l2-close``, ``clk`` reaches 11,295 registers and ``aclk`` 210, and the
+In ``rel-4-l2``, ``clk`` reaches 11,295 registers and ``aclk`` 210, and the
 tree of ``aclk`` took nine delay buffers ahead of its root. The port
-registers were within 41.2 ps of the mean on ``clk`` and within 6.4 ps on
+registers were within 40.8 ps of the mean on ``clk`` and within 6.6 ps on
 ``aclk``, at SS and at FF alike, where sign-off allows 44.45 ps on ``clk``.
-The worst slew at a clock pin is 46.1 ps at TT, against 60 ps.
+The worst slew at a clock pin is 45.8 ps at TT, against 60 ps. The clock
+nets use M2 to M7, with 13 um on M7, where those of ``xpc`` stay on M2 to
+M6.
 
 The loopback stream at two lanes
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 With two lanes the slots of a full pass are two cycles apart, and the
 grade's loopback register has a second entry (two entries in the layout of
-``l2-close``). A beat can be taken from the edge after the beat two ahead of it has left, and
+``rel-4-l2``). A beat can be taken from the edge after the beat two ahead of it has left, and
 must be taken by the edge before its slot, as with one lane. A capture path
 that holds ``lpb_valid`` high while it has beats therefore runs one beat
 ahead. Each beat then goes into the second entry three cycles before its
@@ -538,11 +547,11 @@ back, or the source no longer runs ahead. The section "Loopback input" of
 the slice interface gives the window of each beat. The bench run
 ``l2_loopback_gap`` leaves four one-cycle gaps in the source, in mid-pass
 and across a pass boundary. It passed on RTL and on the routed netlist of
-``l2-close``, as did every other run (12 of 12 on RTL, 12 of 12 on the
+``rel-4-l2``, as did every other run (12 of 12 on RTL, 12 of 12 on the
 netlist).
 
-The ``lpb_*`` inputs also feed the second entry, and in ``l2-close`` they
-set the grade's worst hold slack, +2.6 ps at FF from ``lpb_data[27]``. It
+The ``lpb_*`` inputs also feed the second entry, and in ``rel-4-l2`` they
+set the grade's worst hold slack, +8.1 ps at FF from ``lpb_data[1]``. It
 was timed with the ``BUFx4`` driver of "Port budgets" and the input changing
 as the edge reaches the slice's registers. A capture path that drives the
 ``lpb_*`` pins through a stronger cell or a shorter wire must hold its data
@@ -551,7 +560,7 @@ longer by the difference.
 Power and IR drop
 ~~~~~~~~~~~~~~~~~
 
-In ``l2-close`` the grade has 17 ``VDD`` straps on M9 centred at
+In ``rel-4-l2`` the grade has 17 ``VDD`` straps on M9 centred at
 x = 8.28 + 21.6k um and 17 ``VSS`` straps at x = 5.08 + 21.6k um
 (k = 0 to 16), each 1.6 um wide and running from y = 1.07 to 91.00 um. The
 chip's grid connects to every one of them on M9. M8 carries ``VDD`` at
@@ -566,13 +575,13 @@ pins at 0.70 V.
 ==========================  =============================================  =========
 Figure                      Value                                          Run
 ==========================  =============================================  =========
-Power                       86.3 mW                                        l2-close
-Clock network power         8.4 mW                                         l2-close
-Leakage power               1.5 mW                                         l2-close
-Added SRAM power            18.4 mW, the specification's, on top of        l2-close
+Power                       86.3 mW                                        rel-4-l2
+Clock network power         8.4 mW                                         rel-4-l2
+Leakage power               1.55 mW                                        rel-4-l2
+Added SRAM power            18.4 mW, the specification's, on top of        rel-4-l2
                             their Liberty views
-IR drop on ``VDD``          1.55% (10.8 mV) at (52.6, 82.3) um             l2-close
-IR drop on ``VSS``          1.35% (9.4 mV) at (172.3, 11.5) um             l2-close
+IR drop on ``VDD``          1.55% (10.9 mV) at (52.6, 82.3) um             rel-4-l2
+IR drop on ``VSS``          1.35% (9.4 mV) at (172.3, 11.5) um             rel-4-l2
 ==========================  =============================================  =========
 
 The worst node on ``VDD`` is a buffer of the ``clk`` tree, and the one on
@@ -587,25 +596,25 @@ The chains are balanced for the larger flop count. Chain n still runs from
 =============  ========  ==============  ==========  =========
 Chains         Clock     Flops a chain   Data out    Run
 =============  ========  ==============  ==========  =========
-0, 1, 2, 4, 5  ``clk``   1,613           inverted    l2-close
-3, 6           ``clk``   1,614           unchanged   l2-close
-7              ``aclk``  208             unchanged   l2-close
+0, 1, 2, 4, 5  ``clk``   1,613           inverted    rel-4-l2
+3, 6           ``clk``   1,614           unchanged   rel-4-l2
+7              ``aclk``  208             unchanged   rel-4-l2
 =============  ========  ==============  ==========  =========
 
 Timing
 ~~~~~~
 
-Sign-off timed each mode and corner of ``l2-close`` in a session of its own:
+Sign-off timed each mode and corner of ``rel-4-l2`` in a session of its own:
 
 =====  ======  ================  ===============  =========
 Mode   Corner  Setup WNS (ps)    Hold WNS (ps)    Run
 =====  ======  ================  ===============  =========
-func   SS      +4.7              +10.4            l2-close
-func   TT      +119.2            +5.9             l2-close
-func   FF      +153.3            +2.6             l2-close
-shift  SS      +846.6            +10.4            l2-close
-shift  TT      +860.2            +5.9             l2-close
-shift  FF      +867.9            +2.6             l2-close
+func   SS      +8.5              +8.7             rel-4-l2
+func   TT      +114.0            +11.0            rel-4-l2
+func   FF      +146.5            +8.1             rel-4-l2
+shift  SS      +846.6            +8.7             rel-4-l2
+shift  TT      +860.2            +11.0            rel-4-l2
+shift  FF      +867.8            +8.1             rel-4-l2
 =====  ======  ================  ===============  =========
 
 As for ``xpc``, the SRAMs have typical views only. The grade's power, clock
@@ -650,10 +659,12 @@ The limits of the sign-off in "Open items" hold for the grade as well: the
 SRAMs' typical-only views and assumed power, DRC and LVS with the SRAMs as
 black boxes and no devices extracted, and no antenna check. Beyond them:
 
-* ``l2-close`` was not a release run, so the grade has no release commit
-  and no digests of its views.
-* The views of ``l2-close`` were built into ``build/handoff_l2/`` before
-  sign-off, but their read-backs were not run on them, and they are not
-  committed under ``views/xpc_l2/``. Sign-off of the grade therefore
-  compares no committed view with the layout.
-
+* Clock skew is 107.3 ps, against 63.9 ps in ``xpc``, because lane 1's
+  gated tree reaches some of its registers early. The port registers are
+  within the budgets above.
+* The global-route view misjudged one port input. In the release candidate
+  ``rc-4-l2``, the path from ``smp_valid`` into the slice read +8.5 ps of
+  hold with the flow's margin and -6.6 ps in sign-off's view, and the ECO
+  stage repaired it with 31 hold buffers. ``rel-4-l2`` repeats that repair.
+* Each grade was signed off alone. Flat timing of a chip with both grades
+  has not been run.

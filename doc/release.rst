@@ -1,39 +1,155 @@
 Releases
 ========
 
-Release 1.3, in preparation
----------------------------
+Release 1.3
+-----------
 
-Release 1.3 will add the full-rate grade ``xpc_l2``, the same RTL with two
-matrix lanes (512 cycles a frame, 105.5 MS/s per channel), as a second hard
-macro beside an unchanged ``xpc``. It is not released yet, and ``xpc``'s
-released figures are those of 1.2 below.
+This is release 1.3, commit ``ee416d4``. It adds the full-rate grade
+``xpc_l2``, the same RTL with two matrix lanes (512 cycles a frame,
+105.5 MS/s per channel), as a second hard macro beside ``xpc``, and it
+rebuilds ``xpc`` with the flow that closed the new grade.
 
-RTL freeze of the full-rate grade
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+Verdict
+~~~~~~~
 
-The grade's RTL is frozen at commit ``09e36a5``, the last change to
-``rtl/``, which gave the loopback register its second entry at two lanes.
-The first full pass of the grade, ``l2-pass-1`` (``runs/l2_pass1.rst``),
-called for no further RTL change: what it missed is listed there by class,
-and each class has a cause in the flow or the floorplan. Later RTL changes
-need a reason from a report, a review finding or a failing test, named in
-the commit.
+``xpc_l2`` signs off. Run ``rel-4-l2`` is ``make GRADE=xpc_l2 signoff
+NUM_CORES=8 SIGNOFF_ARGS=--release`` in a fresh clone of the release commit
+beside the working checkout, with an empty build folder, uninterrupted and
+alone on the machine (``runs/release_run.rst``). It ended ``SIGNOFF PASS
+xpc_l2: 30 passed; not applicable: frozen, antenna, levels, faults`` with
+the lock compared and nothing pending, in 2 h 20 min 7 s with a peak of
+35.3 GB. ``make GRADE=xpc_l2 handoff NUM_CORES=8`` then passed every
+read-back in 15 min 9 s.
 
-The outline follows from the synthesis of that commit by the rule of
-``xpc``: 4:1, with the core holding the synthesized cell and macro area
-(17,054 um2 in LEF areas, 98,373 cells) at 53%. The core is
-359.64 x 89.91 um and the die 361.80 x 92.07 um, 33,310.93 um2.
+``xpc`` is not yet released at 1.3. Its release run ``rel-4`` from the same
+commit has not been made, so the ``xpc`` that is signed off from a release
+commit is still 1.2's. The candidate run ``rc-4`` built the commit's flow
+for ``xpc`` at 8 threads in the working checkout. Its sign-off passed every
+check except ``rebuilt``, which compared the views committed before it, and
+those views are now the commit's. The table below gives its figures.
 
-Closure of the full-rate grade
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+What changed since 1.2
+~~~~~~~~~~~~~~~~~~~~~~
 
-The grade's closing run ``l2-close`` (``runs/l2_close.rst``) ended
-``SIGNOFF PASS`` at commit ``b8adc7d``, with the lock and the die-area goal,
-and every own check passed. It ran in the working checkout, so it is not the
-release run. The release needs the grade's hand-off views committed under
-``views/xpc_l2/`` and both grades signed off from a fresh clone of the
-release commit.
+* The full-rate grade. ``make GRADE=xpc_l2`` builds it in folders of its
+  own from ``designs/xpc_l2.json``, and ``signoff/xpc_l2.toml`` judges it
+  against its own limits, among them a die of at most 33,311 um2.
+* The grade's RTL is frozen at commit ``09e36a5``, the last change to
+  ``rtl/``, which gave the loopback register its second entry at two lanes.
+  ``l2-pass-1`` (``runs/l2_pass1.rst``) called for no further RTL change.
+  The outline follows from the synthesis of that commit by the rule of
+  ``xpc``: 4:1, with the core holding the synthesized cell and macro area
+  at 53%. The core is 359.64 x 89.91 um and the die 361.80 x 92.07 um.
+* The grade's closing run ``l2-close`` (``runs/l2_close.rst``) was its first
+  to end ``SIGNOFF PASS``, at commit ``b8adc7d``. The clock-tree change
+  below followed it, and the release candidates ``rc-4`` and ``rc-4-l2``
+  built both grades with the final flow (``runs/release_run.rst``).
+* Power grid: an M8 pair near the north edge where the gap allows, and M5
+  straps of the register file's own (``runs/ir_drop_l2.rst``). ``xpc``'s drop
+  fell from 2.04% to 1.66%.
+* Floorplan: with two lanes, coefficient bank 1 sits at 80% of the core
+  width, so that each lane is placed beside the bank that it reads
+  (``runs/lane_placement_l2.rst``).
+* Clock tree: an SRAM's clock pin joins the net two levels above its
+  nearest leaf, and the nearest net of that level only where that driver is
+  more than 60 um away (rule C in ``runs/hold_buffers_l2.rst``).
+* Global routing repairs slew and capacitance with a 26% margin, and the ECO
+  stage repairs what is left of either in sign-off's view
+  (``runs/eco_stage.rst``).
+* Synthesis runs in the checkout, so its netlist is the same byte for byte
+  from any clone (``runs/synth_repeat.rst``).
+* Hand-off views of each grade name the macro after the grade, and ``make
+  handoff-merge`` checks the two GDS files as a chip merges them.
+
+Figures
+~~~~~~~
+
+Sign-off's figures, printed by ``scripts/grade_table.py``, and ``xpc``'s of
+release 1.2 beside them:
+
+=============================  ===========  ===========  ===============
+Figure                         rel-3 (1.2)  rc-4         rel-4-l2
+=============================  ===========  ===========  ===============
+Grade                          ``xpc``      ``xpc``      ``xpc_l2``
+Frame, channel rate            1,024,       1,024,       512,
+                               52.7 MS/s    52.7 MS/s    105.5 MS/s
+Cells, synthesized             76,374       76,374       98,363
+Cells, placed                  78,503       78,502       101,252
+Hold buffers                   1,955        1,940        2,730
+Die (um2)                      28,201.2     28,201.2     33,310.9
+Utilization, routed (%)        57.4         57.4         57.4
+Setup, func, SS (ps)           +6.5         +3.3         +8.5
+Hold, func, FF (ps)            +8.0         +2.9         +8.1
+Hold, shift, FF (ps)           +5.8         +2.9         +8.1
+Clock skew (ps)                64.0         63.9         107.3
+Clock-pin slew, TT (ps)        47.9         49.5         45.8
+Leakage power, TT (mW)         1.50         1.50         1.55
+Total power, TT (mW)           79.5         79.5         86.3
+IR drop, VDD (%)               2.04         1.56         1.55
+IR drop, VSS (%)               1.97         1.66         1.35
+SLVT share (%)                 14.9         14.9         12.5
+=============================  ===========  ===========  ===============
+
+``xpc``'s hold margin at FF fell from +8.0 to +2.9 ps, on a path inside
+the block from the engine's output pad register to the output buffer's
+write data (``u_engine/g_pad.pad[0][0]`` to ``u_output.ram_write_data[0]``).
+The ECO stage judged it clean without an edit. Its cause among the changes
+since 1.2 was not traced.
+
+Views delivered
+~~~~~~~~~~~~~~~
+
+``make GRADE=xpc_l2 handoff`` writes the grade's views into
+``build/handoff_l2/`` and reads each one back. The small views are
+committed under ``views/xpc_l2/``, and the others of ``rel-4-l2`` have
+these SHA-256 digests:
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - File
+     - SHA-256
+   * - GDS, with the SRAMs as empty abstracts
+     - ``xpc_l2.gds``
+     - ``0555a6c6c0e4909f7e6f94f9adaf056c6f52c7974ea3108eeedb95041c21ffd1``
+   * - Netlist without fill
+     - ``xpc_l2.v``
+     - ``d88bd10c1bf5cd895e008629efa0363490792675e152a13e758cf19ab583c978``
+   * - Netlist with supply pins
+     - ``xpc_l2.pg.v``
+     - ``ee25f39fe0ddae1ee231d66cfecb8a2bdd87cbc849b90c537fbe3679c7502900``
+   * - Parasitics, one extraction for all corners
+     - ``xpc_l2.spef``
+     - ``5108110728cfcae570652ec196688641cd20fbda7376926057c0665fb63b919e``
+   * - LEF abstract, Liberty (both modes, SS, TT and FF, late and early) and
+       stand-alone constraints
+     - ``views/xpc_l2/``
+     - committed
+
+``xpc``'s small views of ``rc-4`` are committed under ``views/``. Its GDS,
+netlists and SPEF get their digests from ``rel-4``. The GDS carries the
+library's dates, so its digest differs from run to run.
+
+Open items
+~~~~~~~~~~
+
+* ``xpc``'s release run ``rel-4`` from commit ``ee416d4``.
+* Clock skew of ``xpc_l2`` is 107.3 ps against 63.9 ps in ``xpc``. Lane 1's
+  gated tree reaches some registers early.
+* ``xpc``'s hold margin at FF is +2.9 ps. ``signoff help closing`` reports
+  hold inside a block 4 to 6 ps worse in flat chip timing than alone, so the
+  chip's flat timing with both grades must confirm it.
+* The global-route view misjudges some paths. In ``rc-4-l2`` one port input
+  read +8.5 ps of hold with the flow's margin and -6.6 ps in sign-off's view,
+  and the ECO stage repaired it with a detailed route of the whole block
+  (28 min, 35.5 GB). The proposal to repair setup on the platform's M2 and
+  M3 values with a 15 ps margin (``runs/setup_correlation.rst``) is untried.
+* Three control-logic mutants survive in each grade; what they change
+  reaches no port (``runs/mutants_directed.rst``, ``runs/mutants_l2.rst``).
+* The SRAMs have typical-only timing views and no layout. Power, IR drop and
+  every path through an SRAM are estimates, the GDS holds the SRAMs as empty
+  abstracts, and the supply netlist is not run through LVS.
 
 Release 1.2
 -----------

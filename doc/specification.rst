@@ -625,6 +625,11 @@ still ``xpc``. Its design description ``designs/xpc_l2.json`` defines
 ``XPC_LANES=2``, which the top takes as the default of ``LANES``, because the
 testbench instantiates ``xpc`` and never overrides a parameter. The hand-off
 views name the macro ``xpc_l2``, so that both grades can sit in one library.
+In its GDS the top cell is ``xpc_l2`` and the vias that the layout's DEF
+defines carry the prefix ``xpc_l2_``, so the two grades' GDS files share
+only the kit's cells and the SRAM abstracts, with equal content
+(``make handoff-merge``). Its small views are kept in ``views/xpc_l2/``,
+apart from those of ``xpc``.
 
 ``make GRADE=xpc_l2`` builds the grade. It reads the grade's design
 description, gives the define to synthesis and to the four-state and

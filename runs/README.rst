@@ -242,6 +242,15 @@ Records of the runs that decided something are beside this table.
      - 0 router violations, sign-off DRC and LVS pass; rebuilt failed until the views were committed
      - 57.4% of 32,335 (core)
      - release_run.rst
+   * - rel-4-l2
+     - release 1.3 of xpc_l2: make signoff GRADE=xpc_l2 NUM_CORES=8 SIGNOFF_ARGS=--release from a fresh clone of ee416d4, uninterrupted (2 h 20 min), then make handoff
+     - +8.5 (sign-off, func SS)
+     - 0
+     - +8.1 func and shift at FF after the ECO (-6.6 before it, as in rc-4-l2); 2,730 hold buffers (2.70%)
+     - 0
+     - 0 router violations, sign-off DRC and LVS pass; SIGNOFF PASS (30 passed) with --release
+     - 57.4% of 32,335 (core)
+     - release_run.rst
 
 Mutants that survive the bench (sign-off's mutant check on the RTL of
 route-1, which passes its bar): 93 writes one word into the held slot right

@@ -1,6 +1,151 @@
 Release runs
 ============
 
+Release run rel-4-l2 (release 1.3, xpc_l2)
+------------------------------------------
+
+Run rel-4-l2 is ``make signoff GRADE=xpc_l2 NUM_CORES=8
+SIGNOFF_ARGS=--release`` in a fresh clone of the release commit ``ee416d4``,
+placed beside the working checkout so that the lock is compared, with an
+empty build folder. It ran uninterrupted from 04:05:04 to 06:25:11 UTC with
+nothing else on the machine, apart from a sampler of free memory every 15 s
+and a few comparisons of log tails with rc-4-l2's. ``make GRADE=xpc_l2
+handoff NUM_CORES=8`` followed in the same clone. The release run of
+``xpc`` from the same commit, ``rel-4``, has not been made yet.
+
+================================  ==============================
+Wall time, make signoff           2 h 20 min 7 s on 8 threads
+Stages, synthesis to GDS          108.6 min (detailed route 39.1 min, ECO 32.9 min)
+Hand-off views inside make        13.8 min
+Peak memory                       35.3 GB, in the ECO stage's detailed route
+================================  ==============================
+
+Stage times (s)::
+
+   synth 173, floorplan 15, place_global 680, place_detail 62, place_repair 45,
+   cts 36, cts_repair 364, cts_shift 71, route_global 718, route_detail 2348,
+   eco 1976, finish 16, gds 13
+
+The run repeated rc-4-l2 stage by stage: the synthesized netlist is equal,
+the last lines of every stage's log from placement to global route are
+equal, and the ECO stage met the same hold miss and made the same repair::
+
+   func round1_before: setup SS 8.54 ps (0 misses), hold FF -6.59 ps (1 misses), clock-pin slew TT 45.79 ps (0 over)
+   func round1_repaired: setup SS 8.54 ps (0 misses), hold FF 8.11 ps (0 misses), clock-pin slew TT 45.79 ps (0 over)
+   round 1 judged build/flow_l2/5_2_route.odb: func 1 hold; shift 1 hold; 31 cells added, 0 resized, 0 swapped, routed with 0 violations
+   round 2 judged build/flow_l2/5_3_eco_1.odb: no miss in either mode; not routed
+   round1: 1747.19 s, peak 35274756 kB
+   round2: 228.45 s, peak 3323228 kB
+
+Sign-off::
+
+   PASS  rebuilt      19 of 19 items passed, 1 s
+   PASS  lock         3 of 3 items passed, 1 s
+   PASS  slack        36 of 36 items passed, 182 s
+   PASS  drc          3 of 3 items passed, 812 s
+   PASS  rtl          7 of 7 items passed, 817 s
+   PASS  goals        3 of 3 items passed, 0 s
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS xpc_l2: 30 passed; not applicable: frozen, antenna, levels, faults
+
+``antenna`` is not applicable because the kit has no antenna rules,
+``levels`` because no macro is a hardened block, and ``frozen`` and
+``faults`` because the configuration lists none. Own checks, all passing:
+scan shift of the eight chains (1,613 or 1,614 flops, and 208), four-state
+reset, lane-path bound (16 cycles at one and two lanes), random-start resets
+(60 of 60), outline (57.4%, the synthesized area at 52.3% of the core), SLVT
+share (12.5%), control fan-out (at most 24 sinks) and floorplan with scan
+(lanes 0 and 1 centred 24.7 and 24.4 um past their banks' pins).
+
+Hand-off: ``make GRADE=xpc_l2 handoff NUM_CORES=8`` in the same clone, from
+rel-4-l2's build, passed every read-back in 15 min 9 s (1.6 GB at the
+peak): GDS, LEF, netlists, SPEF, the six stand-alone SDCs, and the twelve
+Liberty files against the block's derated timing (490 port paths in func,
+492 in shift, 1 ps tolerance). Every view under ``views/xpc_l2/`` equals the
+one it built. ``make handoff-merge`` on its GDS and rc-4's ``xpc.gds``
+passed: 157 shared names, 153 kit cells and 4 SRAM abstracts, equal in
+both.
+
+Release 1.3 candidates rc-4 and rc-4-l2
+---------------------------------------
+
+Clock tree rule C (commit ``b8c7afd``) changed the flow after both grades'
+closing runs, and the views of ``xpc`` came from a 6-thread layout. Both
+grades were therefore built again at 8 threads with the current flow, in
+the working checkout at ``677fcc0``, before the release commit:
+
+* ``rc-4-l2``: ``make -k GRADE=xpc_l2 signoff NUM_CORES=8``. Synthesis,
+  floorplan and placement were kept from l2-close, whose stage inputs were
+  unchanged at 8 threads, and the run started at the clock tree.
+* ``rc-4``: ``make route-global NUM_CORES=8`` from an empty stage folder,
+  then ``make -k signoff NUM_CORES=8`` once rc-4-l2 had left its detailed
+  route.
+
+The machine has 47 GB, and a detailed route of either grade takes 25 to
+35 GB, so the two were staggered. rc-4-l2's ECO stage found a hold miss and
+started a detailed route of its own while rc-4's had just begun (5 GB
+left). rc-4's make was stopped and started again from its routing stage
+once the ECO was done, and rc-4-l2's make was held for 31 min during rc-4's
+detailed route so that its sign-off would not meet it. Wall times are
+therefore not those of a lone run: 2 h 19 min for rc-4-l2 from the clock
+tree, 35.5 GB at the peak in its ECO, and 1 h 20 min for rc-4's second
+make, 21 min of it waiting for that ECO, with 25.5 GB at the peak in its
+detailed route.
+
+Stage times (s)::
+
+   rc-4:    synth 126, floorplan 13, place_global 470, place_detail 38, place_repair 32,
+            cts 28, cts_repair 256, cts_shift 54, route_global 414, route_detail 1881,
+            eco 179, finish 15, gds 13
+   rc-4-l2: cts 33, cts_repair 351, cts_shift 70, route_global 668, route_detail 2296,
+            eco 1864, finish 14, gds 13
+
+rc-4's routed database met both modes in sign-off's view, and its ECO judged
+it and routed nothing. rc-4-l2's missed hold at FF on one port input, by
+6.59 ps from ``smp_valid`` to ``u_input/sample_valid``, whose global-route
+view had read +8.5 ps with the flow's margin. Round 1 inserted 31 hold
+buffers and routed the block with no violation, and round 2 judged it
+clean::
+
+   func round1_before: setup SS 8.54 ps (0 misses), hold FF -6.59 ps (1 misses), clock-pin slew TT 45.79 ps (0 over)
+   func round1_repaired: setup SS 8.54 ps (0 misses), hold FF 8.11 ps (0 misses), clock-pin slew TT 45.79 ps (0 over)
+   func round2_before: setup SS 8.53 ps (0 misses), hold FF 8.11 ps (0 misses), clock-pin slew TT 45.79 ps (0 over)
+   round1: 1661.89 s, peak 35493940 kB
+   round2: 202.30 s, peak 3323308 kB
+
+Sign-off of both runs passed every check but ``rebuilt``, which compared
+``xpc``'s views of the 6-thread run and found no committed views of
+``xpc_l2``::
+
+   SIGNOFF FAIL xpc (not signed off): 29 passed; failed: rebuilt; not applicable: frozen, antenna, levels, faults
+   SIGNOFF FAIL xpc_l2 (not signed off): 29 passed; failed: rebuilt; not applicable: frozen, antenna, levels, faults
+
+Every own check passed in both: scan shift of the eight chains, four-state
+reset, lane-path bound, random-start resets (50 of 50 for ``xpc`` with the
+negative runs failing, 60 of 60 for ``xpc_l2``), outline, SLVT share,
+control fan-out and floorplan. ``make views`` and ``make GRADE=xpc_l2
+views`` then copied the new views, and ``signoff run --only
+placement,slack,power,routing,constrained,exceptions,rebuilt --record`` on
+each grade renewed its row of ``runs/signoff.csv`` and passed ``rebuilt``
+(19 of 19 each). ``make handoff-merge`` passed on the two GDS files (157
+shared names, 153 kit cells and 4 SRAM abstracts). Those files make the
+release commit ``ee416d4``.
+
+================================  ===================  ===================
+Figure (scripts/grade_table.py)   rc-4 (xpc)           rc-4-l2 (xpc_l2)
+================================  ===================  ===================
+Placed cells                      78,502               101,252
+Hold buffers                      1,940 (2.47%)        2,730 (2.70%)
+Utilization, routed               57.4%                57.4%
+Setup WNS, func, SS               +3.3 ps              +8.5 ps
+Hold WNS at FF, both modes        +2.9 ps              +8.1 ps
+Clock skew                        63.9 ps              107.3 ps
+Clock-pin slew at TT              49.5 ps              45.8 ps
+Power at TT (leakage)             79.5 mW (1.50 mW)    86.3 mW (1.55 mW)
+IR drop, VDD and VSS              1.56%, 1.66%         1.55%, 1.35%
+SLVT share                        14.9%                12.5%
+================================  ===================  ===================
+
 Release run rel-3 (release 1.2)
 -------------------------------
 

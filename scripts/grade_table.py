@@ -40,6 +40,13 @@ def area(size):
     return f"{float(width) * float(height):,.1f}"
 
 
+def failed_checks(figures):
+    failed = sorted(key.split(".", 1)[1] + ("" if value == "fail" else f" ({value})")
+                    for key, value in figures.items()
+                    if key.startswith("check.") and value not in ("pass", "n/a"))
+    return f", failed: {', '.join(failed)}" if failed else ""
+
+
 # Rows: label, then a function of one grade's figures
 ROWS = (
     ("Run", lambda f: f"`{f['run']}`"),
@@ -65,8 +72,9 @@ ROWS = (
     ("IR drop", lambda f: f"{f['ir.VDD.drop_pct']}% VDD, {f['ir.VSS.drop_pct']}% VSS "
                           f"(at most {f['ir.VDD.limit_pct']}%)"),
     ("SLVT share", lambda f: f"{f['cells.slvt_pct']}% (at most 32%)"),
-    ("Sign-off", lambda f: f"`SIGNOFF {f['signoff.verdict']}`"
-                           + (" with `--release`" if f["signoff.release"] == "yes" else "")),
+    ("Sign-off of the run", lambda f: f"`SIGNOFF {f['signoff.verdict']}`"
+                                      + (" with `--release`" if f["signoff.release"] == "yes" else "")
+                                      + failed_checks(f)),
 )
 
 

@@ -1,4 +1,4 @@
-# Tejat-XPC slice (`xpc`)
+# Tejat-XPC slice (`xpc` and `xpc_l2`)
 
 `xpc` is one of sixteen slices of the crosstalk and skew precompensator of a
 64-channel phase-coherent arbitrary waveform generator. Each slice takes four
@@ -8,134 +8,133 @@ each channel by a skew phasor and transforms back. An LMS unit adapts the
 matrices from loopback spectra. The block is a flat ASAP7 hard macro at
 1.125 GHz with ten SRAM macros.
 
-![routed layout](runs/final_rel3.png)
+The one RTL is built in two grades, each a hard macro of its own. `xpc` has
+one matrix lane and takes 1,024 cycles a frame (52.7 MS/s per channel).
+`xpc_l2` has two lanes and takes 512 (105.5 MS/s per channel), the rate that
+the requirements ask for, on a die 18% larger.
 
-The picture is the final layout of run `rel-3`: signal wiring on M2 to M7 as
-a heat map per layer, the power straps on M6 to M9 and the ten SRAM macros.
+![routed layout of xpc_l2](runs/final_rel4_l2.png)
 
-The block signs off at its targets. Release 1.2 (commit `4f378da`) passes
-`make signoff NUM_CORES=8 SIGNOFF_ARGS=--release` from a fresh clone of that
-commit in one uninterrupted run (`rel-3`), and every hand-off read-back
-passes.
+The picture is the final layout of `xpc_l2` in run `rel-4-l2`: signal wiring
+on M2 to M7 as a heat map per layer, the power straps on M6 to M9 and the ten
+SRAM macros.
+
+Release 1.3 is commit `ee416d4`. From a fresh clone of it, run `rel-4-l2`
+(`make GRADE=xpc_l2 signoff NUM_CORES=8 SIGNOFF_ARGS=--release`) ended
+`SIGNOFF PASS` with the lock compared, and `make GRADE=xpc_l2 handoff`
+passed every read-back, so `xpc_l2` is signed off. The release run of `xpc`
+from the same commit, `rel-4`, has not been made yet. Its figures below come
+from run `rc-4`, which built the same commit's flow at 8 threads in the
+working checkout and passed every sign-off check except the comparison with
+the views committed before it, which it then renewed
+(`runs/release_run.rst`). Until `rel-4` passes, the last `xpc` signed off
+from a release commit is release 1.2 (`rel-3`, commit `4f378da`).
+
+## The two grades
+
+Timing is sign-off's, on the routed layout with extracted parasitics, 5% OCV
+and each mode and corner in a session of its own. Power is at TT over the
+bench's workload. Figures that rest on the SRAMs' typical-only views (power,
+IR drop and every path through an SRAM) are estimates. The table is printed
+by `scripts/grade_table.py` from the figures that
+`scripts/integration_figures.py` reads out of each run's build folder
+(`runs/figures_rc-4.tsv`, `runs/figures_rel-4-l2.tsv`).
+
+| | `xpc` | `xpc_l2` |
+|---|---|---|
+| Run | `rc-4` | `rel-4-l2` |
+| Matrix lanes | 1 | 2 |
+| Frame, channel rate | 1,024 cycles, 52.7 MS/s | 512 cycles, 105.5 MS/s |
+| Cells, synthesized | 76,374 | 98,363 |
+| Cells, placed (without taps and fill) | 78,502 | 101,252 |
+| Hold buffers | 1,940 (2.47% of placed cells) | 2,730 (2.70% of placed cells) |
+| Die | 332.64 x 84.78 um, 28,201.2 um2 | 361.8 x 92.07 um, 33,310.9 um2 |
+| Core | 330.48 x 82.62 um, 27,304 um2 | 359.64 x 89.91 um, 32,335 um2 |
+| Utilization, routed | 57.4% | 57.4% |
+| Setup WNS at SS | +3.3 ps `func`, +843.0 ps `shift` | +8.5 ps `func`, +846.6 ps `shift` |
+| Hold WNS at FF | +2.9 ps `func`, +2.9 ps `shift` | +8.1 ps `func`, +8.1 ps `shift` |
+| Clock skew | 63.9 ps | 107.3 ps |
+| Clock-pin slew at TT | 49.5 ps (at most 60) | 45.8 ps (at most 60) |
+| Power at TT on the workload | 79.5 mW, 1.50 mW leakage | 86.3 mW, 1.55 mW leakage |
+| IR drop | 1.56% VDD, 1.66% VSS (at most 3%) | 1.55% VDD, 1.35% VSS (at most 3%) |
+| SLVT share | 14.9% (at most 32%) | 12.5% (at most 32%) |
+| Sign-off of the run | `SIGNOFF FAIL`, failed: rebuilt | `SIGNOFF PASS` with `--release` |
 
 ## Targets and results
 
-All figures come from run `rel-3` (`runs/release_run.rst`) unless another run
-is named. Timing is sign-off's, on the routed layout with extracted
-parasitics, 5% OCV and each mode and corner in a session of its own. Figures
-that rest on the SRAMs' typical-only views are estimates.
-
-| Target | Requirement | Measured |
-|---|---|---|
-| Core clock | 889 ps at SS, 0.63 V, 100 C | setup WNS +6.5 ps in `func` at SS |
-| Hold | 8 ps uncertainty, also at FF | +8.0 ps at FF in `func` and +5.8 ps in `shift`, +15.4 ps at TT, +18.5 ps at SS |
-| Scan shift | 100 MHz | setup WNS +842.9 ps, hold as above |
-| Cells | about 52,000 | 76,374 after synthesis, 78,503 placed without fill (1,955 hold buffers, 954 of them on scan inputs) |
-| Outline | 4:1 at 53% starting utilization, die at most 28,202 um2 | die 332.64 x 84.78 um (28,201 um2), core 330.48 x 82.62 um, 57.4% routed |
-| Throughput | 512 cycles a frame with two lanes, 1,024 accepted with one | 1,024 cycles a frame with one lane (52.7 MS/s per channel), bench `test=workload` |
-| Latency | one constant for every block, reset and slice | 4,544 cycles from the common start pulse in every frame of every run |
-| Lane path | at most 17 cycles | 16 cycles for every bin (`tests/run_bound_check.sh`) |
-| SLVT share | at most 32% of cells | 14.9% (`scripts/check_vt.tcl`) |
-| Control fan-out | at most 24 sinks a copy | at most 22 sinks (`scripts/check_fanout.tcl`) |
-| Signal layers | M2 to M7, M8 and M9 power only | sign-off's routing check passes |
-| Clock slew | 60 ps at TT on clock pins | 47.9 ps worst |
-| IR drop | 3% per rail | 2.04% (static, with the specification's SRAM powers; an estimate) |
-| Power | | 79.5 mW at TT on the workload, 1.50 mW of it leakage (an estimate, SRAM views typical only) |
-| DRC, LVS | no class of error beyond a stock block's | pass, 0 router violations |
-| Function | bit-exact against the model | 10 bench runs on RTL and on the routed netlist (sign-off gatesim passes from three random starts and all ones), lines and branches 100% with 3 reasoned exclusions, mutants pass (3 control survivors, reasoned in `runs/mutants_directed.rst`) |
-| Resets | minimum length, alone and together, from random starts, in every cycle of a transfer | all bench runs from zeros, three random starts and all ones (`tests/run_random_start.sh`, 50 of 50) |
-| RTL to netlist | every register proved | sign-off's rtl check passes: every register proved |
-| Scan | eight chains, shift through each | 7 chains of 1,370 or 1,371 clk flops and one of 208 aclk flops, each shifts with the right length and polarity (`scripts/scan_shift.sh`) |
-| Reset state | no control output unknown after reset | none unknown (Icarus, from all-X, `tests/run_four_state.sh`) |
+| Target | Requirement | `xpc` (`rc-4`) | `xpc_l2` (`rel-4-l2`) |
+|---|---|---|---|
+| Core clock | 889 ps at SS, 0.63 V, 100 C | setup WNS +3.3 ps in `func` | setup WNS +8.5 ps in `func` |
+| Hold | 8 ps uncertainty, also at FF | +2.9 ps at FF, +10.2 ps at TT, +17.0 ps at SS, both modes | +8.1 ps at FF, +11.0 ps at TT, +8.7 ps at SS, both modes |
+| Scan shift | 100 MHz | setup WNS +843.0 ps | setup WNS +846.6 ps |
+| Throughput | 512 cycles a frame with two lanes | 1,024 with one lane (52.7 MS/s per channel) | 512 (105.5 MS/s per channel), bench `test=l2_workload` |
+| Latency | one constant for every block, reset and slice | 4,544 cycles from the start pulse in every frame | 2,496 cycles in every frame |
+| Lane path | at most 17 cycles | 16 for every bin | 16 for every bin of both lanes |
+| Cells | about 52,000 (`xpc_l2`: at most 104,000) | 76,374 synthesized, 78,502 placed | 98,363 synthesized, 101,252 placed |
+| Outline | 4:1 at 53% starting utilization; die at most 28,202 um2 (`xpc`), 33,311 um2 (`xpc_l2`) | 28,201.2 um2, 57.4% routed | 33,310.9 um2, 57.4% routed |
+| SLVT share | at most 32% of cells | 14.9% | 12.5% |
+| Control fan-out | at most 24 sinks a copy | at most 22 | at most 24 |
+| Signal layers | M2 to M7, M8 and M9 power only | sign-off's routing check passes | sign-off's routing check passes |
+| Clock-pin slew | 60 ps at TT | 49.5 ps | 45.8 ps |
+| IR drop | 3% per rail | 1.56% VDD, 1.66% VSS | 1.55% VDD, 1.35% VSS |
+| DRC, LVS | no class of error beyond a stock block's | pass, 0 router violations | pass, 0 router violations |
+| Function | bit-exact against the model | 10 bench runs on RTL and on the routed netlist, from random starts and all ones | 12 bench runs, likewise |
+| Coverage, mutants | sign-off's bars | lines and branches 100% with 3 reasoned exclusions; 3 control mutants survive (`runs/mutants_directed.rst`) | lines and branches 100%; 30 of 30 and 17 of 20 control mutants caught (`runs/mutants_l2.rst`) |
+| Resets | minimum length, alone and together, from random starts | 50 of 50 runs (`tests/run_random_start.sh`) | 60 of 60 runs |
+| RTL to netlist | every register proved | sign-off's rtl check passes | sign-off's rtl check passes |
+| Scan | eight chains, shift through each | 1,370 or 1,371 `clk` flops, and 208 `aclk` flops (`scripts/scan_shift.sh`) | 1,613 or 1,614 `clk` flops, and 208 `aclk` flops |
+| Reset state | no control output unknown after reset | none unknown (`tests/run_four_state.sh`) | none unknown |
 
 ## What is signed off and what is open
 
-Everything that sign-off judges passes on the release commit and `rel-3`'s
-layout: setup and hold in both modes at every corner, clock slew and skew,
-port skew, electrical limits, crossings, constraints, RTL-to-netlist proof,
-equivalence, gate-level simulation from random starts, coverage, mutants,
-placement, macros, power grid, IR drop, routing, DRC and LVS (metal and via
-trace; the kit has no device deck), and the committed views against the
-ones the layout builds. `signoff/pending` has no rows. The project's own
-checks all pass.
+For `xpc_l2`, everything that sign-off judges passes on the release commit
+and `rel-4-l2`'s layout: setup and hold in both modes at every corner, clock
+slew and skew, port skew, electrical limits, crossings, constraints,
+RTL-to-netlist proof, equivalence, gate-level simulation from random starts,
+coverage, mutants, placement, macros, power grid, IR drop, routing, DRC and
+LVS (metal and via trace, since the kit has no device deck), the die-area
+goal and the committed views against the ones the layout builds.
+`signoff/pending` has no rows, and the project's own checks all pass. `xpc`
+passed the same checks in `rc-4`, apart from the views, which `make views`
+then renewed.
 
-Hold at FF had been missed by four runs in a row, and release 1.1 closed it
-with a flow-only margin of 24 ps on every scan input, which cost 8,676 hold
-buffers. `runs/hold_correlation.rst` now traces the error to its two causes.
-The global router joins each pin through the centre of its gcell, so its
-routes on M2 and M3 came out 1.4 to 1.8 times their detailed length, most of
-all on the clock leaves, and the clock branch nets read about 20% more
-capacitance per micron than extraction finds. The routing stage now scales
-M2 and M3 by the measured length ratio, which brings the clock nets'
-capacitance at global route to within 10% of extracted. The branch nets'
-error is left, because the estimate takes one value per layer for every net,
-so the engine's gated tree still reads about 9 ps later against the free
-tree than sign-off finds. The flow-only margins are sized from the corrected
-error: 10 ps on every endpoint, 24 ps on the 271 scan steps from one clock
-tree to another and 16 ps from data input ports. Each clock gate's tree is
-delayed to the free tree's mean latency, and the ECO stage repairs what is
-left on sign-off's extracted view.
+The RTL was frozen at commit `21f2662` for `xpc`, with one later change at
+`e7b4d57` that keeps register names through synthesis, and at `09e36a5` for
+`xpc_l2`. The changes for two lanes leave the one-lane netlist as it was,
+apart from its `src` attributes. Three control-logic mutants survive in each grade, because what
+they change reaches no output in any test the bench can make. The placed
+cell count of `xpc` is about 51% above the requirements' estimate of 52,000,
+because each 16-bit product costs about twice what the plan allowed, and the
+products were split further to meet the clock.
 
-The RTL was frozen at commit `21f2662`. One change followed at `e7b4d57`,
-from sign-off's RTL-to-netlist proof: registers that synthesis renamed or
-dropped now keep their names, and the function is unchanged. Three
-control-logic mutants survive, because what they change reaches no output in
-any test the bench can make. The placed cell count is about 51% above the
-requirements' estimate of 52,000, because each 16-bit product costs about
-twice what the plan allowed, and the products were split further to meet the
-clock.
+Still open:
 
-Still open: the clock branch nets' capacitance at global route (about 20%
-over extracted) is not corrected, so the engine's tree keeps about 9 ps of
-estimate error against the free tree and its scan steps keep their 24 ps
-margin. The correction of M2 and M3 made the global-route setup view
-optimistic, and the ECO stage repaired six setup misses of up to 10.3 ps in
-`val-4`. The ECO stage's detailed route goes over the whole block (about
-28 GB, 27 minutes), since this OpenROAD has no incremental mode. `xpc` is built
-with one lane (the full-rate grade is below), the SRAMs have typical-only views and no layout, so power, IR drop
-and SRAM paths are estimates, and the supply netlist is not run through LVS.
-
-## Full-rate grade `xpc_l2`
-
-`xpc_l2` is the same RTL built with two matrix lanes: 512 cycles a frame and
-105.5 MS/s per channel, a second hard macro beside `xpc`. `make GRADE=xpc_l2`
-builds it in its own folders, and `signoff run signoff/xpc_l2.toml` judges
-it. Its RTL is frozen at commit `09e36a5`, with core 359.64 x 89.91 um and
-die 361.80 x 92.07 um by the rule of `xpc`. Its closing run `l2-close`
-(`make -k GRADE=xpc_l2 signoff` from an empty build folder at commit
-`b8adc7d`) ended `SIGNOFF PASS` with the lock and the die-area goal, and
-every own check passed (`runs/l2_close.rst`). It is not released yet: its
-hand-off views are not committed, and the run was made in the working
-checkout rather than from a fresh clone of a release commit.
-
-| Target | Requirement | Measured | Run |
-|---|---|---|---|
-| Throughput | 512 cycles a frame with two lanes | `FIGURE frame_cycles 512`, `FIGURE lanes 2` | bench `test=l2_workload` |
-| Function | bit-exact against the model | 12 bench runs pass on RTL and on the routed netlist (gatesim from random starts and all ones) | l2-close |
-| Coverage, mutants | sign-off's bars | lines and branches 100% with the LMS hold path live, 30 of 30 and 17 of 20 mutants caught | `runs/mutants_l2.rst` |
-| Cells | at most 104,000 | 98,363 after synthesis, 101,285 placed | l2-close |
-| Die area | at most 33,311 um2 (goal at the freeze) | 33,310.9 um2 | l2-close |
-| Core clock | 889 ps at SS | setup WNS +4.7 ps in `func`, no ECO edit | l2-close |
-| Hold | at FF | +2.6 ps in both modes | l2-close |
-| IR drop | 3% per rail | 1.55% VDD, 1.35% VSS (an estimate) | l2-close |
-| Clock-pin slew | 60 ps at TT | 46.1 ps | l2-close |
-| Slew | 320 ps at SS | no pin over its limit | l2-close |
-| Hold buffers | at most 3% of placed cells | 2,763 (2.73%) | l2-close |
-| Lane path | at most 17 cycles | 16 for every bin of both lanes | `tests/run_bound_check.sh` |
-| SLVT, fan-out | 32%, 24 sinks | 12.5%, at most 24 | l2-close |
-| Power | | 86.3 mW at TT on the workload (an estimate) | l2-close |
-
-Open for the grade: its hand-off views in `views/xpc_l2/` and the release
-run; hold at FF is +2.6 ps on the `lpb_data` inputs, and clock skew is
-106 ps against `xpc`'s 64 ps.
+* The release run of `xpc` from commit `ee416d4`.
+* Clock skew of `xpc_l2` is 107.3 ps against 63.9 ps in `xpc`, because lane
+  1's gated tree reaches some registers early.
+* Hold at FF is met by +2.9 ps in `xpc`. The sign-off tool's notes on
+  closing (`signoff help closing`) report hold inside a block 4 to 6 ps
+  worse in flat chip timing than alone on this kit, so the chip's flat
+  timing with both grades must confirm it. It has not been run.
+* The global-route view of setup is optimistic on some paths and of hold on
+  some port inputs. In `rc-4-l2` one port input read +8.5 ps of hold there
+  and -6.6 ps in sign-off's view, and the ECO stage repaired it
+  (`runs/release_run.rst`, `runs/setup_correlation.rst`).
+* The SRAMs have typical-only views and no layout, so power, IR drop and
+  SRAM paths are estimates, and the supply netlist is not run through LVS.
 
 ## Hand-off views
 
 `make handoff` writes the views from the final layout into `build/handoff/`
-and reads each one back (`runs/handoff_views.rst`). The small views (LEF,
-Liberty and SDC) are committed under `views/`, and every sign-off run checks
-that they equal what the layout builds. The GDS, netlists and SPEF are
-given by their SHA-256 digests in `doc/release.rst`.
+and reads each one back (`runs/handoff_views.rst`). `make GRADE=xpc_l2
+handoff` does the same for the full-rate grade into `build/handoff_l2/`,
+with `xpc_l2` in place of `xpc` in every file name and as the name of the
+macro in every view. The small views (LEF, Liberty and SDC) are committed
+under `views/` and `views/xpc_l2/`, and every sign-off run checks that they
+equal what the layout builds. The GDS, netlists and SPEF are given by their
+SHA-256 digests in `doc/release.rst`. A chip can place both grades:
+`make handoff-merge` checks that the two GDS files share no structure name
+other than the kit's cells and the SRAM abstracts, and that those are equal.
 
 | View | File | Read back by |
 |---|---|---|
@@ -185,6 +184,7 @@ and the ASAP7 platform of ORFS.
 | `make synth`, `make floorplan`, `make place` | the flow up to each stage; a stage reruns when its inputs' content changes |
 | `make early` | `signoff run --early` on the placed database |
 | `make cts`, `make route-global`, `make route`, `make eco`, `make final` | the clock tree (functional and shift repair), global and detailed routing, the ECO on the routed database, and fill with DEF, netlist and GDS |
-| `make signoff` | the flow from a clean checkout to GDS, the hand-off views, then `signoff run signoff/xpc.toml` and the project's own checks: scan shift, four-state reset, lane-path bound, random-start resets, outline and utilization, SLVT share, control fan-out, floorplan and scan (2 h 14 min in `rel-3` on 8 threads, 29.5 GB at the peak in the ECO stage's detailed route) |
+| `make signoff` | the flow from a clean checkout to GDS, the hand-off views, then `signoff run signoff/xpc.toml` and the project's own checks: scan shift, four-state reset, lane-path bound, random-start resets, outline and utilization, SLVT share, control fan-out, floorplan and scan (2 h 20 min for `xpc_l2` in `rel-4-l2` on 8 threads, 35.3 GB at the peak in the ECO stage's detailed route; 2 h 14 min for `xpc` in `rel-3`) |
 | `make handoff` | the hand-off views and their read-backs, from the final layout |
-| `make views` | copies the small hand-off views into `views/`, after a change to the layout |
+| `make views` | copies the small hand-off views into `views/` (`views/xpc_l2/` for `xpc_l2`), after a change to the layout |
+| `make handoff-merge` | checks the two grades' GDS files as a chip merges them: a structure name found in both must be a kit cell or an SRAM abstract, with equal content |
