@@ -85,16 +85,16 @@ test or run that covers it. Rows 11 to 16 come from the second review.
        stream have no inverse window.
      - bench ``test=latency`` after each reset (passes); sign-off's
        gate-level simulation of the bench on the routed netlist of run
-       rc-4 (passes); ``tests/run_random_start.sh``, all ten bench runs
+       rel-4 (passes); ``tests/run_random_start.sh``, all ten bench runs
        on the RTL from zeros, three random starts and all ones (passes, 50
        of 50); sign-off's gate-level runs from three random starts and all
-       ones on the routed netlist of run rc-4 (passes)
+       ones on the routed netlist of run rel-4 (passes)
    * - 9
      - The synchronized core reset drives at least 40 registers across the
        whole strip, against the limit of 24 sinks for a block-wide control.
      - medium
      - The synchronized resets are cloned like the other block-wide controls.
-     - ``scripts/check_fanout.tcl`` on the routed layout of run rc-4:
+     - ``scripts/check_fanout.tcl`` on the routed layout of run rel-4:
        27 reset copies, at most 22 sinks each (passes)
    * - 10
      - M6 and M8 both run horizontally, so without M7 straps the M9 supply
@@ -102,7 +102,7 @@ test or run that covers it. Rows 11 to 16 come from the second review.
        M6 strap.
      - medium
      - Vertical M7 straps join M6 to M8.
-     - sign-off's grid and IR drop checks on run rc-4 (pass): static
+     - sign-off's grid and IR drop checks on run rel-4 (pass): static
        drop 1.56% on VDD and 1.66% on VSS against 3%
    * - 11
      - Two slices whose first frames complete 10 cycles apart start their
@@ -138,7 +138,7 @@ test or run that covers it. Rows 11 to 16 come from the second review.
        change only at clock edges.
      - bench, every run: ready and valid outputs change only at their
        clock's edges, with resets falling between edges (passes); sign-off's
-       crossings check on run rc-4 (passes); bench ``test=crossing``,
+       crossings check on run rel-4 (passes); bench ``test=crossing``,
        each reset at every clk offset of a transfer between the clocks
        (passes)
    * - 15

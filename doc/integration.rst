@@ -8,11 +8,10 @@ each. A slice is a flat ASAP7 hard macro with ten SRAM macros, clocked at
 the DAC serializer, takes loopback spectra from the capture path and is set
 up over AXI4-Lite.
 
-Every measured figure of ``xpc`` here is from run ``rc-4``, which built
-release 1.3's flow for ``xpc`` at 8 threads in the working checkout and
-whose views are those of the release commit ``ee416d4``. The release run of
-``xpc`` from a fresh clone of that commit, ``rel-4``, is still to be made.
-The figures were read from the run's final database and from sign-off's
+Every measured figure of ``xpc`` here is from its release run ``rel-4``,
+``make signoff NUM_CORES=8 SIGNOFF_ARGS=--release`` in a fresh clone of
+the release commit ``ee416d4`` of release 1.3, which ended ``SIGNOFF
+PASS``. The figures were read from the run's final database and from sign-off's
 report on it. The script ``scripts/integration_figures.py``
 prints all of them from a run's build folder, one per line, and stops with
 an error if a file or a figure is missing::
@@ -41,14 +40,14 @@ synthesized area at 53% utilization. The specification caps the die at
 ==========================  =======================================  =======
 Quantity                    Value                                    Run
 ==========================  =======================================  =======
-Die                         332.64 x 84.78 um (28,201 um2)           rc-4
-Core                        330.48 x 82.62 um, 1.08 um inside        rc-4
+Die                         332.64 x 84.78 um (28,201 um2)           rel-4
+Core                        330.48 x 82.62 um, 1.08 um inside        rel-4
                             the die on every side
-Cells                       78,502, without taps, decaps and         rc-4
+Cells                       78,502, without taps, decaps and         rel-4
                             fillers
-Utilization                 57.4% of the core, taps and macros       rc-4
+Utilization                 57.4% of the core, taps and macros       rel-4
                             counted, decaps and fillers not
-SRAM macros                 10, 4,707 um2                            rc-4
+SRAM macros                 10, 4,707 um2                            rel-4
 ==========================  =======================================  =======
 
 The block is placed with its long edges north and south. Each edge faces one
@@ -73,7 +72,7 @@ along the north and south edges and y along the east and west edges. Bit 0 of a
 bus is at the first position. Every pin sits on a 48 nm routing track, so
 single steps differ from the mean pitch by up to 42 nm. A pin is 24 nm wide
 and reaches 192 nm into the die. These positions were read from the final
-database of ``rc-4``.
+database of ``rel-4``.
 
 ======  =====  ===========================================  ========  ========  ==========
 Edge    Layer  Pins, in order                               First     Last      Mean pitch
@@ -126,18 +125,18 @@ pins, and whatever skew the chip's tree leaves there comes out of the clock
 uncertainty (27 ps for setup, 8 ps for hold).
 
 Inside, the block balances its own two trees. ``aclk`` reaches only 210
-registers in ``rc-4``, so during clock tree synthesis delay buffers go in
+registers in ``rel-4``, so during clock tree synthesis delay buffers go in
 ahead of its root until the estimated mean register latency at the slow
-corner is no more than 12 ps short of ``clk``'s. Run ``rc-4`` needed eight
+corner is no more than 12 ps short of ``clk``'s. Run ``rel-4`` needed eight
 ``BUFx4``. The mean latencies from each pin to its registers, as sign-off
 measured them on the routed layout, are the same in both modes:
 
 ======  ===================  ====================  =======
 Corner  ``clk`` mean (ps)    ``aclk`` mean (ps)    Run
 ======  ===================  ====================  =======
-SS      314.4                329.5                 rc-4
-TT      234.8                247.1                 rc-4
-FF      190.0                199.0                 rc-4
+SS      314.4                329.5                 rel-4
+TT      234.8                247.1                 rel-4
+FF      190.0                199.0                 rel-4
 ======  ===================  ====================  =======
 
 On the routed layout, sign-off measured ``aclk``'s mean 15.1 ps later than
@@ -148,7 +147,7 @@ The port budgets below count from these mean arrivals. The chip's tree must
 therefore treat each clock pin as a sink with the block's insertion delay
 behind it, so that the slice's registers and the neighbours' registers see
 the same edge together. The registers beside the pins are close to the mean.
-At SS in ``rc-4`` the ``clk`` port registers were within 36.3 ps of the
+At SS in ``rel-4`` the ``clk`` port registers were within 36.3 ps of the
 mean and the ``aclk`` ones within 8.6 ps.
 
 The common start pulse
@@ -158,7 +157,7 @@ A stream starts with a one-cycle pulse on ``smp_start``. The latency from
 that pulse to the first DAC sample of a frame is one constant for every
 frame, reset and slice, because it counts from the pulse and nothing in
 between waits. With the built lane count it is 4,544 ``clk`` cycles, which
-the bench measured in the sign-off of ``rc-4``. The pulse must reach all
+the bench measured in the sign-off of ``rel-4``. The pulse must reach all
 sixteen slices in the same ``clk`` cycle, so that the 64 channels leave the
 DACs in step. Where the
 chip pipelines the pulse on its way from the playback engine, every branch
@@ -245,7 +244,7 @@ Power
 -----
 
 The block has one supply domain, ``VDD`` and ``VSS``, with its supply pins on
-its M9 straps. In ``rc-4`` there are 15 ``VDD`` straps centred at
+its M9 straps. In ``rel-4`` there are 15 ``VDD`` straps centred at
 x = 8.28 + 21.6k um (k = 0 to 14) and 16 ``VSS`` straps centred at
 x = 5.08 + 21.6k um (k = 0 to 15), each 1.6 um wide and running the height of
 the core, from y = 1.07 to 83.71 um. The chip's grid connects to every one
@@ -276,18 +275,18 @@ figures.
 ==========================  ===============================  =======
 Figure                      Value                            Run
 ==========================  ===============================  =======
-Power                       79.5 mW                          rc-4
-Clock network power         7.7 mW                           rc-4
-Leakage power               1.50 mW                          rc-4
-IR drop on ``VDD``          1.56% (11.0 mV)                  rc-4
-IR drop on ``VSS``          1.66% (11.6 mV)                  rc-4
+Power                       79.5 mW                          rel-4
+Clock network power         7.7 mW                           rel-4
+Leakage power               1.50 mW                          rel-4
+IR drop on ``VDD``          1.56% (11.0 mV)                  rel-4
+IR drop on ``VSS``          1.66% (11.6 mV)                  rel-4
 ==========================  ===============================  =======
 
 The specification allows 3% on each rail. The worst drop on ``VDD`` is at
 spectrum bank 0 (``u_banks/g_bank[0]``), at (140.4, 72.9) um, and on ``VSS``
 at the engine's register file, at (87.3, 74.6) um. For power and IR drop, sign-off adds the specification's assumed
 power to every SRAM instance, on top of what the macros' Liberty views give.
-In ``rc-4`` that comes to 18.4 mW:
+In ``rel-4`` that comes to 18.4 mW:
 
 ======================  =========  =======================================================
 Macro                   Power      Instances
@@ -302,8 +301,8 @@ Routing over the block
 ----------------------
 
 The block routes its signals on M2 to M7. Its clock nets use M2 to M6 in
-``rc-4``. Over the block, M8 and M9 carry power only, and signals of the top
-must stay off M1 to M7 over it. Sign-off's routing check of ``rc-4`` found
+``rel-4``. Over the block, M8 and M9 carry power only, and signals of the top
+must stay off M1 to M7 over it. Sign-off's routing check of ``rel-4`` found
 no signal net above M7.
 
 Scan
@@ -318,9 +317,9 @@ passes its data through unchanged and one of odd length inverts it.
 ==========  ========  ==============  ==========  =======
 Chains      Clock     Flops a chain   Data out    Run
 ==========  ========  ==============  ==========  =======
-0, 2, 4     ``clk``   1,370           unchanged   rc-4
-1, 3, 5, 6  ``clk``   1,371           inverted    rc-4
-7           ``aclk``  208             unchanged   rc-4
+0, 2, 4     ``clk``   1,370           unchanged   rel-4
+1, 3, 5, 6  ``clk``   1,371           inverted    rel-4
+7           ``aclk``  208             unchanged   rel-4
 ==========  ========  ==============  ==========  =======
 
 Both clocks shift at 100 MHz (10 ns). In functional mode ``scan_en`` is held
@@ -345,18 +344,18 @@ neither clock uncertainty nor port drivers, which the chip's own analysis
 supplies. The kit has one set of extraction rules, so the three corners
 share one set of parasitics.
 
-Sign-off timed each mode and corner of ``rc-4`` in a session of its own,
+Sign-off timed each mode and corner of ``rel-4`` in a session of its own,
 with extracted parasitics. The worst slacks were:
 
 =====  ======  ================  ===============  =======
 Mode   Corner  Setup WNS (ps)    Hold WNS (ps)    Run
 =====  ======  ================  ===============  =======
-func   SS      +3.3              +17.0            rc-4
-func   TT      +141.3            +10.2            rc-4
-func   FF      +187.8            +2.9             rc-4
-shift  SS      +843.0            +17.0            rc-4
-shift  TT      +857.9            +10.2            rc-4
-shift  FF      +867.1            +2.9             rc-4
+func   SS      +3.3              +17.0            rel-4
+func   TT      +141.3            +10.2            rel-4
+func   FF      +187.8            +2.9             rel-4
+shift  SS      +843.0            +17.0            rel-4
+shift  TT      +857.9            +10.2            rel-4
+shift  FF      +867.1            +2.9             rel-4
 =====  ======  ================  ===============  =======
 
 Hand-off views
@@ -391,19 +390,15 @@ The two Liberty files of a mode and corner are read as a pair, for example
 xpc_func_SS_min.lib``. Both carry the block's own on-chip variation, so the
 chip must not derate the ``xpc`` cell again.
 
-DRC and LVS of ``rc-4`` took the SRAMs as black boxes with their LEF
+DRC and LVS of ``rel-4`` took the SRAMs as black boxes with their LEF
 pins. The kit has no LVS deck, so the check traced the metal and vias to the
 cells' pins and extracted no devices.
 
 Open items
 ----------
 
-``xpc`` was last signed off from a release commit in release 1.2 (run
-``rel-3``, commit ``4f378da``). Release 1.3's commit ``ee416d4`` holds the
-views of run ``rc-4``, whose sign-off passed every check except the
-comparison with the views committed before it, and the release run
-``rel-4`` from a fresh clone of that commit is still to be made. ``rc-4``
-met setup at SS by 3.3 ps, hold at FF by 2.9 ps in both modes, and
+``xpc`` is signed off from release 1.3's commit ``ee416d4`` (run
+``rel-4``). It met setup at SS by 3.3 ps, hold at FF by 2.9 ps in both modes, and
 clock-pin slew with 49.5 ps at TT. ``signoff help closing`` reports hold
 inside a block 4 to 6 ps worse in flat chip timing than alone on this kit,
 so the chip's flat timing must confirm the hold margin.

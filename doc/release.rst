@@ -12,21 +12,29 @@ rebuilds ``xpc`` with the flow that closed the new grade.
 Verdict
 ~~~~~~~
 
-``xpc_l2`` signs off. Run ``rel-4-l2`` is ``make GRADE=xpc_l2 signoff
-NUM_CORES=8 SIGNOFF_ARGS=--release`` in a fresh clone of the release commit
-beside the working checkout, with an empty build folder, uninterrupted and
-alone on the machine (``runs/release_run.rst``). It ended ``SIGNOFF PASS
-xpc_l2: 30 passed; not applicable: frozen, antenna, levels, faults`` with
-the lock compared and nothing pending, in 2 h 20 min 7 s with a peak of
-35.3 GB. ``make GRADE=xpc_l2 handoff NUM_CORES=8`` then passed every
-read-back in 15 min 9 s.
+Both grades sign off from the release commit. Each release run is ``make
+signoff NUM_CORES=8 SIGNOFF_ARGS=--release`` in a fresh clone of the
+release commit beside the working checkout, with an empty build folder,
+uninterrupted and alone on the machine, followed by ``make handoff``
+(``runs/release_run.rst``). The two runs did not fit one session, so
+``rel-4`` of ``xpc`` was made in the session after ``rel-4-l2``, from a
+second fresh clone of the same commit.
 
-``xpc`` is not yet released at 1.3. Its release run ``rel-4`` from the same
-commit has not been made, so the ``xpc`` that is signed off from a release
-commit is still 1.2's. The candidate run ``rc-4`` built the commit's flow
-for ``xpc`` at 8 threads in the working checkout. Its sign-off passed every
-check except ``rebuilt``, which compared the views committed before it, and
-those views are now the commit's. The table below gives its figures.
+* ``xpc_l2``, run ``rel-4-l2`` (``GRADE=xpc_l2``): ``SIGNOFF PASS xpc_l2: 30
+  passed; not applicable: frozen, antenna, levels, faults`` with the lock
+  compared and nothing pending, in 2 h 20 min 7 s with a peak of 35.3 GB.
+  ``make GRADE=xpc_l2 handoff NUM_CORES=8`` then passed every read-back in
+  15 min 9 s.
+* ``xpc``, run ``rel-4``: ``SIGNOFF PASS xpc: 30 passed; not applicable:
+  frozen, antenna, levels, faults`` with the lock compared and nothing
+  pending, in 1 h 24 min 16 s with a peak of 25.6 GB. Its routed database
+  met both modes in sign-off's view, so the ECO stage routed nothing. ``make
+  handoff NUM_CORES=8`` then passed every read-back in 12 min 6 s.
+
+``make handoff-merge`` on the two release runs' GDS files passed: 157
+structure names are found in both, 153 kit cells and 4 SRAM abstracts, with
+equal content. ``rel-4`` repeated the candidate ``rc-4`` in every figure
+that ``scripts/integration_figures.py`` prints.
 
 What changed since 1.2
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -68,7 +76,7 @@ Sign-off's figures, printed by ``scripts/grade_table.py``, and ``xpc``'s of
 release 1.2 beside them:
 
 =============================  ===========  ===========  ===============
-Figure                         rel-3 (1.2)  rc-4         rel-4-l2
+Figure                         rel-3 (1.2)  rel-4        rel-4-l2
 =============================  ===========  ===========  ===============
 Grade                          ``xpc``      ``xpc``      ``xpc_l2``
 Frame, channel rate            1,024,       1,024,       512,
@@ -99,42 +107,50 @@ since 1.2 was not traced.
 Views delivered
 ~~~~~~~~~~~~~~~
 
-``make GRADE=xpc_l2 handoff`` writes the grade's views into
-``build/handoff_l2/`` and reads each one back. The small views are
-committed under ``views/xpc_l2/``, and the others of ``rel-4-l2`` have
-these SHA-256 digests:
+``make handoff`` writes ``xpc``'s views into ``build/handoff/`` and ``make
+GRADE=xpc_l2 handoff`` the full-rate grade's into ``build/handoff_l2/``, and
+each reads its views back. The small views are committed under ``views/``
+and ``views/xpc_l2/``, and the others of the release runs have these
+SHA-256 digests:
 
 .. list-table::
    :header-rows: 1
 
    * - View
-     - File
-     - SHA-256
+     - ``xpc`` (``rel-4``)
+     - ``xpc_l2`` (``rel-4-l2``)
    * - GDS, with the SRAMs as empty abstracts
+     - ``xpc.gds``
+       ``d548f5db9c3a1dbc3283b71346e96502d1d65505af8c5c72856926e685309f9a``
      - ``xpc_l2.gds``
-     - ``0555a6c6c0e4909f7e6f94f9adaf056c6f52c7974ea3108eeedb95041c21ffd1``
+       ``0555a6c6c0e4909f7e6f94f9adaf056c6f52c7974ea3108eeedb95041c21ffd1``
    * - Netlist without fill
+     - ``xpc.v``
+       ``cb93f520fc599438eadc7342b362957e336f7a2ee8fb26a40f314826a961018f``
      - ``xpc_l2.v``
-     - ``d88bd10c1bf5cd895e008629efa0363490792675e152a13e758cf19ab583c978``
+       ``d88bd10c1bf5cd895e008629efa0363490792675e152a13e758cf19ab583c978``
    * - Netlist with supply pins
+     - ``xpc.pg.v``
+       ``99ff7f62b5009f6e7f097e3cfc86ba35f67f1c3c7d4f9a4740ac701b5bd499f7``
      - ``xpc_l2.pg.v``
-     - ``ee25f39fe0ddae1ee231d66cfecb8a2bdd87cbc849b90c537fbe3679c7502900``
+       ``ee25f39fe0ddae1ee231d66cfecb8a2bdd87cbc849b90c537fbe3679c7502900``
    * - Parasitics, one extraction for all corners
+     - ``xpc.spef``
+       ``8f3be0b543c330537695aae1afa045900c22ece8183466573fb85a4a559fafaf``
      - ``xpc_l2.spef``
-     - ``5108110728cfcae570652ec196688641cd20fbda7376926057c0665fb63b919e``
+       ``5108110728cfcae570652ec196688641cd20fbda7376926057c0665fb63b919e``
    * - LEF abstract, Liberty (both modes, SS, TT and FF, late and early) and
        stand-alone constraints
-     - ``views/xpc_l2/``
-     - committed
+     - ``views/``, committed
+     - ``views/xpc_l2/``, committed
 
-``xpc``'s small views of ``rc-4`` are committed under ``views/``. Its GDS,
-netlists and SPEF get their digests from ``rel-4``. The GDS carries the
-library's dates, so its digest differs from run to run.
+The GDS carries the library's dates, so its digest differs from run to run:
+``rc-4``'s ``xpc.gds`` differs from ``rel-4``'s, while every other file of
+the two runs' hand-off folders has the same digest.
 
 Open items
 ~~~~~~~~~~
 
-* ``xpc``'s release run ``rel-4`` from commit ``ee416d4``.
 * Clock skew of ``xpc_l2`` is 107.3 ps against 63.9 ps in ``xpc``. Lane 1's
   gated tree reaches some registers early.
 * ``xpc``'s hold margin at FF is +2.9 ps. ``signoff help closing`` reports

@@ -251,6 +251,15 @@ Records of the runs that decided something are beside this table.
      - 0 router violations, sign-off DRC and LVS pass; SIGNOFF PASS (30 passed) with --release
      - 57.4% of 32,335 (core)
      - release_run.rst
+   * - rel-4
+     - release 1.3 of xpc: make signoff NUM_CORES=8 SIGNOFF_ARGS=--release from a second fresh clone of ee416d4 in the following session, uninterrupted (1 h 24 min), then make handoff
+     - +3.3 (sign-off, func SS, no ECO edit)
+     - 0
+     - +2.9 func and shift at FF; 1,940 hold buffers (2.47%)
+     - 0
+     - 0 router violations, sign-off DRC and LVS pass; SIGNOFF PASS (30 passed) with --release
+     - 57.4% of 27,304 (core)
+     - release_run.rst
 
 Mutants that survive the bench (sign-off's mutant check on the RTL of
 route-1, which passes its bar): 93 writes one word into the held slot right

@@ -1,6 +1,68 @@
 Release runs
 ============
 
+Release run rel-4 (release 1.3, xpc)
+------------------------------------
+
+Run rel-4 is ``make signoff NUM_CORES=8 SIGNOFF_ARGS=--release`` in a fresh
+clone of the release commit ``ee416d4``, placed beside the working checkout
+so that the lock is compared, with an empty build folder. The two release
+runs of 1.3 did not fit one session, so rel-4 was made in the session after
+rel-4-l2, from a second fresh clone of the same commit. It ran
+uninterrupted from 07:18:04 to 08:42:21 UTC with nothing else on the
+machine. ``make handoff NUM_CORES=8`` followed in the same clone.
+
+================================  ==============================
+Wall time, make signoff           1 h 24 min 16 s on 8 threads
+Stages, synthesis to GDS          59.0 min (detailed route 31.4 min, ECO 2.7 min)
+Hand-off views inside make        10.1 min
+Peak memory                       25.6 GB, in the detailed route
+================================  ==============================
+
+Stage times (s)::
+
+   synth 138, floorplan 14, place_global 536, place_detail 41, place_repair 39,
+   cts 35, cts_repair 252, cts_shift 50, route_global 364, route_detail 1886,
+   eco 160, finish 13, gds 11
+
+The run repeated the candidate rc-4 of the same flow: the synthesized and
+final netlists are equal byte for byte, and the routed database met both
+modes in sign-off's view, so the ECO stage judged it and routed nothing::
+
+   func round1_before: setup SS 3.33 ps (0 misses), hold FF 2.92 ps (0 misses), clock-pin slew TT 49.51 ps (0 over)
+   shift round1_before: setup SS 842.98 ps (0 misses), hold FF 2.92 ps (0 misses), clock-pin slew TT 49.51 ps (0 over)
+   ECO: nothing to fix, build/flow/5_3_eco_1.odb is build/flow/5_2_route.odb unchanged
+   round1: 160.02 s, peak 2721636 kB
+
+Sign-off::
+
+   PASS  rebuilt      19 of 19 items passed, 2 s
+   PASS  lock         3 of 3 items passed, 2 s
+   PASS  slack        36 of 36 items passed, 148 s
+   PASS  drc          3 of 3 items passed, 658 s
+   PASS  rtl          7 of 7 items passed, 705 s
+   PASS  goals        2 of 2 items passed, 0 s
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF PASS xpc: 30 passed; not applicable: frozen, antenna, levels, faults
+
+Own checks, all passing: scan shift of the eight chains (1,370 or 1,371
+flops, and 208), four-state reset, lane-path bound (16 cycles at one and
+two lanes), random-start resets (50 of 50, with the negative runs failing
+as they should), outline (57.4%), SLVT share (14.9%), control fan-out and
+floorplan with scan. ``scripts/integration_figures.py`` printed the same
+figures for rel-4 as for rc-4 apart from the verdict
+(``runs/figures_rel-4.tsv``, ``runs/figures_rc-4.tsv``).
+
+Hand-off: ``make handoff NUM_CORES=8`` in the same clone, from rel-4's
+build, passed every read-back in 12 min 6 s (1.3 GB at the peak): GDS, LEF,
+netlists, SPEF, the six stand-alone SDCs, and the twelve Liberty files
+against the block's derated timing (490 port paths in func, 492 in shift,
+1 ps tolerance). Every view under ``views/`` equals the one it built, and
+every hand-off file has rc-4's digest apart from ``xpc.gds``, whose date
+fields differ. ``make handoff-merge`` on its GDS and rel-4-l2's
+``xpc_l2.gds`` passed: 157 shared names, 153 kit cells and 4 SRAM
+abstracts, equal in both.
+
 Release run rel-4-l2 (release 1.3, xpc_l2)
 ------------------------------------------
 
@@ -11,7 +73,7 @@ empty build folder. It ran uninterrupted from 04:05:04 to 06:25:11 UTC with
 nothing else on the machine, apart from a sampler of free memory every 15 s
 and a few comparisons of log tails with rc-4-l2's. ``make GRADE=xpc_l2
 handoff NUM_CORES=8`` followed in the same clone. The release run of
-``xpc`` from the same commit, ``rel-4``, has not been made yet.
+``xpc`` from the same commit, rel-4 (above), followed in the next session.
 
 ================================  ==============================
 Wall time, make signoff           2 h 20 min 7 s on 8 threads

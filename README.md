@@ -15,20 +15,19 @@ the requirements ask for, on a die 18% larger.
 
 ![routed layout of xpc_l2](runs/final_rel4_l2.png)
 
-The picture is the final layout of `xpc_l2` in run `rel-4-l2`: signal wiring
-on M2 to M7 as a heat map per layer, the power straps on M6 to M9 and the ten
-SRAM macros.
+![routed layout of xpc](runs/final_rel4.png)
 
-Release 1.3 is commit `ee416d4`. From a fresh clone of it, run `rel-4-l2`
-(`make GRADE=xpc_l2 signoff NUM_CORES=8 SIGNOFF_ARGS=--release`) ended
-`SIGNOFF PASS` with the lock compared, and `make GRADE=xpc_l2 handoff`
-passed every read-back, so `xpc_l2` is signed off. The release run of `xpc`
-from the same commit, `rel-4`, has not been made yet. Its figures below come
-from run `rc-4`, which built the same commit's flow at 8 threads in the
-working checkout and passed every sign-off check except the comparison with
-the views committed before it, which it then renewed
-(`runs/release_run.rst`). Until `rel-4` passes, the last `xpc` signed off
-from a release commit is release 1.2 (`rel-3`, commit `4f378da`).
+The pictures are the final layouts of `xpc_l2` in run `rel-4-l2` (above)
+and of `xpc` in run `rel-4` (below): signal wiring on M2 to M7 as a heat
+map per layer, the power straps on M6 to M9 and the ten SRAM macros.
+
+Release 1.3 is commit `ee416d4`, and both grades are signed off from it.
+From fresh clones of that commit, each with an empty build folder and alone
+on the machine, run `rel-4-l2` (`make GRADE=xpc_l2 signoff NUM_CORES=8
+SIGNOFF_ARGS=--release`) and run `rel-4` (`make signoff NUM_CORES=8
+SIGNOFF_ARGS=--release`, made in the following session from the same
+commit) each ended `SIGNOFF PASS` with the lock compared, and `make handoff`
+of each grade passed every read-back (`runs/release_run.rst`).
 
 ## The two grades
 
@@ -38,11 +37,11 @@ bench's workload. Figures that rest on the SRAMs' typical-only views (power,
 IR drop and every path through an SRAM) are estimates. The table is printed
 by `scripts/grade_table.py` from the figures that
 `scripts/integration_figures.py` reads out of each run's build folder
-(`runs/figures_rc-4.tsv`, `runs/figures_rel-4-l2.tsv`).
+(`runs/figures_rel-4.tsv`, `runs/figures_rel-4-l2.tsv`).
 
 | | `xpc` | `xpc_l2` |
 |---|---|---|
-| Run | `rc-4` | `rel-4-l2` |
+| Run | `rel-4` | `rel-4-l2` |
 | Matrix lanes | 1 | 2 |
 | Frame, channel rate | 1,024 cycles, 52.7 MS/s | 512 cycles, 105.5 MS/s |
 | Cells, synthesized | 76,374 | 98,363 |
@@ -58,11 +57,11 @@ by `scripts/grade_table.py` from the figures that
 | Power at TT on the workload | 79.5 mW, 1.50 mW leakage | 86.3 mW, 1.55 mW leakage |
 | IR drop | 1.56% VDD, 1.66% VSS (at most 3%) | 1.55% VDD, 1.35% VSS (at most 3%) |
 | SLVT share | 14.9% (at most 32%) | 12.5% (at most 32%) |
-| Sign-off of the run | `SIGNOFF FAIL`, failed: rebuilt | `SIGNOFF PASS` with `--release` |
+| Sign-off of the run | `SIGNOFF PASS` with `--release` | `SIGNOFF PASS` with `--release` |
 
 ## Targets and results
 
-| Target | Requirement | `xpc` (`rc-4`) | `xpc_l2` (`rel-4-l2`) |
+| Target | Requirement | `xpc` (`rel-4`) | `xpc_l2` (`rel-4-l2`) |
 |---|---|---|---|
 | Core clock | 889 ps at SS, 0.63 V, 100 C | setup WNS +3.3 ps in `func` | setup WNS +8.5 ps in `func` |
 | Hold | 8 ps uncertainty, also at FF | +2.9 ps at FF, +10.2 ps at TT, +17.0 ps at SS, both modes | +8.1 ps at FF, +11.0 ps at TT, +8.7 ps at SS, both modes |
@@ -87,16 +86,17 @@ by `scripts/grade_table.py` from the figures that
 
 ## What is signed off and what is open
 
-For `xpc_l2`, everything that sign-off judges passes on the release commit
-and `rel-4-l2`'s layout: setup and hold in both modes at every corner, clock
+For both grades, everything that sign-off judges passes on the release
+commit and the layouts of `rel-4` and `rel-4-l2`: setup and hold in both modes at every corner, clock
 slew and skew, port skew, electrical limits, crossings, constraints,
 RTL-to-netlist proof, equivalence, gate-level simulation from random starts,
 coverage, mutants, placement, macros, power grid, IR drop, routing, DRC and
 LVS (metal and via trace, since the kit has no device deck), the die-area
 goal and the committed views against the ones the layout builds.
-`signoff/pending` has no rows, and the project's own checks all pass. `xpc`
-passed the same checks in `rc-4`, apart from the views, which `make views`
-then renewed.
+`signoff/pending` has no rows, and the project's own checks all pass in
+both runs. `rel-4` repeated the candidate `rc-4` of the same flow in every
+figure, and every view that it built equals the committed one, apart from
+the GDS file's date fields.
 
 The RTL was frozen at commit `21f2662` for `xpc`, with one later change at
 `e7b4d57` that keeps register names through synthesis, and at `09e36a5` for
@@ -109,7 +109,6 @@ products were split further to meet the clock.
 
 Still open:
 
-* The release run of `xpc` from commit `ee416d4`.
 * Clock skew of `xpc_l2` is 107.3 ps against 63.9 ps in `xpc`, because lane
   1's gated tree reaches some registers early.
 * Hold at FF is met by +2.9 ps in `xpc`. The sign-off tool's notes on
@@ -184,7 +183,7 @@ and the ASAP7 platform of ORFS.
 | `make synth`, `make floorplan`, `make place` | the flow up to each stage; a stage reruns when its inputs' content changes |
 | `make early` | `signoff run --early` on the placed database |
 | `make cts`, `make route-global`, `make route`, `make eco`, `make final` | the clock tree (functional and shift repair), global and detailed routing, the ECO on the routed database, and fill with DEF, netlist and GDS |
-| `make signoff` | the flow from a clean checkout to GDS, the hand-off views, then `signoff run signoff/xpc.toml` and the project's own checks: scan shift, four-state reset, lane-path bound, random-start resets, outline and utilization, SLVT share, control fan-out, floorplan and scan (2 h 20 min for `xpc_l2` in `rel-4-l2` on 8 threads, 35.3 GB at the peak in the ECO stage's detailed route; 2 h 14 min for `xpc` in `rel-3`) |
+| `make signoff` | the flow from a clean checkout to GDS, the hand-off views, then `signoff run signoff/xpc.toml` and the project's own checks: scan shift, four-state reset, lane-path bound, random-start resets, outline and utilization, SLVT share, control fan-out, floorplan and scan (2 h 20 min for `xpc_l2` in `rel-4-l2` on 8 threads, 35.3 GB at the peak in the ECO stage's detailed route; 1 h 24 min for `xpc` in `rel-4`, 25.6 GB at the peak in the detailed route, with no ECO edit) |
 | `make handoff` | the hand-off views and their read-backs, from the final layout |
 | `make views` | copies the small hand-off views into `views/` (`views/xpc_l2/` for `xpc_l2`), after a change to the layout |
 | `make handoff-merge` | checks the two grades' GDS files as a chip merges them: a structure name found in both must be a kit cell or an SRAM abstract, with equal content |
