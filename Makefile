@@ -358,6 +358,17 @@ MERGE_GDS ?= build/handoff/xpc.gds build/handoff_l2/xpc_l2.gds
 handoff-merge:
 	$(HANDOFF_PYTHON) flow/handoff/check_gds_merge.py $(MERGE_GDS)
 
+# Hold inside both grades' macros, alone and flat in one top, from their
+# hand-off netlists and parasitics (flow/handoff/flat_timing.sh)
+FLAT_XPC ?= build/handoff
+FLAT_XPC_L2 ?= build/handoff_l2
+FLAT ?= build/flat_timing
+FLAT_JOBS ?= 4
+.PHONY: flat-timing
+
+flat-timing:
+	bash flow/handoff/flat_timing.sh $(FLAT) $(FLAT_XPC) $(FLAT_XPC_L2) $(FLAT_JOBS)
+
 views: $(HANDOFF)/SHA256SUMS
 	mkdir -p $(VIEWS)
 	cp $(addprefix $(HANDOFF)/,$(HANDOFF_SMALL)) $(VIEWS)/

@@ -120,9 +120,14 @@ from the source of ``clk``, with its rising edges on every other rising edge
 of ``clk``, and both clocks are defined from one zero edge. No synchronizer
 stands between them. Every path from one to the other is timed in one ``clk``
 period, so the chip must deliver the two edges to the ``clk`` and ``aclk``
-pins at the same time. The block's timing assumed no skew between the two
-pins, and whatever skew the chip's tree leaves there comes out of the clock
-uncertainty (27 ps for setup, 8 ps for hold).
+pins at the same time. Sign-off drove each pin through the neighbours' port
+driver (a ``BUFx4``), whose delay follows the pin's load: at FF the ``clk``
+pin gets its edge about 11 ps after the driver's input and the ``aclk`` pin
+about 4.5 ps after it. Timed with both edges at the pins at once and a
+transition of 20 to 80 ps there, hold inside the block is still met with the
+8 ps uncertainty (see "Flat timing of both grades"). Whatever skew the
+chip's tree leaves between the pins comes out of the clock uncertainty
+(27 ps for setup, 8 ps for hold).
 
 Inside, the block balances its own two trees. ``aclk`` reaches only 210
 registers in ``rel-4``, so during clock tree synthesis delay buffers go in
@@ -358,6 +363,34 @@ shift  TT      +857.9            +10.2            rel-4
 shift  FF      +867.1            +2.9             rel-4
 =====  ======  ================  ===============  =======
 
+Flat timing of both grades
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make flat-timing`` times the hold paths inside both grades, each macro
+alone and both flat in one top, from their hand-off netlists and SPEF, in
+both modes and at each corner in a session of its own
+(``runs/flat_timing.rst``, run flat-rel-4 on the views of ``rel-4`` and
+``rel-4-l2``). No port gets a budget, so every path starts and ends inside
+one macro.
+
+* Alone, the worst hold slack equals sign-off's: ``xpc`` +2.92 ps at FF,
+  ``xpc_l2`` +8.11 ps.
+* Flat, every figure equals the macro's alone, once the top's parasitics
+  carry the RC of each macro's port nets. ``flow/handoff/flat_top.py``
+  writes that SPEF for the top. Read under its instance alone, a macro's
+  SPEF leaves the port nets without parasitics, and hold at FF then reads
+  1.35 ps worse in ``xpc`` and 4.19 ps worse in ``xpc_l2``, because the
+  clock pin's net is where the block's trees part. A chip's flat timing
+  must stitch those nets in the same way.
+* With both edges at the pins at once and a fixed transition of 20, 40, 60
+  or 80 ps there, hold at FF is met by at least +3.49 ps in ``xpc`` and
+  +1.79 ps in ``xpc_l2``, whose worst path is then the crossing from
+  ``clk`` to ``aclk`` (``table_answer`` to ``u_axi.table_seen``): +3.51 ps
+  at 20 ps, +2.33 ps at 60 ps.
+
+The check was seen to fail with 4 ps more hold uncertainty. No chip clock
+tree was built, so the pins' arrivals and transitions are assumed.
+
 Hand-off views
 --------------
 
@@ -400,8 +433,13 @@ Open items
 ``xpc`` is signed off from release 1.3's commit ``ee416d4`` (run
 ``rel-4``). It met setup at SS by 3.3 ps, hold at FF by 2.9 ps in both modes, and
 clock-pin slew with 49.5 ps at TT. ``signoff help closing`` reports hold
-inside a block 4 to 6 ps worse in flat chip timing than alone on this kit,
-so the chip's flat timing must confirm the hold margin.
+inside a block 4 to 6 ps worse in flat chip timing than alone on this kit.
+The flat run of both grades (see "Flat timing of both grades") found no such
+loss once the macros' port nets carry their parasitics, and a loss of 1.35
+and 4.19 ps at FF when they do not. With the pins' edges at once and up to
+80 ps of transition, ``xpc`` keeps +3.49 ps at FF and ``xpc_l2`` +1.79 ps.
+The chip's own clock tree is not built, so its arrivals and transitions at
+the pins remain to be checked against these figures.
 
 These limits of the sign-off remain:
 
@@ -661,5 +699,6 @@ black boxes and no devices extracted, and no antenna check. Beyond them:
   ``rc-4-l2``, the path from ``smp_valid`` into the slice read +8.5 ps of
   hold with the flow's margin and -6.6 ps in sign-off's view, and the ECO
   stage repaired it with 31 hold buffers. ``rel-4-l2`` repeats that repair.
-* Each grade was signed off alone. Flat timing of a chip with both grades
-  has not been run.
+* Each grade was signed off alone. Flat timing of both grades in one top
+  (see "Flat timing of both grades") gives each the hold slack that it has
+  alone, at every corner in both modes. No chip clock tree was built.

@@ -154,8 +154,14 @@ Open items
 * Clock skew of ``xpc_l2`` is 107.3 ps against 63.9 ps in ``xpc``. Lane 1's
   gated tree reaches some registers early.
 * ``xpc``'s hold margin at FF is +2.9 ps. ``signoff help closing`` reports
-  hold inside a block 4 to 6 ps worse in flat chip timing than alone, so the
-  chip's flat timing with both grades must confirm it.
+  hold inside a block 4 to 6 ps worse in flat chip timing than alone. After
+  the release runs, ``make flat-timing`` on their hand-off views
+  (``runs/flat_timing.rst``) gave both grades flat the hold slack that they
+  have alone, and up to 4.19 ps less when the macros' port nets lose their
+  parasitics, as a plain read of each SPEF under its instance leaves them.
+  With both clock edges at the pins at once and up to 80 ps of transition,
+  ``xpc`` keeps +3.49 ps at FF and ``xpc_l2`` +1.79 ps. The chip's own clock
+  tree is not built.
 * The global-route view misjudges some paths. In ``rc-4-l2`` one port input
   read +8.5 ps of hold with the flow's margin and -6.6 ps in sign-off's view,
   and the ECO stage repaired it with a detailed route of the whole block

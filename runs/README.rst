@@ -260,6 +260,15 @@ Records of the runs that decided something are beside this table.
      - 0 router violations, sign-off DRC and LVS pass; SIGNOFF PASS (30 passed) with --release
      - 57.4% of 27,304 (core)
      - release_run.rst
+   * - flat-rel-4
+     - make flat-timing on the hand-off views of rel-4 and rel-4-l2: hold inside each macro alone and both flat in one top, both modes, SS, TT and FF, clock-pin transitions of 20 to 80 ps
+     - not timed (hold only)
+     - not timed
+     - flat equals alone: +2.92 (xpc) and +8.11 (xpc_l2) at FF; at least +3.49 and +1.79 with 20 to 80 ps on the clock pins; 1.35 and 4.19 ps less without the port nets' parasitics
+     - not applicable (routed views)
+     - not applicable
+     - not applicable
+     - flat_timing.rst
 
 Mutants that survive the bench (sign-off's mutant check on the RTL of
 route-1, which passes its bar): 93 writes one word into the held slot right

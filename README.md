@@ -113,8 +113,14 @@ Still open:
   1's gated tree reaches some registers early.
 * Hold at FF is met by +2.9 ps in `xpc`. The sign-off tool's notes on
   closing (`signoff help closing`) report hold inside a block 4 to 6 ps
-  worse in flat chip timing than alone on this kit, so the chip's flat
-  timing with both grades must confirm it. It has not been run.
+  worse in flat chip timing than alone on this kit. `make flat-timing` on
+  the release views (`runs/flat_timing.rst`) timed both grades flat in one
+  top: each keeps the hold slack that it has alone once the macros' port
+  nets carry their parasitics, and loses up to 4.19 ps when they do not.
+  With both clock edges at the pins at once and 20 to 80 ps of transition
+  there, `xpc` keeps at least +3.49 ps at FF and `xpc_l2` +1.79 ps, on the
+  crossing from `clk` to `aclk`. The chip's own clock tree is not built, so
+  the pins' arrivals and transitions are assumed.
 * The global-route view of setup is optimistic on some paths and of hold on
   some port inputs. In `rc-4-l2` one port input read +8.5 ps of hold there
   and -6.6 ps in sign-off's view, and the ECO stage repaired it
@@ -186,4 +192,5 @@ and the ASAP7 platform of ORFS.
 | `make signoff` | the flow from a clean checkout to GDS, the hand-off views, then `signoff run signoff/xpc.toml` and the project's own checks: scan shift, four-state reset, lane-path bound, random-start resets, outline and utilization, SLVT share, control fan-out, floorplan and scan (2 h 20 min for `xpc_l2` in `rel-4-l2` on 8 threads, 35.3 GB at the peak in the ECO stage's detailed route; 1 h 24 min for `xpc` in `rel-4`, 25.6 GB at the peak in the detailed route, with no ECO edit) |
 | `make handoff` | the hand-off views and their read-backs, from the final layout |
 | `make views` | copies the small hand-off views into `views/` (`views/xpc_l2/` for `xpc_l2`), after a change to the layout |
+| `make flat-timing` | times the hold paths inside both grades, each alone and both flat in one top, from the hand-off netlists and SPEF of `build/handoff` and `build/handoff_l2` (`FLAT_XPC`, `FLAT_XPC_L2` name other folders), in both modes at SS, TT and FF and with clock-pin transitions of 20 to 80 ps; fails on a hold miss or a flat figure that differs from the alone one (4 min 24 s at 6 sessions a time on the release views, beside a second run) |
 | `make handoff-merge` | checks the two grades' GDS files as a chip merges them: a structure name found in both must be a kit cell or an SRAM abstract, with equal content |
