@@ -181,7 +181,7 @@ and the ASAP7 platform of ORFS.
 
 | Command | What it does |
 |---|---|
-| `make ci-grades` | the test command: `make ci` of `xpc`, then of `xpc_l2` (33 min 33 s for both through `.ci/run` on 8 threads from a fresh clone of `b8c7afd`: 819 s and 1,194 s) |
+| `make ci-grades` | the test command: `make ci` of `xpc`, then of `xpc_l2` (38 min 55 s for both through `.ci/run` on 8 threads with an empty HOME from a fresh clone of `8e93517`: 949 s and 1,386 s) |
 | `make ci` | one grade's CI: sign-off's lock, design, bench, coverage and mutant checks, the reset runs from random starts, the flow through global placement with its checks, and the early sign-off of that database |
 | `GRADE=xpc_l2` | given to any target, builds and checks the full-rate grade instead of `xpc`, in its own build folders |
 | `make model` | regenerates the vectors in `tests/cases/` from the model, the one-lane ones and the two-lane ones (`l2_*`) |
