@@ -86,9 +86,11 @@ What it shows:
   of the gated trees and the delay buffer ahead of the register tree), so
   its wire delays are not common to launch and capture. ``report_net`` on
   ``u_xpc/clk`` in that reading gave 0.00 fF of wire against 5.95 fF in the
-  SPEF. This is the size of the loss that the closing notes report, and we
-  take it as their cause on this kit; a chip's flat timing must stitch the
-  port nets as ``flat_top.py`` does.
+  SPEF. The closing notes report a loss of 4 to 6 ps; the losses here are
+  of that order, and we take the dropped port-net parasitics as its likely
+  cause on this kit, which is an inference, since the notes' design is not
+  ours. A chip's flat timing must stitch the port nets as ``flat_top.py``
+  does.
 * With a fixed transition on the clock pins, ``xpc`` keeps +3.49 ps or
   more up to 80 ps. In ``xpc_l2`` the worst path is then the crossing from
   ``clk`` to ``aclk``, ``table_answer`` to ``u_axi.table_seen``, at +3.51 ps
