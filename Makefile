@@ -62,6 +62,12 @@ unit:
 	bash tests/run_pass_unit.sh
 	bash tests/run_control_unit.sh
 	bash tests/run_bound_check.sh
+	bash tests/run_handshake_unit.sh
+
+# Handshakes cut by a reset: the AXI slave and the loopback port, at the grade's lane count
+.PHONY: handshake
+handshake:
+	bash tests/run_handshake_unit.sh $(LANES)
 
 # Synthesis
 
@@ -208,7 +214,7 @@ random-start:
 	RANDOM_START_BUILD=build/random_start$(GRADE_SUFFIX) bash tests/run_random_start.sh
 	$(if $(GRADE_SUFFIX),,bash tests/run_random_start_broken.sh)
 
-ci: ci-signoff random-start flow-ci ci-early
+ci: ci-signoff random-start handshake flow-ci ci-early
 
 # The test command: CI of both grades, one after the other, with the time of each
 .PHONY: ci-grades

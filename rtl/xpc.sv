@@ -89,8 +89,8 @@ module xpc #(
     .reset_out  (axi_reset_sync)
   );
 
-  // first copies: ready and valid outputs, and the loopback register, whose
-  // ready shares the reset of its logic
+  // first copies: ready and valid outputs; the loopback unit makes the later
+  // copy of its logic from its own
   (* keep *) logic reset_copy_input_port;
   (* keep *) logic reset_copy_output_port;
   (* keep *) logic reset_copy_loopback;

@@ -1,10 +1,14 @@
 // AXI4-Lite slave and control registers, on aclk
 //
 // The slave takes one access at a time, a write first when both wait. Inputs
-// come from pin registers, and since a master holds valid until the handshake,
-// each ready is a one-cycle pulse raised the cycle after valid is seen. Table
-// accesses go to the core on a request toggle and finish on its answer toggle,
-// while capture and flush are levels held until the core answers with a level.
+// come from pin registers, and each ready is a one-cycle pulse raised the
+// cycle after valid is seen. The edge that ends the pulse is the handshake
+// edge; the pin registers take the valids there, and the slave acts on the
+// access one cycle later only if they were still high. A master drops valid
+// before its handshake only when its reset falls, and such an access then has
+// no effect and no response. Table accesses go to the core on a request
+// toggle and finish on its answer toggle, while capture and flush are levels
+// held until the core answers with a level.
 module xpc_axi #(
   parameter int LANES = 2
 ) (
@@ -66,6 +70,7 @@ module xpc_axi #(
   localparam logic [2:0] ACCEPT = 3'd1;
   localparam logic [2:0] CORE_WAIT = 3'd2;
   localparam logic [2:0] RESPOND = 3'd3;
+  localparam logic [2:0] TAKEN = 3'd4;
 
   logic [2:0]  state;
   logic        is_write;
@@ -89,12 +94,16 @@ module xpc_axi #(
   logic [31:0] respond_data;
   logic        accept_write;
   logic        accept_read;
+  logic        taken;
   logic        open;
 
   // new accesses wait while the core is in reset or still has a table access
   assign open = !core_reset && !core_busy;
   assign accept_write = (state == IDLE) && open && awvalid && wvalid;
   assign accept_read = (state == IDLE) && open && arvalid && !accept_write;
+
+  // in TAKEN the pin registers hold the valids of the handshake edge
+  assign taken = (state == TAKEN) && (is_write ? (awvalid && wvalid) : arvalid);
 
   // address decode
   assign register_index = address[4:2];
@@ -146,7 +155,11 @@ module xpc_axi #(
           if (accept_write || accept_read)
             state <= ACCEPT;
         ACCEPT:
-          if ((hit_phasor || hit_coef) && !core_reset)
+          state <= TAKEN;
+        TAKEN:
+          if (!taken)
+            state <= IDLE;
+          else if ((hit_phasor || hit_coef) && !core_reset)
             state <= CORE_WAIT;
           else
             state <= RESPOND;
@@ -188,7 +201,7 @@ module xpc_axi #(
     respond_now = 1'b0;
     respond_code = OKAY;
     respond_data = 32'd0;
-    if (state == ACCEPT) begin
+    if (taken) begin
       if (hit_register) begin
         respond_now = 1'b1;
         respond_data = is_write ? 32'd0 : register_value;
@@ -240,7 +253,7 @@ module xpc_axi #(
     if (rst) begin
       lms_enable <= 1'b0;
       step_size <= 4'd8;
-    end else if (state == ACCEPT && is_write && hit_register) begin
+    end else if (taken && is_write && hit_register) begin
       if (register_index == 3'd1)
         lms_enable <= write_data[0];
       if (register_index == 3'd2)
@@ -254,7 +267,7 @@ module xpc_axi #(
       capture_request <= 1'b0;
     else if (capture_answered)
       capture_request <= 1'b0;
-    else if (state == ACCEPT && is_write && hit_register && register_index == 3'd1 && write_data[1])
+    else if (taken && is_write && hit_register && register_index == 3'd1 && write_data[1])
       capture_request <= 1'b1;
   end
 
@@ -263,7 +276,7 @@ module xpc_axi #(
       flush_request <= 1'b0;
     else if (flush_answered)
       flush_request <= 1'b0;
-    else if (state == ACCEPT && is_write && hit_register && register_index == 3'd1 && write_data[2])
+    else if (taken && is_write && hit_register && register_index == 3'd1 && write_data[2])
       flush_request <= 1'b1;
   end
 
@@ -271,12 +284,12 @@ module xpc_axi #(
   always_ff @(posedge aclk) begin
     if (rst)
       table_toggle <= 1'b0;
-    else if (state == ACCEPT && (hit_phasor || hit_coef) && !core_reset)
+    else if (taken && (hit_phasor || hit_coef) && !core_reset)
       table_toggle <= !table_toggle;
   end
 
   always_ff @(posedge aclk) begin
-    if (state == ACCEPT) begin
+    if (state == TAKEN) begin
       table_write <= is_write;
       table_is_coef <= hit_coef;
       table_index <= hit_coef ? address[11:2] : {2'd0, address[9:2]};

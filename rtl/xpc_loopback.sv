@@ -7,6 +7,11 @@
 // three cycles before the lane reads the first coefficient word it updates.
 // With two lanes a second entry stands behind the register, so that a source
 // can run one beat ahead.
+//
+// rst is a first reset copy and clears lpb_ready. The register and its
+// pipeline take their reset from a copy of it one cycle later, and lpb_ready
+// stays low until that copy releases them, so that no beat is taken at an
+// edge at which they are in reset.
 module xpc_loopback
   import xpc_pkg::*;
 #(
@@ -42,12 +47,17 @@ module xpc_loopback
   localparam int CW = $clog2(PERIOD);
   localparam int STAGES = 5;
 
+  (* keep *) logic reset_copy_logic;
+
+  (* keep *) always_ff @(posedge clk)
+    reset_copy_logic <= rst;
+
   // pass cycle, valid from cycle 1 on; cycle 0 is pass_start itself
   logic [CW-1:0] count;
   logic          running;
 
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (reset_copy_logic) begin
       count <= '0;
       running <= 1'b0;
     end else begin
@@ -102,15 +112,20 @@ module xpc_loopback
     assign stay = full & ~leave;
 
     always_ff @(posedge clk) begin
-      if (rst) begin
+      if (reset_copy_logic) begin
         full <= 1'b0;
         spare_full <= 1'b0;
-        lpb_ready <= 1'b0;
       end else begin
         full <= accept | spare_full | stay;
         spare_full <= stay & (accept | spare_full);
-        lpb_ready <= ~(stay & (accept | spare_full));
       end
+    end
+
+    always_ff @(posedge clk) begin
+      if (rst || reset_copy_logic)
+        lpb_ready <= 1'b0;
+      else
+        lpb_ready <= ~(stay & (accept | spare_full));
     end
 
     always_ff @(posedge clk) begin
@@ -140,13 +155,17 @@ module xpc_loopback
     end
   end else begin : g_single
     always_ff @(posedge clk) begin
-      if (rst) begin
+      if (reset_copy_logic)
         full <= 1'b0;
-        lpb_ready <= 1'b0;
-      end else begin
+      else
         full <= accept | (full & ~leave);
+    end
+
+    always_ff @(posedge clk) begin
+      if (rst || reset_copy_logic)
+        lpb_ready <= 1'b0;
+      else
         lpb_ready <= ~(accept | (full & ~leave));
-      end
     end
 
     always_ff @(posedge clk) begin
@@ -168,7 +187,7 @@ module xpc_loopback
   logic [7:0]  left_frame;
 
   always_ff @(posedge clk) begin
-    if (rst)
+    if (reset_copy_logic)
       left <= 1'b0;
     else
       left <= leave;
@@ -189,7 +208,7 @@ module xpc_loopback
   logic [STAGES-2:0][3:0]   keep_step;
 
   always_ff @(posedge clk) begin
-    if (rst)
+    if (reset_copy_logic)
       keep_valid <= '0;
     else
       keep_valid <= {keep_valid[STAGES-3:0], left & pass_adapt & (left_frame == held_frame)};

@@ -90,7 +90,7 @@ output_ns = [0.0, 0.800]
 [[coverage.exclude]]
 module = "xpc_axi"
 text = ["default:"]
-reason = "the state register holds only the four encoded states after reset, so the default arm is reached by no input"
+reason = "the state register holds only the five encoded states after reset, so the default arm is reached by no input"
 
 [[coverage.exclude]]
 module = "xpc_sequencer"
