@@ -68,7 +68,9 @@ test or run that covers it. Rows 11 to 16 come from the second review.
      - Ready and valid outputs are cleared by the first reset copy and the
        logic by a later one. The AXI slave holds its readies low while the
        core is in reset.
-     - bench ``test=resets`` (passes)
+     - bench ``test=resets`` (passes); ``tests/run_handshake_unit.sh``
+       ``test=loopback``, no loopback beat taken at an edge at which the
+       loopback logic is in reset, at one and two lanes (passes)
    * - 7
      - A flush that supplies zeros until the last output leaves adds zeros
        while the DAC pauses, which moves the next stream's block edges.

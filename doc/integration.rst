@@ -207,9 +207,10 @@ Reset        Least length        Clears when asserted alone              Keeps
                                  cancelled.
 ===========  ==================  ======================================  ===========================
 
-After ``rst_n`` falls, the ready and valid outputs fall at a clock edge
-within 4 ``clk`` cycles. After it rises, the slice is idle and waits for
-``smp_start`` within 8 cycles.
+After ``rst_n`` falls, the stream ports' ready and valid outputs fall at a
+clock edge within 4 ``clk`` cycles and the AXI ready outputs within 6. A
+table access taken before then completes with SLVERR. After ``rst_n`` rises,
+the slice is idle and waits for ``smp_start`` within 8 cycles.
 
 Port budgets
 ------------

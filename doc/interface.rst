@@ -159,10 +159,13 @@ Sample input
 ~~~~~~~~~~~~
 
 ``smp_ready`` is low while no stream runs, for two cycles after
-``smp_start``, while the input buffer has no room for every channel, during
-a flush and from the end of a stream. A producer that runs more than about
+``smp_start`` (the first sample is taken at edge S + 3), while the input
+buffer has no room for every channel, during a flush and from the end of a
+stream. A stream ends when no sample of frame n has been taken by edge
+t(n) - 4, and ``smp_ready`` is then low from t(n) - 3. A producer that runs more than about
 one frame ahead of the cadence therefore sees back-pressure, and nothing is
-lost. Within a frame the channels may come in any order. ``smp_start`` is
+lost. The channels may come in any order, but no channel's samples of frame
+n + 2 may be offered before every channel has sent all of frame n. ``smp_start`` is
 taken only while the slice is idle, and a pulse at any other time is
 ignored.
 
@@ -234,8 +237,14 @@ Registers
 ---------
 
 AXI4-Lite with 16-bit byte addresses and 32-bit data. The slave handles one
-access at a time. When a write and a read are both waiting, the write goes
-first. WSTRB is ignored: every location is written whole.
+access at a time. It picks the next access from the valids that it sampled
+at the ``aclk`` edge before, and when ``AWVALID``, ``WVALID`` and ``ARVALID``
+were all high there, the write goes first. The readies of the access rise
+together for one cycle, and the edge that ends it is the handshake edge. The
+slave acts on the access one cycle later, and only if the valids were still
+high at that edge. A master drops a valid before its handshake only while
+its reset falls, so such an access has no effect and gets no response. WSTRB
+is ignored: every location is written whole.
 
 .. list-table::
    :header-rows: 1
@@ -326,8 +335,10 @@ Where requests meet
      - returns the value that the lane reads in that pass, before the pass's
        own update
    * - AXI write and the rotator on one phasor
-     - the write is committed at a pass start, so a pass sees either the old
-       or the new phasor for all of its bins
+     - the write is committed in cycle 16 of a pass, between two passes'
+       rotator reads, so a pass sees either the old or the new phasor for
+       all of its bins; a write that the core takes after cycle 13 waits for
+       the next pass
    * - AXI write of a coefficient while frames run, LMS idle
      - committed in the pass's last lane step; the next pass sees it
    * - capture and the LMS on the held slot

@@ -162,9 +162,15 @@ points of each block are dropped, and points 16 to 63 are the output samples
 48n to 48n + 47. In the first block of a stream the 16 overlap samples are
 zeros.
 
-Input samples of the four channels may come in any order. A channel's samples
-are counted separately, so frame n is complete once every channel has 48(n+1)
-samples.
+A channel's samples are counted separately, so frame n is complete once every
+channel has 48(n + 1) samples. The channels may come in any order, but no
+channel's samples of frame n + 2 may be offered before every channel has sent
+all of frame n. Each channel's part of the input buffer holds the due frame's
+block and about 60 samples beyond it, and all channels share ``smp_ready``. A
+channel that runs further ahead therefore fills its part and holds back the
+samples that frame n still needs, so frame n never completes and the step
+slips every 64 cycles until a flush or a reset. One frame of skew between the
+channels is harmless.
 
 The DAC stream sends frame n as 48 groups of four samples, one per channel in
 channel order: point 16 of channels 0 to 3, then point 17 of channels 0 to 3,
@@ -174,15 +180,16 @@ Frame schedule
 --------------
 
 A stream starts with a one-cycle pulse on ``smp_start``. The playback engine
-sends that pulse to all sixteen slices in the same cycle, so the cycle S in
-which the pulse is sampled is the common time reference. The slice accepts
-samples from the next cycle on. The producer is expected to send frame n
+sends that pulse to all sixteen slices in the same cycle, so the edge S at
+which the pulse is sampled is the common time reference. The slice takes
+samples from edge S + 3 on. The producer is expected to send frame n
 during cycles S + Pn to S + P(n+1), and the slice starts step n at
 
    t(n) = S + P(n + 1) + M,    with M = 64
 
-provided frame n is then complete. The margin M absorbs producer jitter: a
-frame that completes up to M cycles late changes nothing. Every later step
+provided the last sample of frame n was taken by edge t(n) - 4. The margin
+M absorbs producer jitter, so a frame that completes up to M - 4 cycles late
+changes nothing. Every later step
 follows P cycles after the one before.
 
 One step drives the engine for 512 cycles:
@@ -223,8 +230,8 @@ because it counts from the common start pulse and nothing in between waits.
 Slips
 ~~~~~
 
-At t(n) the sequencer checks two things: that frame n is complete, or that no
-sample of it has arrived, and that the half of the reorder buffer that the
+At t(n) the sequencer checks two things: that frame n was complete by edge
+t(n) - 4, or that no sample of it had been taken by then, and that the half of the reorder buffer that the
 step's inverse outputs need has been read out by the DAC. If either check
 fails, the step waits and starts at the first t(n) + 64k, k = 1, 2, ..., at
 which both hold. Every later step moves by the same amount, and
@@ -237,19 +244,21 @@ stream to bring the slice back into phase with the others.
 End of a stream and flush
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-If no sample of frame n has arrived at t(n), the stream ends. Steps n, n + 1
-and n + 2 run on cadence with their inverse windows only, which sends frames
-n - 3, n - 2 and n - 1 to the DAC with the usual latency. ``smp_ready`` stays
-low from t(n) on. Once the last inverse window has been written, the slice is
-idle and waits for the next ``smp_start``. The next stream starts exactly as
-after a reset: its first block's overlap reads as zeros, its first three steps
-have no inverse window and its latency is D.
+If no sample of frame n has been taken by t(n) - 4, the stream ends, and
+``smp_ready`` is low from t(n) - 3 on. Steps n, n + 1 and n + 2 run on
+cadence with their inverse windows only, which sends frames n - 3, n - 2 and
+n - 1 to the DAC with the usual latency. Once the last inverse window has been written, the slice is
+idle and waits for the next ``smp_start``. The next stream starts as after a
+reset, except that frame numbers run on: its first block's overlap reads as
+zeros, its first three steps have no inverse window and its latency is D.
 
 ``CTRL.FLUSH`` ends a stream that stops in the middle of a frame. The input
 then fills every channel with zero samples up to the end of the last frame
-that holds any sample, and accepts no further samples. The fill takes one
-sample per cycle and needs no ``smp_valid``, so its result never depends on
-the producer or on ``dac_ready``. The next step then finds no new sample and
+that holds any sample, and accepts no further samples. The fill writes
+channels 0 to 3 in turn, one zero a cycle while the input buffer has room, so
+with the producer ahead ``FLUSH`` can read 1 until forward reads free room. It
+needs no ``smp_valid``, so its result never depends on the producer or on
+``dac_ready``. The next step then finds no new sample and
 the stream ends as above. ``smp_start`` is ignored unless the slice is idle.
 
 Memories and word layouts
@@ -380,8 +389,9 @@ LMS and update visibility
 
 ``CTRL.CAPTURE`` arms a copy of the next lane pass's input spectra, all four
 channels, into the held slot. The held frame's number is kept and shown in
-``STATUS.HELD_FRAME``. Frames are numbered from 0 after a core reset, modulo
-256, in the order of their forward steps. The capture path numbers the DAC
+``STATUS.HELD_FRAME``. Frames are numbered modulo 256 in the order of their
+forward steps. Frame numbers run on across streams, and only ``rst_n`` sets
+them to 0. The capture path numbers the DAC
 frames in the same way and tags each loopback beat with the number of the
 frame it measured.
 
@@ -407,19 +417,34 @@ channel, then lane, eight beats in 16 cycles.
 Table writes and reads from the AXI side
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-A phasor or coefficient write never changes a pass halfway. While a stream
-runs, a phasor write is committed at the start of the next pass and is first
-seen by that pass's frame. A coefficient write is committed in the last lane
-step of the pass that is running when the core takes it, and is first seen by
-the next pass. The commit happens in cycle 16(J - 1) + 7 of the pass, where J
-is the number of lane steps, and a write that the core takes after that
-cycle waits for the end of the pass after. While the LMS adapts in the current pass or has an update in flight,
-a coefficient write completes with SLVERR and changes nothing. When no pass
-is running both kinds are committed at once.
+A phasor or coefficient write never changes a pass halfway. The core takes
+a table request four ``clk`` cycles after its handshake, and pass cycles are
+counted from the edge at which the pass starts (cycle c ends c edges later).
+
+While a stream runs, a phasor write is committed in cycle 16 of a pass,
+between the last rotator read of the pass before and the first of this pass,
+and that pass's frame is the first to see it. The commit is decided in cycle
+14, so a write that the core takes after cycle 13 waits for the next pass.
+
+A coefficient write is committed in the last lane step of the pass that is
+running when the core takes it, and is first seen by the next pass. The
+commit is decided in cycle 16(J - 1) + 7 of the pass, where J is the number
+of lane steps, and a write that the core takes in that cycle or later waits
+for the end of the pass after. A coefficient write that waits for a later
+commit completes with SLVERR, and writes nothing, once the LMS adapts or has
+an update in flight. When no pass is running both kinds are committed at
+once.
+
+A table write is answered once it is committed, so while frames run one
+table write completes per pass. Counted from the handshake, the write
+response comes 12 ``clk`` cycles later for a phasor and 16 for a
+coefficient when no pass runs, and within P + 10 and P + 18 cycles while
+frames run.
 
 A coefficient read takes its data from the lane's next read of that word, so
 it returns the value that the pass sees and completes within P + 64 cycles. A
-phasor read uses a free slot and completes within a few cycles.
+phasor read uses a free slot, and its data comes 14 ``clk`` cycles after its
+handshake.
 
 Clocks, resets and modes
 ------------------------
@@ -446,7 +471,9 @@ one-cycle pulse never has to cross.
 
 Each reset input is synchronized in its own clock domain for both assertion
 and release by ``xpc_reset_sync``. Every flip-flop behind it uses a
-synchronous reset from cloned copies of the synchronizer's output. The ready
+synchronous reset from cloned copies of the synchronizer's output. The RTL
+also holds ``xpc_sync``, a two-flop level synchronizer whose output follows
+its input at the second clock edge. No unit instantiates it. The ready
 and valid outputs of a port are cleared by the first copy, at a clock edge,
 and the logic behind the port is reset by a later copy, so no handshake
 completes while that logic is in reset. The outputs rise again only after the
@@ -471,9 +498,10 @@ logic has left reset.
        core is cancelled
      - the running stream and all of the core
 
-The ready and valid outputs fall at a clock edge at most 4 ``clk`` cycles
-after ``rst_n`` falls, and the slice is idle, waiting for ``smp_start``, at
-most 8 cycles after ``rst_n`` rises. While the core is in reset the AXI slave holds
+The stream ports' ready and valid outputs fall at a clock edge within 4
+``clk`` cycles after ``rst_n`` falls, and the AXI ready outputs within 6. A
+table access taken before then completes with SLVERR. The slice is idle,
+waiting for ``smp_start``, at most 8 cycles after ``rst_n`` rises. While the core is in reset the AXI slave holds
 its ready outputs low. During an AXI reset the AXI ready outputs stay low
 until the core has nothing outstanding.
 
@@ -578,9 +606,9 @@ Once the tree is built, the scan chains are re-stitched leaf by leaf (see
 Test structures), and hold is repaired only from then on, in the functional
 mode and then in the shift mode. Global routing estimates the wires of M2
 and M3 too long, because it joins each pin through the centre of its
-0.57 um gcell, so the routing stage scales those layers' resistance and
-capacitance per micron by the measured ratio of detailed to global length
-(0.65 and 0.71). The margins are 5 ps after the tree and 10 ps at global
+0.57 um gcell, so the routing stage scales those layers' capacitance per
+micron by the measured ratio of detailed to global length (0.65 and 0.71) and
+keeps the platform's resistance. The margins are 5 ps after the tree and 10 ps at global
 routing. Scan inputs whose chain step crosses from one clock tree to
 another (271 in val-4) get 14 ps more, and paths from data input ports 6 ps
 more, at both steps. They come from the error between the flow's view at
@@ -591,7 +619,7 @@ the engine's gated tree reads about 9 ps later against the free tree than
 sign-off finds, and a port path loses hold the same way through the port
 budget's reference register. The extra margins are flow-only minimum
 delays, which the sign-off constraints do not contain, and setup is
-repaired at global routing with a flow-only margin of 5 ps. An ECO stage on
+repaired at global routing with a flow-only margin of 35 ps. An ECO stage on
 the routed database then repairs what sign-off's extracted view still
 shows, with an 8 ps margin, judges the result in a session of its own and
 repairs once more if a miss is left.

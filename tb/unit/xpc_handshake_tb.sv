@@ -32,11 +32,20 @@ module xpc_handshake_tb #(
   localparam logic [15:0] ADDR_STATUS = 16'h000C;
   localparam logic [15:0] ADDR_PHASOR = 16'h13AC;
 
-  // clk, and aclk rising on every other clk edge
+  // clk, and aclk rising with every other rising edge of clk
   logic clk = 1'b0;
   logic aclk = 1'b0;
   always #0.5 clk = ~clk;
-  always #1.0 aclk = ~aclk;
+
+  initial begin
+    #0.5;
+    forever begin
+      aclk = 1'b1;
+      #1.0;
+      aclk = 1'b0;
+      #1.0;
+    end
+  end
 
   logic        rst_n = 1'b0;
   logic        aresetn = 1'b0;
