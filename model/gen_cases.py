@@ -256,6 +256,9 @@ class Case:
                 # channel order, one sample of each channel in turn
                 counts = [order.count(c) for c in range(xm.CHANNELS)]
                 order = [c for i in range(xm.NEW) for c in range(xm.CHANNELS) if i < counts[c]]
+            elif pacing == 'ahead_channels':
+                # each channel's samples of the frame together, the first channel moving on by one a frame
+                order = sorted(order, key=lambda c: (c - n) % xm.CHANNELS)
             else:
                 self.rng.shuffle(order)
             position = [xm.NEW * n] * xm.CHANNELS
@@ -268,7 +271,7 @@ class Case:
                 continue
             start = P * n + 1
             end = P * (n + 1) - 16
-            if pacing == 'ahead':
+            if pacing in ('ahead', 'ahead_channels'):
                 times = [1] * count
             elif pacing == 'cadence':
                 times = [start + (i * (end - start)) // count for i in range(count)]
@@ -1423,6 +1426,13 @@ def case_reset_edges():
         case.idle_status()
         case.write(REG_CTRL, 0)
         m.write_ctrl(0)
+
+    # With the producer ahead and one channel's samples at a time, each channel in turn is the one that
+    # fills its part of the input buffer and holds smp_ready low.
+    case.stream(noise(rng, 8, 8000), pacing='ahead_channels',
+                note='producer ahead, one channel at a time, each in turn up to its ring room')
+    case.cmd(OP_LATENCY)
+    case.idle_status()
     case.check_tables(4)
     return case
 

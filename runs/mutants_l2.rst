@@ -140,6 +140,49 @@ machine. The third run gave the result below::
      - 55 of 55 passed, 30 s
      - 60 of 60 passed, 15 s
 
+Draw after the AXI handshake change
+-----------------------------------
+
+The RTL change of ``38ebfba`` (the AXI slave's ``TAKEN`` state and the
+loopback unit's own logic reset) moved the general draw. With the
+twelve-run bench it left one survivor there, besides the three control
+survivors above::
+
+    PASS  mutants      2 of 2 items passed, 249 s
+    note: survivor 29 (all): bit 3 of a constant inverted in 'memwr_v2', in the logic of u_input.space (Yosys's $memwr_v2, pin DATA, bit 3 of 8)
+
+The constant is ``RING_ROOM`` (112), which loads one channel's ring room at
+the stream start, and the mutant makes it 120. That channel can then take
+eight samples more than its part of the input buffer holds, and they
+overwrite the overlap samples of the next block before the forward read
+takes them. Only a channel that is first to reach its room, while the other
+channels still have some, can do so. The producers of the bench that run
+ahead offer each frame's samples in a shuffled channel order, so all four
+channels fill together and the room is reached by whichever is last, which
+was never the mutated channel.
+
+``l2_reset_edges`` now ends with an eight-frame stream whose producer is
+ahead of the cadence and offers each frame's samples one channel at a time,
+starting one channel later in every frame (pacing ``ahead_channels`` in
+``model/gen_cases.py``). Each channel in turn is the one that fills its room
+and holds ``smp_ready`` low. The run passes on the RTL, and it fails with
+mutant 29 on (``stream 44 frame 1 point 16 channel 0: got (-5543,1247),
+expected (-5537,1272)``). The same ring room of 120 planted by hand in a
+copy of the RTL, for one channel at a time, fails the run for each of the
+four channels; ``l2_flow`` fails too for channels 0 and 2. The check with
+the new vectors (``--only design,bench,coverage,mutants``, four threads)::
+
+    PASS  bench        16 of 16 items passed, 44 s
+    PASS  coverage     5 of 5 items passed, 50 s
+    PASS  mutants      2 of 2 items passed, 240 s
+    mutants  all      100 %, 30 of 30
+    mutants  control   85 %, 17 of 20, survivors 93, 94, 98
+
+The one-lane grade's draw on the same RTL (``--only coverage,mutants``)
+caught 30 of 30 and 17 of 20, with its three survivors 93, 95 and 96 as
+before, and lines and branches at 100%. Its vectors are locked and were not
+changed.
+
 Random starts
 -------------
 
