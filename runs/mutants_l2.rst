@@ -158,8 +158,8 @@ overwrite the overlap samples of the next block before the forward read
 takes them. Only a channel that is first to reach its room, while the other
 channels still have some, can do so. The producers of the bench that run
 ahead offer each frame's samples in a shuffled channel order, so all four
-channels fill together and the room is reached by whichever is last, which
-was never the mutated channel.
+channels fill together. The producer stops as soon as another channel
+reaches its room, before the mutated channel is eight samples past its own.
 
 ``l2_reset_edges`` now ends with an eight-frame stream whose producer is
 ahead of the cadence and offers each frame's samples one channel at a time,
