@@ -182,10 +182,11 @@ and the ASAP7 platform of ORFS.
 | Command | What it does |
 |---|---|
 | `make ci-grades` | the test command: `make ci` of `xpc`, then of `xpc_l2` (38 min 55 s for both through `.ci/run` on 8 threads with an empty HOME from a fresh clone of `8e93517`: 949 s and 1,386 s) |
-| `make ci` | one grade's CI: sign-off's lock, design, bench, coverage and mutant checks, the reset runs from random starts, the flow through global placement with its checks, and the early sign-off of that database |
+| `make ci` | one grade's CI: sign-off's lock, design, bench, coverage and mutant checks, the reset runs from random starts, the handshake bench, the flow through global placement with its checks, and the early sign-off of that database |
 | `GRADE=xpc_l2` | given to any target, builds and checks the full-rate grade instead of `xpc`, in its own build folders |
 | `make model` | regenerates the vectors in `tests/cases/` from the model, the one-lane ones and the two-lane ones (`l2_*`) |
-| `make unit` | the unit tests of the engine, the lane pass, the control units and the lane-path bound |
+| `make unit` | the unit tests of the engine, the lane pass, the control units and the lane-path bound, and the handshake bench at both lane counts |
+| `make handshake` | the handshake bench of the top (`tb/unit/xpc_handshake_tb.sv`) at the grade's lane count: an AXI write whose handshake is cut by `aresetn`, once a phasor write while idle and once a `FLUSH` write in a running stream, must have no effect and get no response, and no loopback beat may be taken at an edge at which the loopback logic is in reset |
 | `make synth`, `make floorplan`, `make place` | the flow up to each stage; a stage reruns when its inputs' content changes |
 | `make early` | `signoff run --early` on the placed database |
 | `make cts`, `make route-global`, `make route`, `make eco`, `make final` | the clock tree (functional and shift repair), global and detailed routing, the ECO on the routed database, and fill with DEF, netlist and GDS |
