@@ -466,7 +466,11 @@ set_global_routing_layer_adjustment M2-M7 0.25
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* ICG*}
 
 # Nets that an edit touches are timed from their global routes from here on;
-# the others keep their extracted parasitics.
+# the others keep their extracted parasitics. Every net is first routed
+# globally again: on rel-5-l2's routed database the global route of a net as
+# loaded reached 1 of its 14 pins, and repair_timing stopped on it with
+# RSZ-0074.
+global_route
 global_route -start_incremental
 est::set_parasitics_src global_routing
 
