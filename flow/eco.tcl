@@ -466,13 +466,25 @@ set_global_routing_layer_adjustment M2-M7 0.25
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* ICG*}
 
 # Nets that an edit touches are timed from their global routes from here on;
-# the others keep their extracted parasitics. Every net is first routed
-# globally again: on rel-5-l2's routed database the global route of a net as
-# loaded reached 1 of its 14 pins, and repair_timing stopped on it with
-# RSZ-0074.
-global_route
+# the others keep their extracted parasitics.
 global_route -start_incremental
 est::set_parasitics_src global_routing
+
+# On rel-5-l2's routed database the global route of one net reached 1 of its
+# 14 pins, also after a full global route, and repair_timing stopped on it
+# with RSZ-0074. A repair that stops so runs again with the edited nets timed
+# on placement estimates; the next round judges the result as extracted.
+proc repair_timing_or_estimate {args} {
+    if {![catch {repair_timing {*}$args} message]} {
+        return
+    }
+    if {![string match *RSZ-0074* $message]} {
+        error $message
+    }
+    puts "ECO: repair_timing $args stopped with $message; edited nets are timed on placement estimates from here on"
+    est::set_parasitics_src placement
+    repair_timing {*}$args
+}
 
 # Clock-pin slew
 # The extracted nets are judged against the limit itself, the nets edited
@@ -634,8 +646,8 @@ foreach edit $electrical_edits {
 # Setup, then hold, where sign-off saw a miss or an edit above moved a path
 set edits [expr {[llength $clock_edits] + [llength $electrical_edits]}]
 if {[timing_misses $func_before] + [timing_misses $shift_before] > 0 || $edits > 0} {
-    repair_timing -setup -setup_margin $setup_margin -repair_tns 100
-    repair_timing -hold -hold_margin $hold_margin
+    repair_timing_or_estimate -setup -setup_margin $setup_margin -repair_tns 100
+    repair_timing_or_estimate -hold -hold_margin $hold_margin
 }
 set func_repaired [report_view func round${round}_repaired]
 print_figures $func_repaired
