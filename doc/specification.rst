@@ -642,7 +642,10 @@ proof found registers that synthesis renamed or dropped, so the butterflies'
 delay lines became one register per tap, the pass control stores only the
 upper bits of ``snoop_time`` (bit 0 is always 1) and keeps ``run_kind`` in
 binary. The function is unchanged, and every bench run gives the same
-results.
+results. A second change, at ``38ebfba``, answers failing tests of the
+handshake bench (``make handshake``): the AXI slave acts on an access only
+after its handshake edge, and the loopback logic takes its reset one cycle
+after ``lpb_ready``. Both grades were laid out again from that commit.
 
 Full-rate grade
 ---------------

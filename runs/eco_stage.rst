@@ -465,3 +465,44 @@ route does not reach reads no wire at all. For example the driver net of a
 hold buffer, ``u_banks/_00334_``, read 0 fF of wire after the hold repair.
 The ``est`` column is therefore optimistic on such nets, and the leaf net of
 a clock-pin buffer is likely read the same way.
+
+Partial global route in repair_timing (rel-5-l2)
+------------------------------------------------
+
+Round 1 on rel-5-l2's routed database (commit ``38ebfba``) found five setup
+misses at SS (-7.18 ps, on lane 1's partial products) and six clock pins over
+the stage's 55 ps target, and stopped in the setup repair::
+
+   func round1_before: setup SS -7.18 ps (5 misses), hold FF 2.96 ps (0 misses), clock-pin slew TT 59.08 ps (6 over)
+   [ERROR RSZ-0074] Failed to build tree from global routes for pin 'u_lms/place7301/Y' and net 'u_lms/net7301' at grid (240825, 37335): found route to 1 pins, expected 14
+   Error: eco.tcl, 635 RSZ-0074
+
+This is the error that made the stage give up ``repair_design`` (above), now
+in ``repair_timing``. The net is a placement buffer's output in the LMS with
+14 loads, and its global route as loaded with the routed database reached
+one of them. A full ``global_route`` ahead of the incremental session
+(``9ea9014``) left the same net with the same partial route and the same
+error, so the loaded guides are not the cause. What leaves that net's route
+partial was not found.
+
+Since ``f6e3035`` a ``repair_timing`` call that stops with RSZ-0074 runs
+again with the edited nets timed on placement estimates, and the stage says
+so. The next round judges the result on extracted parasitics as before. A
+database that never meets the error is repaired as at ``38ebfba``, and the
+full global route was taken out again. On rel-5-l2::
+
+   ECO: repair_timing -setup -setup_margin 5 -repair_tns 100 stopped with RSZ-0074; edited nets are timed on placement estimates from here on
+   [INFO RSZ-0032] Inserted 22 hold buffers.
+   func round1_repaired: setup SS 5.11 ps (0 misses), hold FF 8.18 ps (0 misses), clock-pin slew TT 55.01 ps (1 over)
+   ECO: 22 cells added, 0 removed, 5 resized, 2 swapped in flavour, 4 moved, 22 rewired; 53 nets rerouted
+
+Round 1 routed with 0 violations (39 min, 37.1 GB at the peak), and round
+2 judged the result clean on extracted parasitics::
+
+   func round2_before: setup SS 4.49 ps (0 misses), hold FF 7.23 ps (0 misses), clock-pin slew TT 51.18 ps (0 over)
+   shift round2_before: setup SS 846.16 ps (0 misses), hold FF 7.23 ps (0 misses), clock-pin slew TT 51.18 ps (0 over)
+
+The placement estimate of the edited nets was close on this database: 5.11
+ps estimated against 4.49 ps extracted for setup. It has not been compared
+with extraction on another database, and the cause of the partial route is
+still open.

@@ -4,8 +4,8 @@
 #
 # Port budgets count from these clock arrivals of the routed block at TT (ps):
 #   clock register                                           early      late
-#   clk   u_engine/u_span32/held_q[10]$_DFF_P_/CLK         216.487   253.199
-#   aclk  u_axi.write_data[11]$_DFFE_PP_/CLK               231.003   263.287
+#   clk   u_banks/inverse_data[5]$_DFF_P_/CLK              216.566   250.144
+#   aclk  u_axi.write_data[1]$_DFFE_PP_/CLK                222.149   252.461
 
 # Clocks
 # aclk is divided upstream from the source of clk, so both start from one
@@ -50,28 +50,28 @@ set_load 4 [all_outputs]
 # the budgets of clk and aclk against the block's own tree.
 
 # Samples, north edge
-set_input_delay -clock clk -max 563.199 [get_ports {smp_chan[*] smp_data[*] smp_start smp_valid}]
-set_input_delay -clock clk -min 216.487 [get_ports {smp_chan[*] smp_data[*] smp_start smp_valid}]
-set_output_delay -clock clk -max 56.801 [get_ports smp_ready]
-set_output_delay -clock clk -min -216.487 [get_ports smp_ready]
+set_input_delay -clock clk -max 560.144 [get_ports {smp_chan[*] smp_data[*] smp_start smp_valid}]
+set_input_delay -clock clk -min 216.566 [get_ports {smp_chan[*] smp_data[*] smp_start smp_valid}]
+set_output_delay -clock clk -max 59.856 [get_ports smp_ready]
+set_output_delay -clock clk -min -216.566 [get_ports smp_ready]
 
 # DAC stream, south edge
-set_input_delay -clock clk -max 608.199 [get_ports dac_ready]
-set_input_delay -clock clk -min 216.487 [get_ports dac_ready]
-set_output_delay -clock clk -max 101.801 [get_ports {dac_chan[*] dac_data[*] dac_valid}]
-set_output_delay -clock clk -min -216.487 [get_ports {dac_chan[*] dac_data[*] dac_valid}]
+set_input_delay -clock clk -max 605.144 [get_ports dac_ready]
+set_input_delay -clock clk -min 216.566 [get_ports dac_ready]
+set_output_delay -clock clk -max 104.856 [get_ports {dac_chan[*] dac_data[*] dac_valid}]
+set_output_delay -clock clk -min -216.566 [get_ports {dac_chan[*] dac_data[*] dac_valid}]
 
 # Loopback, east edge
-set_input_delay -clock clk -max 743.199 [get_ports {lpb_bin[*] lpb_chan[*] lpb_data[*] lpb_frame[*] lpb_valid}]
-set_input_delay -clock clk -min 216.487 [get_ports {lpb_bin[*] lpb_chan[*] lpb_data[*] lpb_frame[*] lpb_valid}]
-set_output_delay -clock clk -max 236.801 [get_ports lpb_ready]
-set_output_delay -clock clk -min -216.487 [get_ports lpb_ready]
+set_input_delay -clock clk -max 740.144 [get_ports {lpb_bin[*] lpb_chan[*] lpb_data[*] lpb_frame[*] lpb_valid}]
+set_input_delay -clock clk -min 216.566 [get_ports {lpb_bin[*] lpb_chan[*] lpb_data[*] lpb_frame[*] lpb_valid}]
+set_output_delay -clock clk -max 239.856 [get_ports lpb_ready]
+set_output_delay -clock clk -min -216.566 [get_ports lpb_ready]
 
 # AXI4-Lite, west edge
-set_input_delay -clock aclk -max 1063.287 [get_ports {axi_araddr[*] axi_arvalid axi_awaddr[*] axi_awvalid axi_bready axi_rready axi_wdata[*] axi_wstrb[*] axi_wvalid}]
-set_input_delay -clock aclk -min 231.003 [get_ports {axi_araddr[*] axi_arvalid axi_awaddr[*] axi_awvalid axi_bready axi_rready axi_wdata[*] axi_wstrb[*] axi_wvalid}]
-set_output_delay -clock aclk -max 536.713 [get_ports {axi_arready axi_awready axi_bresp[*] axi_bvalid axi_rdata[*] axi_rresp[*] axi_rvalid axi_wready}]
-set_output_delay -clock aclk -min -231.003 [get_ports {axi_arready axi_awready axi_bresp[*] axi_bvalid axi_rdata[*] axi_rresp[*] axi_rvalid axi_wready}]
+set_input_delay -clock aclk -max 1052.461 [get_ports {axi_araddr[*] axi_arvalid axi_awaddr[*] axi_awvalid axi_bready axi_rready axi_wdata[*] axi_wstrb[*] axi_wvalid}]
+set_input_delay -clock aclk -min 222.149 [get_ports {axi_araddr[*] axi_arvalid axi_awaddr[*] axi_awvalid axi_bready axi_rready axi_wdata[*] axi_wstrb[*] axi_wvalid}]
+set_output_delay -clock aclk -max 547.539 [get_ports {axi_arready axi_awready axi_bresp[*] axi_bvalid axi_rdata[*] axi_rresp[*] axi_rvalid axi_wready}]
+set_output_delay -clock aclk -min -222.149 [get_ports {axi_arready axi_awready axi_bresp[*] axi_bvalid axi_rdata[*] axi_rresp[*] axi_rvalid axi_wready}]
 
 # Resets
 # rst_n and aresetn are asynchronous and enter only the two-flop
@@ -93,15 +93,15 @@ set_false_path -hold -from [get_ports aresetn]
 # Scan, west edge
 # Chains 0 to 6 hold clk flops and chain 7 the aclk ones. Each budget is 30%
 # of the chain's clock period: 266.7 ps on clk, 533.4 ps on aclk.
-set_input_delay -clock clk -max 519.899 [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
-set_input_delay -clock clk -min 216.487 [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
-set_output_delay -clock clk -max 13.501 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
-set_output_delay -clock clk -min -216.487 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
-set_input_delay -clock aclk -max 796.687 [get_ports {scan_in[7]}]
-set_input_delay -clock aclk -min 231.003 [get_ports {scan_in[7]}]
-set_output_delay -clock aclk -max 270.113 [get_ports {scan_out[7]}]
-set_output_delay -clock aclk -min -231.003 [get_ports {scan_out[7]}]
-set_input_delay -clock clk -max 519.899 [get_ports scan_en]
-set_input_delay -clock clk -min 216.487 [get_ports scan_en]
-set_input_delay -clock aclk -max 796.687 [get_ports scan_en] -add_delay
-set_input_delay -clock aclk -min 231.003 [get_ports scan_en] -add_delay
+set_input_delay -clock clk -max 516.844 [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
+set_input_delay -clock clk -min 216.566 [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
+set_output_delay -clock clk -max 16.556 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
+set_output_delay -clock clk -min -216.566 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
+set_input_delay -clock aclk -max 785.861 [get_ports {scan_in[7]}]
+set_input_delay -clock aclk -min 222.149 [get_ports {scan_in[7]}]
+set_output_delay -clock aclk -max 280.939 [get_ports {scan_out[7]}]
+set_output_delay -clock aclk -min -222.149 [get_ports {scan_out[7]}]
+set_input_delay -clock clk -max 516.844 [get_ports scan_en]
+set_input_delay -clock clk -min 216.566 [get_ports scan_en]
+set_input_delay -clock aclk -max 785.861 [get_ports scan_en] -add_delay
+set_input_delay -clock aclk -min 222.149 [get_ports scan_en] -add_delay

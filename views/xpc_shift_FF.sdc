@@ -4,8 +4,8 @@
 #
 # Port budgets count from these clock arrivals of the routed block at FF (ps):
 #   clock register                                           early      late
-#   clk   u_pass_control/table_read_data[11]$_DFFE_PP_/CLK   176.533   203.542
-#   aclk  u_axi.write_data[26]$_DFFE_PP_/CLK               186.138   211.923
+#   clk   u_lms/g_held[0].words[250]$_DFF_P_/CLK           175.445   203.347
+#   aclk  u_axi.table_write_data[4]$_DFFE_PP_/CLK          179.412   203.845
 
 # Clocks
 create_clock -name clk -period 10000 -waveform {0 5000} [get_ports clk]
@@ -44,28 +44,28 @@ set_load 4 [all_outputs]
 # the budgets of clk and aclk against the block's own tree.
 
 # Samples, north edge
-set_input_delay -clock clk -max 513.542 [get_ports {smp_chan[*] smp_data[*] smp_start smp_valid}]
-set_input_delay -clock clk -min 176.533 [get_ports {smp_chan[*] smp_data[*] smp_start smp_valid}]
-set_output_delay -clock clk -max 106.458 [get_ports smp_ready]
-set_output_delay -clock clk -min -176.533 [get_ports smp_ready]
+set_input_delay -clock clk -max 513.347 [get_ports {smp_chan[*] smp_data[*] smp_start smp_valid}]
+set_input_delay -clock clk -min 175.445 [get_ports {smp_chan[*] smp_data[*] smp_start smp_valid}]
+set_output_delay -clock clk -max 106.653 [get_ports smp_ready]
+set_output_delay -clock clk -min -175.445 [get_ports smp_ready]
 
 # DAC stream, south edge
-set_input_delay -clock clk -max 558.542 [get_ports dac_ready]
-set_input_delay -clock clk -min 176.533 [get_ports dac_ready]
-set_output_delay -clock clk -max 151.458 [get_ports {dac_chan[*] dac_data[*] dac_valid}]
-set_output_delay -clock clk -min -176.533 [get_ports {dac_chan[*] dac_data[*] dac_valid}]
+set_input_delay -clock clk -max 558.347 [get_ports dac_ready]
+set_input_delay -clock clk -min 175.445 [get_ports dac_ready]
+set_output_delay -clock clk -max 151.653 [get_ports {dac_chan[*] dac_data[*] dac_valid}]
+set_output_delay -clock clk -min -175.445 [get_ports {dac_chan[*] dac_data[*] dac_valid}]
 
 # Loopback, east edge
-set_input_delay -clock clk -max 693.542 [get_ports {lpb_bin[*] lpb_chan[*] lpb_data[*] lpb_frame[*] lpb_valid}]
-set_input_delay -clock clk -min 176.533 [get_ports {lpb_bin[*] lpb_chan[*] lpb_data[*] lpb_frame[*] lpb_valid}]
-set_output_delay -clock clk -max 286.458 [get_ports lpb_ready]
-set_output_delay -clock clk -min -176.533 [get_ports lpb_ready]
+set_input_delay -clock clk -max 693.347 [get_ports {lpb_bin[*] lpb_chan[*] lpb_data[*] lpb_frame[*] lpb_valid}]
+set_input_delay -clock clk -min 175.445 [get_ports {lpb_bin[*] lpb_chan[*] lpb_data[*] lpb_frame[*] lpb_valid}]
+set_output_delay -clock clk -max 286.653 [get_ports lpb_ready]
+set_output_delay -clock clk -min -175.445 [get_ports lpb_ready]
 
 # AXI4-Lite, west edge
-set_input_delay -clock aclk -max 1011.923 [get_ports {axi_araddr[*] axi_arvalid axi_awaddr[*] axi_awvalid axi_bready axi_rready axi_wdata[*] axi_wstrb[*] axi_wvalid}]
-set_input_delay -clock aclk -min 186.138 [get_ports {axi_araddr[*] axi_arvalid axi_awaddr[*] axi_awvalid axi_bready axi_rready axi_wdata[*] axi_wstrb[*] axi_wvalid}]
-set_output_delay -clock aclk -max 588.077 [get_ports {axi_arready axi_awready axi_bresp[*] axi_bvalid axi_rdata[*] axi_rresp[*] axi_rvalid axi_wready}]
-set_output_delay -clock aclk -min -186.138 [get_ports {axi_arready axi_awready axi_bresp[*] axi_bvalid axi_rdata[*] axi_rresp[*] axi_rvalid axi_wready}]
+set_input_delay -clock aclk -max 1003.845 [get_ports {axi_araddr[*] axi_arvalid axi_awaddr[*] axi_awvalid axi_bready axi_rready axi_wdata[*] axi_wstrb[*] axi_wvalid}]
+set_input_delay -clock aclk -min 179.412 [get_ports {axi_araddr[*] axi_arvalid axi_awaddr[*] axi_awvalid axi_bready axi_rready axi_wdata[*] axi_wstrb[*] axi_wvalid}]
+set_output_delay -clock aclk -max 596.155 [get_ports {axi_arready axi_awready axi_bresp[*] axi_bvalid axi_rdata[*] axi_rresp[*] axi_rvalid axi_wready}]
+set_output_delay -clock aclk -min -179.412 [get_ports {axi_arready axi_awready axi_bresp[*] axi_bvalid axi_rdata[*] axi_rresp[*] axi_rvalid axi_wready}]
 
 # Resets
 # rst_n and aresetn are asynchronous and enter only the two-flop
@@ -87,17 +87,17 @@ set_false_path -hold -from [get_ports aresetn]
 # Scan, west edge
 # Chains 0 to 6 hold clk flops and chain 7 the aclk ones. Each budget is 30%
 # of the 10 ns shift period.
-set_input_delay -clock clk -max 3203.542 [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
-set_input_delay -clock clk -min 176.533 [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
-set_output_delay -clock clk -max 2796.458 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
-set_output_delay -clock clk -min -176.533 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
-set_input_delay -clock aclk -max 3211.923 [get_ports {scan_in[7]}]
-set_input_delay -clock aclk -min 186.138 [get_ports {scan_in[7]}]
-set_output_delay -clock aclk -max 2788.077 [get_ports {scan_out[7]}]
-set_output_delay -clock aclk -min -186.138 [get_ports {scan_out[7]}]
+set_input_delay -clock clk -max 3203.347 [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
+set_input_delay -clock clk -min 175.445 [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
+set_output_delay -clock clk -max 2796.653 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
+set_output_delay -clock clk -min -175.445 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
+set_input_delay -clock aclk -max 3203.845 [get_ports {scan_in[7]}]
+set_input_delay -clock aclk -min 179.412 [get_ports {scan_in[7]}]
+set_output_delay -clock aclk -max 2796.155 [get_ports {scan_out[7]}]
+set_output_delay -clock aclk -min -179.412 [get_ports {scan_out[7]}]
 # scan_en is a timed input here, with the scan pins' budget, so that the
 # enable tree and the change between shift and capture cycles are timed.
-set_input_delay -clock clk -max 3203.542 [get_ports scan_en]
-set_input_delay -clock clk -min 176.533 [get_ports scan_en]
-set_input_delay -clock aclk -max 3211.923 [get_ports scan_en] -add_delay
-set_input_delay -clock aclk -min 186.138 [get_ports scan_en] -add_delay
+set_input_delay -clock clk -max 3203.347 [get_ports scan_en]
+set_input_delay -clock clk -min 175.445 [get_ports scan_en]
+set_input_delay -clock aclk -max 3203.845 [get_ports scan_en] -add_delay
+set_input_delay -clock aclk -min 179.412 [get_ports scan_en] -add_delay

@@ -4,8 +4,8 @@
 #
 # Port budgets count from these clock arrivals of the routed block at SS (ps):
 #   clock register                                           early      late
-#   clk   u_rotator/u_partial/im_im[3][13]$_DFF_P_/CLK     287.690   341.069
-#   aclk  u_axi.table_is_coef$_DFFE_PP_/CLK                308.379   350.544
+#   clk   u_lms/stage_word[31]$_DFFE_PP_/CLK               289.745   334.000
+#   aclk  u_axi.write_data[15]$_DFFE_PP_/CLK               294.414   335.666
 
 # Clocks
 create_clock -name clk -period 10000 -waveform {0 5000} [get_ports clk]
@@ -44,28 +44,28 @@ set_load 4 [all_outputs]
 # the budgets of clk and aclk against the block's own tree.
 
 # Samples, north edge
-set_input_delay -clock clk -max 651.069 [get_ports {smp_chan[*] smp_data[*] smp_start smp_valid}]
-set_input_delay -clock clk -min 287.690 [get_ports {smp_chan[*] smp_data[*] smp_start smp_valid}]
-set_output_delay -clock clk -max -31.069 [get_ports smp_ready]
-set_output_delay -clock clk -min -287.690 [get_ports smp_ready]
+set_input_delay -clock clk -max 644.000 [get_ports {smp_chan[*] smp_data[*] smp_start smp_valid}]
+set_input_delay -clock clk -min 289.745 [get_ports {smp_chan[*] smp_data[*] smp_start smp_valid}]
+set_output_delay -clock clk -max -24.000 [get_ports smp_ready]
+set_output_delay -clock clk -min -289.745 [get_ports smp_ready]
 
 # DAC stream, south edge
-set_input_delay -clock clk -max 696.069 [get_ports dac_ready]
-set_input_delay -clock clk -min 287.690 [get_ports dac_ready]
-set_output_delay -clock clk -max 13.931 [get_ports {dac_chan[*] dac_data[*] dac_valid}]
-set_output_delay -clock clk -min -287.690 [get_ports {dac_chan[*] dac_data[*] dac_valid}]
+set_input_delay -clock clk -max 689.000 [get_ports dac_ready]
+set_input_delay -clock clk -min 289.745 [get_ports dac_ready]
+set_output_delay -clock clk -max 21.000 [get_ports {dac_chan[*] dac_data[*] dac_valid}]
+set_output_delay -clock clk -min -289.745 [get_ports {dac_chan[*] dac_data[*] dac_valid}]
 
 # Loopback, east edge
-set_input_delay -clock clk -max 831.069 [get_ports {lpb_bin[*] lpb_chan[*] lpb_data[*] lpb_frame[*] lpb_valid}]
-set_input_delay -clock clk -min 287.690 [get_ports {lpb_bin[*] lpb_chan[*] lpb_data[*] lpb_frame[*] lpb_valid}]
-set_output_delay -clock clk -max 148.931 [get_ports lpb_ready]
-set_output_delay -clock clk -min -287.690 [get_ports lpb_ready]
+set_input_delay -clock clk -max 824.000 [get_ports {lpb_bin[*] lpb_chan[*] lpb_data[*] lpb_frame[*] lpb_valid}]
+set_input_delay -clock clk -min 289.745 [get_ports {lpb_bin[*] lpb_chan[*] lpb_data[*] lpb_frame[*] lpb_valid}]
+set_output_delay -clock clk -max 156.000 [get_ports lpb_ready]
+set_output_delay -clock clk -min -289.745 [get_ports lpb_ready]
 
 # AXI4-Lite, west edge
-set_input_delay -clock aclk -max 1150.544 [get_ports {axi_araddr[*] axi_arvalid axi_awaddr[*] axi_awvalid axi_bready axi_rready axi_wdata[*] axi_wstrb[*] axi_wvalid}]
-set_input_delay -clock aclk -min 308.379 [get_ports {axi_araddr[*] axi_arvalid axi_awaddr[*] axi_awvalid axi_bready axi_rready axi_wdata[*] axi_wstrb[*] axi_wvalid}]
-set_output_delay -clock aclk -max 449.456 [get_ports {axi_arready axi_awready axi_bresp[*] axi_bvalid axi_rdata[*] axi_rresp[*] axi_rvalid axi_wready}]
-set_output_delay -clock aclk -min -308.379 [get_ports {axi_arready axi_awready axi_bresp[*] axi_bvalid axi_rdata[*] axi_rresp[*] axi_rvalid axi_wready}]
+set_input_delay -clock aclk -max 1135.666 [get_ports {axi_araddr[*] axi_arvalid axi_awaddr[*] axi_awvalid axi_bready axi_rready axi_wdata[*] axi_wstrb[*] axi_wvalid}]
+set_input_delay -clock aclk -min 294.414 [get_ports {axi_araddr[*] axi_arvalid axi_awaddr[*] axi_awvalid axi_bready axi_rready axi_wdata[*] axi_wstrb[*] axi_wvalid}]
+set_output_delay -clock aclk -max 464.334 [get_ports {axi_arready axi_awready axi_bresp[*] axi_bvalid axi_rdata[*] axi_rresp[*] axi_rvalid axi_wready}]
+set_output_delay -clock aclk -min -294.414 [get_ports {axi_arready axi_awready axi_bresp[*] axi_bvalid axi_rdata[*] axi_rresp[*] axi_rvalid axi_wready}]
 
 # Resets
 # rst_n and aresetn are asynchronous and enter only the two-flop
@@ -87,17 +87,17 @@ set_false_path -hold -from [get_ports aresetn]
 # Scan, west edge
 # Chains 0 to 6 hold clk flops and chain 7 the aclk ones. Each budget is 30%
 # of the 10 ns shift period.
-set_input_delay -clock clk -max 3341.069 [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
-set_input_delay -clock clk -min 287.690 [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
-set_output_delay -clock clk -max 2658.931 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
-set_output_delay -clock clk -min -287.690 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
-set_input_delay -clock aclk -max 3350.544 [get_ports {scan_in[7]}]
-set_input_delay -clock aclk -min 308.379 [get_ports {scan_in[7]}]
-set_output_delay -clock aclk -max 2649.456 [get_ports {scan_out[7]}]
-set_output_delay -clock aclk -min -308.379 [get_ports {scan_out[7]}]
+set_input_delay -clock clk -max 3334.000 [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
+set_input_delay -clock clk -min 289.745 [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
+set_output_delay -clock clk -max 2666.000 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
+set_output_delay -clock clk -min -289.745 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
+set_input_delay -clock aclk -max 3335.666 [get_ports {scan_in[7]}]
+set_input_delay -clock aclk -min 294.414 [get_ports {scan_in[7]}]
+set_output_delay -clock aclk -max 2664.334 [get_ports {scan_out[7]}]
+set_output_delay -clock aclk -min -294.414 [get_ports {scan_out[7]}]
 # scan_en is a timed input here, with the scan pins' budget, so that the
 # enable tree and the change between shift and capture cycles are timed.
-set_input_delay -clock clk -max 3341.069 [get_ports scan_en]
-set_input_delay -clock clk -min 287.690 [get_ports scan_en]
-set_input_delay -clock aclk -max 3350.544 [get_ports scan_en] -add_delay
-set_input_delay -clock aclk -min 308.379 [get_ports scan_en] -add_delay
+set_input_delay -clock clk -max 3334.000 [get_ports scan_en]
+set_input_delay -clock clk -min 289.745 [get_ports scan_en]
+set_input_delay -clock aclk -max 3335.666 [get_ports scan_en] -add_delay
+set_input_delay -clock aclk -min 294.414 [get_ports scan_en] -add_delay

@@ -4,8 +4,8 @@
 #
 # Port budgets count from these clock arrivals of the routed block at SS (ps):
 #   clock register                                           early      late
-#   clk   u_engine/u_span16/g_tap[12].line_i[3]$_DFF_P_/CLK   319.242   377.880
-#   aclk  u_axi.table_write_data[7]$_DFFE_PP_/CLK          325.145   368.936
+#   clk   u_banks/g_bank[3].g_data[2].engine_copy$_SDFF_PP0_/CLK   303.510   352.207
+#   aclk  u_axi.capture_request$_SDFFE_PP0P_/CLK           307.418   348.501
 
 # Clocks
 # aclk is divided upstream from the source of clk, so both start from one
@@ -50,28 +50,28 @@ set_load 4 [all_outputs]
 # the budgets of clk and aclk against the block's own tree.
 
 # Samples, north edge
-set_input_delay -clock clk -max 687.880 [get_ports {smp_chan[*] smp_data[*] smp_start smp_valid}]
-set_input_delay -clock clk -min 319.242 [get_ports {smp_chan[*] smp_data[*] smp_start smp_valid}]
-set_output_delay -clock clk -max -67.880 [get_ports smp_ready]
-set_output_delay -clock clk -min -319.242 [get_ports smp_ready]
+set_input_delay -clock clk -max 662.207 [get_ports {smp_chan[*] smp_data[*] smp_start smp_valid}]
+set_input_delay -clock clk -min 303.510 [get_ports {smp_chan[*] smp_data[*] smp_start smp_valid}]
+set_output_delay -clock clk -max -42.207 [get_ports smp_ready]
+set_output_delay -clock clk -min -303.510 [get_ports smp_ready]
 
 # DAC stream, south edge
-set_input_delay -clock clk -max 732.880 [get_ports dac_ready]
-set_input_delay -clock clk -min 319.242 [get_ports dac_ready]
-set_output_delay -clock clk -max -22.880 [get_ports {dac_chan[*] dac_data[*] dac_valid}]
-set_output_delay -clock clk -min -319.242 [get_ports {dac_chan[*] dac_data[*] dac_valid}]
+set_input_delay -clock clk -max 707.207 [get_ports dac_ready]
+set_input_delay -clock clk -min 303.510 [get_ports dac_ready]
+set_output_delay -clock clk -max 2.793 [get_ports {dac_chan[*] dac_data[*] dac_valid}]
+set_output_delay -clock clk -min -303.510 [get_ports {dac_chan[*] dac_data[*] dac_valid}]
 
 # Loopback, east edge
-set_input_delay -clock clk -max 867.880 [get_ports {lpb_bin[*] lpb_chan[*] lpb_data[*] lpb_frame[*] lpb_valid}]
-set_input_delay -clock clk -min 319.242 [get_ports {lpb_bin[*] lpb_chan[*] lpb_data[*] lpb_frame[*] lpb_valid}]
-set_output_delay -clock clk -max 112.120 [get_ports lpb_ready]
-set_output_delay -clock clk -min -319.242 [get_ports lpb_ready]
+set_input_delay -clock clk -max 842.207 [get_ports {lpb_bin[*] lpb_chan[*] lpb_data[*] lpb_frame[*] lpb_valid}]
+set_input_delay -clock clk -min 303.510 [get_ports {lpb_bin[*] lpb_chan[*] lpb_data[*] lpb_frame[*] lpb_valid}]
+set_output_delay -clock clk -max 137.793 [get_ports lpb_ready]
+set_output_delay -clock clk -min -303.510 [get_ports lpb_ready]
 
 # AXI4-Lite, west edge
-set_input_delay -clock aclk -max 1168.936 [get_ports {axi_araddr[*] axi_arvalid axi_awaddr[*] axi_awvalid axi_bready axi_rready axi_wdata[*] axi_wstrb[*] axi_wvalid}]
-set_input_delay -clock aclk -min 325.145 [get_ports {axi_araddr[*] axi_arvalid axi_awaddr[*] axi_awvalid axi_bready axi_rready axi_wdata[*] axi_wstrb[*] axi_wvalid}]
-set_output_delay -clock aclk -max 431.064 [get_ports {axi_arready axi_awready axi_bresp[*] axi_bvalid axi_rdata[*] axi_rresp[*] axi_rvalid axi_wready}]
-set_output_delay -clock aclk -min -325.145 [get_ports {axi_arready axi_awready axi_bresp[*] axi_bvalid axi_rdata[*] axi_rresp[*] axi_rvalid axi_wready}]
+set_input_delay -clock aclk -max 1148.501 [get_ports {axi_araddr[*] axi_arvalid axi_awaddr[*] axi_awvalid axi_bready axi_rready axi_wdata[*] axi_wstrb[*] axi_wvalid}]
+set_input_delay -clock aclk -min 307.418 [get_ports {axi_araddr[*] axi_arvalid axi_awaddr[*] axi_awvalid axi_bready axi_rready axi_wdata[*] axi_wstrb[*] axi_wvalid}]
+set_output_delay -clock aclk -max 451.499 [get_ports {axi_arready axi_awready axi_bresp[*] axi_bvalid axi_rdata[*] axi_rresp[*] axi_rvalid axi_wready}]
+set_output_delay -clock aclk -min -307.418 [get_ports {axi_arready axi_awready axi_bresp[*] axi_bvalid axi_rdata[*] axi_rresp[*] axi_rvalid axi_wready}]
 
 # Resets
 # rst_n and aresetn are asynchronous and enter only the two-flop
@@ -93,15 +93,15 @@ set_false_path -hold -from [get_ports aresetn]
 # Scan, west edge
 # Chains 0 to 6 hold clk flops and chain 7 the aclk ones. Each budget is 30%
 # of the chain's clock period: 266.7 ps on clk, 533.4 ps on aclk.
-set_input_delay -clock clk -max 644.580 [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
-set_input_delay -clock clk -min 319.242 [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
-set_output_delay -clock clk -max -111.180 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
-set_output_delay -clock clk -min -319.242 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
-set_input_delay -clock aclk -max 902.336 [get_ports {scan_in[7]}]
-set_input_delay -clock aclk -min 325.145 [get_ports {scan_in[7]}]
-set_output_delay -clock aclk -max 164.464 [get_ports {scan_out[7]}]
-set_output_delay -clock aclk -min -325.145 [get_ports {scan_out[7]}]
-set_input_delay -clock clk -max 644.580 [get_ports scan_en]
-set_input_delay -clock clk -min 319.242 [get_ports scan_en]
-set_input_delay -clock aclk -max 902.336 [get_ports scan_en] -add_delay
-set_input_delay -clock aclk -min 325.145 [get_ports scan_en] -add_delay
+set_input_delay -clock clk -max 618.907 [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
+set_input_delay -clock clk -min 303.510 [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
+set_output_delay -clock clk -max -85.507 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
+set_output_delay -clock clk -min -303.510 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
+set_input_delay -clock aclk -max 881.901 [get_ports {scan_in[7]}]
+set_input_delay -clock aclk -min 307.418 [get_ports {scan_in[7]}]
+set_output_delay -clock aclk -max 184.899 [get_ports {scan_out[7]}]
+set_output_delay -clock aclk -min -307.418 [get_ports {scan_out[7]}]
+set_input_delay -clock clk -max 618.907 [get_ports scan_en]
+set_input_delay -clock clk -min 303.510 [get_ports scan_en]
+set_input_delay -clock aclk -max 881.901 [get_ports scan_en] -add_delay
+set_input_delay -clock aclk -min 307.418 [get_ports scan_en] -add_delay

@@ -4,8 +4,8 @@
 #
 # Port budgets count from these clock arrivals of the routed block at FF (ps):
 #   clock register                                           early      late
-#   clk   u_output.fifo_data[7][7]$_DFFE_PP_/CLK           196.683   227.311
-#   aclk  u_axi.table_seen$_DFFE_PP_/CLK                   193.678   219.246
+#   clk   u_lms/g_entry[1].scaled_re[17]$_DFF_P_/CLK       184.510   214.854
+#   aclk  u_axi.table_write_data[9]$_DFFE_PP_/CLK          181.525   205.493
 
 # Clocks
 create_clock -name clk -period 10000 -waveform {0 5000} [get_ports clk]
@@ -44,28 +44,28 @@ set_load 4 [all_outputs]
 # the budgets of clk and aclk against the block's own tree.
 
 # Samples, north edge
-set_input_delay -clock clk -max 537.311 [get_ports {smp_chan[*] smp_data[*] smp_start smp_valid}]
-set_input_delay -clock clk -min 196.683 [get_ports {smp_chan[*] smp_data[*] smp_start smp_valid}]
-set_output_delay -clock clk -max 82.689 [get_ports smp_ready]
-set_output_delay -clock clk -min -196.683 [get_ports smp_ready]
+set_input_delay -clock clk -max 524.854 [get_ports {smp_chan[*] smp_data[*] smp_start smp_valid}]
+set_input_delay -clock clk -min 184.510 [get_ports {smp_chan[*] smp_data[*] smp_start smp_valid}]
+set_output_delay -clock clk -max 95.146 [get_ports smp_ready]
+set_output_delay -clock clk -min -184.510 [get_ports smp_ready]
 
 # DAC stream, south edge
-set_input_delay -clock clk -max 582.311 [get_ports dac_ready]
-set_input_delay -clock clk -min 196.683 [get_ports dac_ready]
-set_output_delay -clock clk -max 127.689 [get_ports {dac_chan[*] dac_data[*] dac_valid}]
-set_output_delay -clock clk -min -196.683 [get_ports {dac_chan[*] dac_data[*] dac_valid}]
+set_input_delay -clock clk -max 569.854 [get_ports dac_ready]
+set_input_delay -clock clk -min 184.510 [get_ports dac_ready]
+set_output_delay -clock clk -max 140.146 [get_ports {dac_chan[*] dac_data[*] dac_valid}]
+set_output_delay -clock clk -min -184.510 [get_ports {dac_chan[*] dac_data[*] dac_valid}]
 
 # Loopback, east edge
-set_input_delay -clock clk -max 717.311 [get_ports {lpb_bin[*] lpb_chan[*] lpb_data[*] lpb_frame[*] lpb_valid}]
-set_input_delay -clock clk -min 196.683 [get_ports {lpb_bin[*] lpb_chan[*] lpb_data[*] lpb_frame[*] lpb_valid}]
-set_output_delay -clock clk -max 262.689 [get_ports lpb_ready]
-set_output_delay -clock clk -min -196.683 [get_ports lpb_ready]
+set_input_delay -clock clk -max 704.854 [get_ports {lpb_bin[*] lpb_chan[*] lpb_data[*] lpb_frame[*] lpb_valid}]
+set_input_delay -clock clk -min 184.510 [get_ports {lpb_bin[*] lpb_chan[*] lpb_data[*] lpb_frame[*] lpb_valid}]
+set_output_delay -clock clk -max 275.146 [get_ports lpb_ready]
+set_output_delay -clock clk -min -184.510 [get_ports lpb_ready]
 
 # AXI4-Lite, west edge
-set_input_delay -clock aclk -max 1019.246 [get_ports {axi_araddr[*] axi_arvalid axi_awaddr[*] axi_awvalid axi_bready axi_rready axi_wdata[*] axi_wstrb[*] axi_wvalid}]
-set_input_delay -clock aclk -min 193.678 [get_ports {axi_araddr[*] axi_arvalid axi_awaddr[*] axi_awvalid axi_bready axi_rready axi_wdata[*] axi_wstrb[*] axi_wvalid}]
-set_output_delay -clock aclk -max 580.754 [get_ports {axi_arready axi_awready axi_bresp[*] axi_bvalid axi_rdata[*] axi_rresp[*] axi_rvalid axi_wready}]
-set_output_delay -clock aclk -min -193.678 [get_ports {axi_arready axi_awready axi_bresp[*] axi_bvalid axi_rdata[*] axi_rresp[*] axi_rvalid axi_wready}]
+set_input_delay -clock aclk -max 1005.493 [get_ports {axi_araddr[*] axi_arvalid axi_awaddr[*] axi_awvalid axi_bready axi_rready axi_wdata[*] axi_wstrb[*] axi_wvalid}]
+set_input_delay -clock aclk -min 181.525 [get_ports {axi_araddr[*] axi_arvalid axi_awaddr[*] axi_awvalid axi_bready axi_rready axi_wdata[*] axi_wstrb[*] axi_wvalid}]
+set_output_delay -clock aclk -max 594.507 [get_ports {axi_arready axi_awready axi_bresp[*] axi_bvalid axi_rdata[*] axi_rresp[*] axi_rvalid axi_wready}]
+set_output_delay -clock aclk -min -181.525 [get_ports {axi_arready axi_awready axi_bresp[*] axi_bvalid axi_rdata[*] axi_rresp[*] axi_rvalid axi_wready}]
 
 # Resets
 # rst_n and aresetn are asynchronous and enter only the two-flop
@@ -87,17 +87,17 @@ set_false_path -hold -from [get_ports aresetn]
 # Scan, west edge
 # Chains 0 to 6 hold clk flops and chain 7 the aclk ones. Each budget is 30%
 # of the 10 ns shift period.
-set_input_delay -clock clk -max 3227.311 [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
-set_input_delay -clock clk -min 196.683 [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
-set_output_delay -clock clk -max 2772.689 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
-set_output_delay -clock clk -min -196.683 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
-set_input_delay -clock aclk -max 3219.246 [get_ports {scan_in[7]}]
-set_input_delay -clock aclk -min 193.678 [get_ports {scan_in[7]}]
-set_output_delay -clock aclk -max 2780.754 [get_ports {scan_out[7]}]
-set_output_delay -clock aclk -min -193.678 [get_ports {scan_out[7]}]
+set_input_delay -clock clk -max 3214.854 [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
+set_input_delay -clock clk -min 184.510 [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
+set_output_delay -clock clk -max 2785.146 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
+set_output_delay -clock clk -min -184.510 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
+set_input_delay -clock aclk -max 3205.493 [get_ports {scan_in[7]}]
+set_input_delay -clock aclk -min 181.525 [get_ports {scan_in[7]}]
+set_output_delay -clock aclk -max 2794.507 [get_ports {scan_out[7]}]
+set_output_delay -clock aclk -min -181.525 [get_ports {scan_out[7]}]
 # scan_en is a timed input here, with the scan pins' budget, so that the
 # enable tree and the change between shift and capture cycles are timed.
-set_input_delay -clock clk -max 3227.311 [get_ports scan_en]
-set_input_delay -clock clk -min 196.683 [get_ports scan_en]
-set_input_delay -clock aclk -max 3219.246 [get_ports scan_en] -add_delay
-set_input_delay -clock aclk -min 193.678 [get_ports scan_en] -add_delay
+set_input_delay -clock clk -max 3214.854 [get_ports scan_en]
+set_input_delay -clock clk -min 184.510 [get_ports scan_en]
+set_input_delay -clock aclk -max 3205.493 [get_ports scan_en] -add_delay
+set_input_delay -clock aclk -min 181.525 [get_ports scan_en] -add_delay

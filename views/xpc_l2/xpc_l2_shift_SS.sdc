@@ -4,8 +4,8 @@
 #
 # Port budgets count from these clock arrivals of the routed block at SS (ps):
 #   clock register                                           early      late
-#   clk   u_engine/u_span16/g_tap[12].line_i[3]$_DFF_P_/CLK   319.242   377.880
-#   aclk  u_axi.table_write_data[7]$_DFFE_PP_/CLK          325.145   368.936
+#   clk   u_banks/g_bank[3].g_data[2].engine_copy$_SDFF_PP0_/CLK   303.510   352.207
+#   aclk  u_axi.capture_request$_SDFFE_PP0P_/CLK           307.418   348.501
 
 # Clocks
 create_clock -name clk -period 10000 -waveform {0 5000} [get_ports clk]
@@ -44,28 +44,28 @@ set_load 4 [all_outputs]
 # the budgets of clk and aclk against the block's own tree.
 
 # Samples, north edge
-set_input_delay -clock clk -max 687.880 [get_ports {smp_chan[*] smp_data[*] smp_start smp_valid}]
-set_input_delay -clock clk -min 319.242 [get_ports {smp_chan[*] smp_data[*] smp_start smp_valid}]
-set_output_delay -clock clk -max -67.880 [get_ports smp_ready]
-set_output_delay -clock clk -min -319.242 [get_ports smp_ready]
+set_input_delay -clock clk -max 662.207 [get_ports {smp_chan[*] smp_data[*] smp_start smp_valid}]
+set_input_delay -clock clk -min 303.510 [get_ports {smp_chan[*] smp_data[*] smp_start smp_valid}]
+set_output_delay -clock clk -max -42.207 [get_ports smp_ready]
+set_output_delay -clock clk -min -303.510 [get_ports smp_ready]
 
 # DAC stream, south edge
-set_input_delay -clock clk -max 732.880 [get_ports dac_ready]
-set_input_delay -clock clk -min 319.242 [get_ports dac_ready]
-set_output_delay -clock clk -max -22.880 [get_ports {dac_chan[*] dac_data[*] dac_valid}]
-set_output_delay -clock clk -min -319.242 [get_ports {dac_chan[*] dac_data[*] dac_valid}]
+set_input_delay -clock clk -max 707.207 [get_ports dac_ready]
+set_input_delay -clock clk -min 303.510 [get_ports dac_ready]
+set_output_delay -clock clk -max 2.793 [get_ports {dac_chan[*] dac_data[*] dac_valid}]
+set_output_delay -clock clk -min -303.510 [get_ports {dac_chan[*] dac_data[*] dac_valid}]
 
 # Loopback, east edge
-set_input_delay -clock clk -max 867.880 [get_ports {lpb_bin[*] lpb_chan[*] lpb_data[*] lpb_frame[*] lpb_valid}]
-set_input_delay -clock clk -min 319.242 [get_ports {lpb_bin[*] lpb_chan[*] lpb_data[*] lpb_frame[*] lpb_valid}]
-set_output_delay -clock clk -max 112.120 [get_ports lpb_ready]
-set_output_delay -clock clk -min -319.242 [get_ports lpb_ready]
+set_input_delay -clock clk -max 842.207 [get_ports {lpb_bin[*] lpb_chan[*] lpb_data[*] lpb_frame[*] lpb_valid}]
+set_input_delay -clock clk -min 303.510 [get_ports {lpb_bin[*] lpb_chan[*] lpb_data[*] lpb_frame[*] lpb_valid}]
+set_output_delay -clock clk -max 137.793 [get_ports lpb_ready]
+set_output_delay -clock clk -min -303.510 [get_ports lpb_ready]
 
 # AXI4-Lite, west edge
-set_input_delay -clock aclk -max 1168.936 [get_ports {axi_araddr[*] axi_arvalid axi_awaddr[*] axi_awvalid axi_bready axi_rready axi_wdata[*] axi_wstrb[*] axi_wvalid}]
-set_input_delay -clock aclk -min 325.145 [get_ports {axi_araddr[*] axi_arvalid axi_awaddr[*] axi_awvalid axi_bready axi_rready axi_wdata[*] axi_wstrb[*] axi_wvalid}]
-set_output_delay -clock aclk -max 431.064 [get_ports {axi_arready axi_awready axi_bresp[*] axi_bvalid axi_rdata[*] axi_rresp[*] axi_rvalid axi_wready}]
-set_output_delay -clock aclk -min -325.145 [get_ports {axi_arready axi_awready axi_bresp[*] axi_bvalid axi_rdata[*] axi_rresp[*] axi_rvalid axi_wready}]
+set_input_delay -clock aclk -max 1148.501 [get_ports {axi_araddr[*] axi_arvalid axi_awaddr[*] axi_awvalid axi_bready axi_rready axi_wdata[*] axi_wstrb[*] axi_wvalid}]
+set_input_delay -clock aclk -min 307.418 [get_ports {axi_araddr[*] axi_arvalid axi_awaddr[*] axi_awvalid axi_bready axi_rready axi_wdata[*] axi_wstrb[*] axi_wvalid}]
+set_output_delay -clock aclk -max 451.499 [get_ports {axi_arready axi_awready axi_bresp[*] axi_bvalid axi_rdata[*] axi_rresp[*] axi_rvalid axi_wready}]
+set_output_delay -clock aclk -min -307.418 [get_ports {axi_arready axi_awready axi_bresp[*] axi_bvalid axi_rdata[*] axi_rresp[*] axi_rvalid axi_wready}]
 
 # Resets
 # rst_n and aresetn are asynchronous and enter only the two-flop
@@ -87,17 +87,17 @@ set_false_path -hold -from [get_ports aresetn]
 # Scan, west edge
 # Chains 0 to 6 hold clk flops and chain 7 the aclk ones. Each budget is 30%
 # of the 10 ns shift period.
-set_input_delay -clock clk -max 3377.880 [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
-set_input_delay -clock clk -min 319.242 [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
-set_output_delay -clock clk -max 2622.120 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
-set_output_delay -clock clk -min -319.242 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
-set_input_delay -clock aclk -max 3368.936 [get_ports {scan_in[7]}]
-set_input_delay -clock aclk -min 325.145 [get_ports {scan_in[7]}]
-set_output_delay -clock aclk -max 2631.064 [get_ports {scan_out[7]}]
-set_output_delay -clock aclk -min -325.145 [get_ports {scan_out[7]}]
+set_input_delay -clock clk -max 3352.207 [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
+set_input_delay -clock clk -min 303.510 [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
+set_output_delay -clock clk -max 2647.793 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
+set_output_delay -clock clk -min -303.510 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
+set_input_delay -clock aclk -max 3348.501 [get_ports {scan_in[7]}]
+set_input_delay -clock aclk -min 307.418 [get_ports {scan_in[7]}]
+set_output_delay -clock aclk -max 2651.499 [get_ports {scan_out[7]}]
+set_output_delay -clock aclk -min -307.418 [get_ports {scan_out[7]}]
 # scan_en is a timed input here, with the scan pins' budget, so that the
 # enable tree and the change between shift and capture cycles are timed.
-set_input_delay -clock clk -max 3377.880 [get_ports scan_en]
-set_input_delay -clock clk -min 319.242 [get_ports scan_en]
-set_input_delay -clock aclk -max 3368.936 [get_ports scan_en] -add_delay
-set_input_delay -clock aclk -min 325.145 [get_ports scan_en] -add_delay
+set_input_delay -clock clk -max 3352.207 [get_ports scan_en]
+set_input_delay -clock clk -min 303.510 [get_ports scan_en]
+set_input_delay -clock aclk -max 3348.501 [get_ports scan_en] -add_delay
+set_input_delay -clock aclk -min 307.418 [get_ports scan_en] -add_delay

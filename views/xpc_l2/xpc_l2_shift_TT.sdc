@@ -4,8 +4,8 @@
 #
 # Port budgets count from these clock arrivals of the routed block at TT (ps):
 #   clock register                                           early      late
-#   clk   u_pass_control/timer[2]$_SDFF_PP0_/CLK           243.236   279.185
-#   aclk  u_axi.table_seen$_DFFE_PP_/CLK                   242.385   274.715
+#   clk   u_lms/g_entry[0].u_partial/im_re[1][13]$_DFF_P_/CLK   227.801   263.778
+#   aclk  u_axi.address[2]$_DFFE_PP_/CLK                   228.555   258.627
 
 # Clocks
 create_clock -name clk -period 10000 -waveform {0 5000} [get_ports clk]
@@ -44,28 +44,28 @@ set_load 4 [all_outputs]
 # the budgets of clk and aclk against the block's own tree.
 
 # Samples, north edge
-set_input_delay -clock clk -max 589.185 [get_ports {smp_chan[*] smp_data[*] smp_start smp_valid}]
-set_input_delay -clock clk -min 243.236 [get_ports {smp_chan[*] smp_data[*] smp_start smp_valid}]
-set_output_delay -clock clk -max 30.815 [get_ports smp_ready]
-set_output_delay -clock clk -min -243.236 [get_ports smp_ready]
+set_input_delay -clock clk -max 573.778 [get_ports {smp_chan[*] smp_data[*] smp_start smp_valid}]
+set_input_delay -clock clk -min 227.801 [get_ports {smp_chan[*] smp_data[*] smp_start smp_valid}]
+set_output_delay -clock clk -max 46.222 [get_ports smp_ready]
+set_output_delay -clock clk -min -227.801 [get_ports smp_ready]
 
 # DAC stream, south edge
-set_input_delay -clock clk -max 634.185 [get_ports dac_ready]
-set_input_delay -clock clk -min 243.236 [get_ports dac_ready]
-set_output_delay -clock clk -max 75.815 [get_ports {dac_chan[*] dac_data[*] dac_valid}]
-set_output_delay -clock clk -min -243.236 [get_ports {dac_chan[*] dac_data[*] dac_valid}]
+set_input_delay -clock clk -max 618.778 [get_ports dac_ready]
+set_input_delay -clock clk -min 227.801 [get_ports dac_ready]
+set_output_delay -clock clk -max 91.222 [get_ports {dac_chan[*] dac_data[*] dac_valid}]
+set_output_delay -clock clk -min -227.801 [get_ports {dac_chan[*] dac_data[*] dac_valid}]
 
 # Loopback, east edge
-set_input_delay -clock clk -max 769.185 [get_ports {lpb_bin[*] lpb_chan[*] lpb_data[*] lpb_frame[*] lpb_valid}]
-set_input_delay -clock clk -min 243.236 [get_ports {lpb_bin[*] lpb_chan[*] lpb_data[*] lpb_frame[*] lpb_valid}]
-set_output_delay -clock clk -max 210.815 [get_ports lpb_ready]
-set_output_delay -clock clk -min -243.236 [get_ports lpb_ready]
+set_input_delay -clock clk -max 753.778 [get_ports {lpb_bin[*] lpb_chan[*] lpb_data[*] lpb_frame[*] lpb_valid}]
+set_input_delay -clock clk -min 227.801 [get_ports {lpb_bin[*] lpb_chan[*] lpb_data[*] lpb_frame[*] lpb_valid}]
+set_output_delay -clock clk -max 226.222 [get_ports lpb_ready]
+set_output_delay -clock clk -min -227.801 [get_ports lpb_ready]
 
 # AXI4-Lite, west edge
-set_input_delay -clock aclk -max 1074.715 [get_ports {axi_araddr[*] axi_arvalid axi_awaddr[*] axi_awvalid axi_bready axi_rready axi_wdata[*] axi_wstrb[*] axi_wvalid}]
-set_input_delay -clock aclk -min 242.385 [get_ports {axi_araddr[*] axi_arvalid axi_awaddr[*] axi_awvalid axi_bready axi_rready axi_wdata[*] axi_wstrb[*] axi_wvalid}]
-set_output_delay -clock aclk -max 525.285 [get_ports {axi_arready axi_awready axi_bresp[*] axi_bvalid axi_rdata[*] axi_rresp[*] axi_rvalid axi_wready}]
-set_output_delay -clock aclk -min -242.385 [get_ports {axi_arready axi_awready axi_bresp[*] axi_bvalid axi_rdata[*] axi_rresp[*] axi_rvalid axi_wready}]
+set_input_delay -clock aclk -max 1058.627 [get_ports {axi_araddr[*] axi_arvalid axi_awaddr[*] axi_awvalid axi_bready axi_rready axi_wdata[*] axi_wstrb[*] axi_wvalid}]
+set_input_delay -clock aclk -min 228.555 [get_ports {axi_araddr[*] axi_arvalid axi_awaddr[*] axi_awvalid axi_bready axi_rready axi_wdata[*] axi_wstrb[*] axi_wvalid}]
+set_output_delay -clock aclk -max 541.373 [get_ports {axi_arready axi_awready axi_bresp[*] axi_bvalid axi_rdata[*] axi_rresp[*] axi_rvalid axi_wready}]
+set_output_delay -clock aclk -min -228.555 [get_ports {axi_arready axi_awready axi_bresp[*] axi_bvalid axi_rdata[*] axi_rresp[*] axi_rvalid axi_wready}]
 
 # Resets
 # rst_n and aresetn are asynchronous and enter only the two-flop
@@ -87,17 +87,17 @@ set_false_path -hold -from [get_ports aresetn]
 # Scan, west edge
 # Chains 0 to 6 hold clk flops and chain 7 the aclk ones. Each budget is 30%
 # of the 10 ns shift period.
-set_input_delay -clock clk -max 3279.185 [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
-set_input_delay -clock clk -min 243.236 [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
-set_output_delay -clock clk -max 2720.815 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
-set_output_delay -clock clk -min -243.236 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
-set_input_delay -clock aclk -max 3274.715 [get_ports {scan_in[7]}]
-set_input_delay -clock aclk -min 242.385 [get_ports {scan_in[7]}]
-set_output_delay -clock aclk -max 2725.285 [get_ports {scan_out[7]}]
-set_output_delay -clock aclk -min -242.385 [get_ports {scan_out[7]}]
+set_input_delay -clock clk -max 3263.778 [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
+set_input_delay -clock clk -min 227.801 [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
+set_output_delay -clock clk -max 2736.222 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
+set_output_delay -clock clk -min -227.801 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
+set_input_delay -clock aclk -max 3258.627 [get_ports {scan_in[7]}]
+set_input_delay -clock aclk -min 228.555 [get_ports {scan_in[7]}]
+set_output_delay -clock aclk -max 2741.373 [get_ports {scan_out[7]}]
+set_output_delay -clock aclk -min -228.555 [get_ports {scan_out[7]}]
 # scan_en is a timed input here, with the scan pins' budget, so that the
 # enable tree and the change between shift and capture cycles are timed.
-set_input_delay -clock clk -max 3279.185 [get_ports scan_en]
-set_input_delay -clock clk -min 243.236 [get_ports scan_en]
-set_input_delay -clock aclk -max 3274.715 [get_ports scan_en] -add_delay
-set_input_delay -clock aclk -min 242.385 [get_ports scan_en] -add_delay
+set_input_delay -clock clk -max 3263.778 [get_ports scan_en]
+set_input_delay -clock clk -min 227.801 [get_ports scan_en]
+set_input_delay -clock aclk -max 3258.627 [get_ports scan_en] -add_delay
+set_input_delay -clock aclk -min 228.555 [get_ports scan_en] -add_delay

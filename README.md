@@ -13,12 +13,12 @@ one matrix lane and takes 1,024 cycles a frame (52.7 MS/s per channel).
 `xpc_l2` has two lanes and takes 512 (105.5 MS/s per channel), the rate that
 the requirements ask for, on a die 18% larger.
 
-![routed layout of xpc_l2](runs/final_rel4_l2.png)
+![routed layout of xpc_l2](runs/final_rel5_l2.png)
 
-![routed layout of xpc](runs/final_rel4.png)
+![routed layout of xpc](runs/final_rel5.png)
 
-The pictures are the final layouts of `xpc_l2` in run `rel-4-l2` (above)
-and of `xpc` in run `rel-4` (below): signal wiring on M2 to M7 as a heat
+The pictures are the final layouts of `xpc_l2` in run `rel-5-l2` (above)
+and of `xpc` in run `rel-5` (below): signal wiring on M2 to M7 as a heat
 map per layer, the power straps on M6 to M9 and the ten SRAM macros.
 
 Release 1.3 is commit `ee416d4`, and both grades are signed off from it.
