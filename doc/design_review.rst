@@ -87,25 +87,25 @@ test or run that covers it. Rows 11 to 16 come from the second review.
        stream have no inverse window.
      - bench ``test=latency`` after each reset (passes); sign-off's
        gate-level simulation of the bench on the routed netlist of run
-       rel-4 (passes); ``tests/run_random_start.sh``, all ten bench runs
+       rel-5 (passes); ``tests/run_random_start.sh``, all ten bench runs
        on the RTL from zeros, three random starts and all ones (passes, 50
        of 50); sign-off's gate-level runs from three random starts and all
-       ones on the routed netlist of run rel-4 (passes)
+       ones on the routed netlist of run rel-5 (passes)
    * - 9
      - The synchronized core reset drives at least 40 registers across the
        whole strip, against the limit of 24 sinks for a block-wide control.
      - medium
      - The synchronized resets are cloned like the other block-wide controls.
-     - ``scripts/check_fanout.tcl`` on the routed layout of run rel-4:
-       27 reset copies, at most 22 sinks each (passes)
+     - ``scripts/check_fanout.tcl`` on the routed layout of run rel-5:
+       28 reset copies, at most 22 sinks each (passes)
    * - 10
      - M6 and M8 both run horizontally, so without M7 straps the M9 supply
        pins reach the lower grid only where an M8 strap happens to cross an
        M6 strap.
      - medium
      - Vertical M7 straps join M6 to M8.
-     - sign-off's grid and IR drop checks on run rel-4 (pass): static
-       drop 1.56% on VDD and 1.66% on VSS against 3%
+     - sign-off's grid and IR drop checks on run rel-5 (pass): static
+       drop 1.56% on VDD and 1.64% on VSS against 3%
    * - 11
      - Two slices whose first frames complete 10 cycles apart start their
        cadences 10 cycles apart and stay out of phase, and a slice's latency
@@ -140,7 +140,7 @@ test or run that covers it. Rows 11 to 16 come from the second review.
        change only at clock edges.
      - bench, every run: ready and valid outputs change only at their
        clock's edges, with resets falling between edges (passes); sign-off's
-       crossings check on run rel-4 (passes); bench ``test=crossing``,
+       crossings check on run rel-5 (passes); bench ``test=crossing``,
        each reset at every clk offset of a transfer between the clocks
        (passes)
    * - 15
@@ -188,8 +188,8 @@ rows 17 to 21.
      - The outline is provisional until the grade's RTL freeze and is then
        sized from the synthesis at the freeze.
      - ``scripts/check_outline.tcl`` on the grade's final layout of the
-       release run ``rel-4-l2``: the core holds the synthesized area at
-       52.3% (passes), and sign-off's die-area goal of 33,311 um2 passes
+       release run ``rel-5-l2``: the core holds the synthesized area at
+       52.2% (passes), and sign-off's die-area goal of 33,311 um2 passes
    * - 18
      - The lane path was counted as 15 cycles with two spare, but it is 16 as
        built. A stage added to lane 1 alone moves its corrected writes onto

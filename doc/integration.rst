@@ -8,10 +8,10 @@ each. A slice is a flat ASAP7 hard macro with ten SRAM macros, clocked at
 the DAC serializer, takes loopback spectra from the capture path and is set
 up over AXI4-Lite.
 
-Every measured figure of ``xpc`` here is from its release run ``rel-4``,
-``make signoff NUM_CORES=8 SIGNOFF_ARGS=--release`` in a fresh clone of
-the release commit ``ee416d4`` of release 1.3, which ended ``SIGNOFF
-PASS``. The figures were read from the run's final database and from sign-off's
+Every measured figure of ``xpc`` here is from its release run ``rel-5``,
+built from a fresh clone of ``38ebfba`` (ECO stage at ``f6e3035``) and
+judged by ``make signoff-run NUM_CORES=8 SIGNOFF_ARGS=--release`` on the
+release commit ``97fa97d`` of release 1.4, which ended ``SIGNOFF PASS``. The figures were read from the run's final database and from sign-off's
 report on it. The script ``scripts/integration_figures.py``
 prints all of them from a run's build folder, one per line, and stops with
 an error if a file or a figure is missing::
@@ -27,7 +27,7 @@ budgets and register map, except that ``ID.LANES`` reads 2 and the loopback
 register has a second entry. These notes describe ``xpc``. The section
 "Full-rate grade" at the end gives what differs for ``xpc_l2``: outline, pin
 positions, clock latency, the loopback stream at two lanes, power, IR drop,
-scan chains and timing, with figures from its release run ``rel-4-l2``,
+scan chains and timing, with figures from its release run ``rel-5-l2``,
 and then its hand-off views and open items.
 
 Outline
@@ -40,14 +40,14 @@ synthesized area at 53% utilization. The specification caps the die at
 ==========================  =======================================  =======
 Quantity                    Value                                    Run
 ==========================  =======================================  =======
-Die                         332.64 x 84.78 um (28,201 um2)           rel-4
-Core                        330.48 x 82.62 um, 1.08 um inside        rel-4
+Die                         332.64 x 84.78 um (28,201 um2)           rel-5
+Core                        330.48 x 82.62 um, 1.08 um inside        rel-5
                             the die on every side
-Cells                       78,502, without taps, decaps and         rel-4
+Cells                       78,398, without taps, decaps and         rel-5
                             fillers
-Utilization                 57.4% of the core, taps and macros       rel-4
+Utilization                 57.4% of the core, taps and macros       rel-5
                             counted, decaps and fillers not
-SRAM macros                 10, 4,707 um2                            rel-4
+SRAM macros                 10, 4,707 um2                            rel-5
 ==========================  =======================================  =======
 
 The block is placed with its long edges north and south. Each edge faces one
@@ -72,7 +72,7 @@ along the north and south edges and y along the east and west edges. Bit 0 of a
 bus is at the first position. Every pin sits on a 48 nm routing track, so
 single steps differ from the mean pitch by up to 42 nm. A pin is 24 nm wide
 and reaches 192 nm into the die. These positions were read from the final
-database of ``rel-4``.
+database of ``rel-5``.
 
 ======  =====  ===========================================  ========  ========  ==========
 Edge    Layer  Pins, in order                               First     Last      Mean pitch
@@ -129,22 +129,22 @@ transition of 20 to 80 ps there, hold inside the block is still met with the
 chip's tree leaves between the pins comes out of the clock uncertainty
 (27 ps for setup, 8 ps for hold).
 
-Inside, the block balances its own two trees. ``aclk`` reaches only 210
-registers in ``rel-4``, so during clock tree synthesis delay buffers go in
+Inside, the block balances its own two trees. ``aclk`` reaches only 211
+registers in ``rel-5``, so during clock tree synthesis delay buffers go in
 ahead of its root until the estimated mean register latency at the slow
-corner is no more than 12 ps short of ``clk``'s. Run ``rel-4`` needed eight
+corner is no more than 12 ps short of ``clk``'s. Run ``rel-5`` needed seven
 ``BUFx4``. The mean latencies from each pin to its registers, as sign-off
 measured them on the routed layout, are the same in both modes:
 
 ======  ===================  ====================  =======
 Corner  ``clk`` mean (ps)    ``aclk`` mean (ps)    Run
 ======  ===================  ====================  =======
-SS      314.4                329.5                 rel-4
-TT      234.8                247.1                 rel-4
-FF      190.0                199.0                 rel-4
+SS      311.9                315.0                 rel-5
+TT      233.4                237.2                 rel-5
+FF      189.4                191.6                 rel-5
 ======  ===================  ====================  =======
 
-On the routed layout, sign-off measured ``aclk``'s mean 15.1 ps later than
+On the routed layout, sign-off measured ``aclk``'s mean 3.2 ps later than
 ``clk``'s at SS. It times the paths between the two clocks with these
 arrivals.
 
@@ -152,8 +152,8 @@ The port budgets below count from these mean arrivals. The chip's tree must
 therefore treat each clock pin as a sink with the block's insertion delay
 behind it, so that the slice's registers and the neighbours' registers see
 the same edge together. The registers beside the pins are close to the mean.
-At SS in ``rel-4`` the ``clk`` port registers were within 36.3 ps of the
-mean and the ``aclk`` ones within 8.6 ps.
+At SS in ``rel-5`` the ``clk`` port registers were within 41.9 ps of the
+mean and the ``aclk`` ones within 6.0 ps.
 
 The common start pulse
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -162,7 +162,7 @@ A stream starts with a one-cycle pulse on ``smp_start``. The latency from
 that pulse to the first DAC sample of a frame is one constant for every
 frame, reset and slice, because it counts from the pulse and nothing in
 between waits. With the built lane count it is 4,544 ``clk`` cycles, which
-the bench measured in the sign-off of ``rel-4``. The pulse must reach all
+the bench measured in the sign-off of ``rel-5``. The pulse must reach all
 sixteen slices in the same ``clk`` cycle, so that the 64 channels leave the
 DACs in step. Where the
 chip pipelines the pulse on its way from the playback engine, every branch
@@ -250,7 +250,7 @@ Power
 -----
 
 The block has one supply domain, ``VDD`` and ``VSS``, with its supply pins on
-its M9 straps. In ``rel-4`` there are 15 ``VDD`` straps centred at
+its M9 straps. In ``rel-5`` there are 15 ``VDD`` straps centred at
 x = 8.28 + 21.6k um (k = 0 to 14) and 16 ``VSS`` straps centred at
 x = 5.08 + 21.6k um (k = 0 to 15), each 1.6 um wide and running the height of
 the core, from y = 1.07 to 83.71 um. The chip's grid connects to every one
@@ -273,7 +273,7 @@ M9     vertical    1.6         21.6        power only, the supply pins
 Each strap layer from M5 up carries ``VDD`` and ``VSS`` straps in pairs, and
 the pitch is that of a pair. Sign-off measured power on the routed netlist
 with extracted parasitics, at TT in functional mode, over the bench's
-workload run (58.2 us, ``clk`` at 889 ps and ``aclk`` at 1,778 ps). The
+workload run (60.5 us, ``clk`` at 889 ps and ``aclk`` at 1,778 ps). The
 static IR drop was found at that power, with the M9 pins held at the ideal
 supply of 0.70 V. The chip's own drop to the M9 straps comes on top of these
 figures.
@@ -281,18 +281,18 @@ figures.
 ==========================  ===============================  =======
 Figure                      Value                            Run
 ==========================  ===============================  =======
-Power                       79.5 mW                          rel-4
-Clock network power         7.7 mW                           rel-4
-Leakage power               1.50 mW                          rel-4
-IR drop on ``VDD``          1.56% (11.0 mV)                  rel-4
-IR drop on ``VSS``          1.66% (11.6 mV)                  rel-4
+Power                       78.7 mW                          rel-5
+Clock network power         7.5 mW                           rel-5
+Leakage power               1.50 mW                          rel-5
+IR drop on ``VDD``          1.56% (10.9 mV)                  rel-5
+IR drop on ``VSS``          1.64% (11.5 mV)                  rel-5
 ==========================  ===============================  =======
 
 The specification allows 3% on each rail. The worst drop on ``VDD`` is at
 spectrum bank 0 (``u_banks/g_bank[0]``), at (140.4, 72.9) um, and on ``VSS``
-at the engine's register file, at (87.3, 74.6) um. For power and IR drop, sign-off adds the specification's assumed
+at the same bank, at (140.4, 72.5) um. For power and IR drop, sign-off adds the specification's assumed
 power to every SRAM instance, on top of what the macros' Liberty views give.
-In ``rel-4`` that comes to 18.4 mW:
+In ``rel-5`` that comes to 18.4 mW:
 
 ======================  =========  =======================================================
 Macro                   Power      Instances
@@ -306,9 +306,9 @@ Macro                   Power      Instances
 Routing over the block
 ----------------------
 
-The block routes its signals on M2 to M7. Its clock nets use M2 to M6 in
-``rel-4``. Over the block, M8 and M9 carry power only, and signals of the top
-must stay off M1 to M7 over it. Sign-off's routing check of ``rel-4`` found
+The block routes its signals on M2 to M7. Its clock nets use M2 to M7 in
+``rel-5``. Over the block, M8 and M9 carry power only, and signals of the top
+must stay off M1 to M7 over it. Sign-off's routing check of ``rel-5`` found
 no signal net above M7.
 
 Scan
@@ -320,13 +320,13 @@ chain 7 the ``aclk`` ones, and chain n runs from ``scan_in[n]`` to
 chains. Every scan flop inverts at its stage, so a chain of even length
 passes its data through unchanged and one of odd length inverts it.
 
-==========  ========  ==============  ==========  =======
-Chains      Clock     Flops a chain   Data out    Run
-==========  ========  ==============  ==========  =======
-0, 2, 4     ``clk``   1,370           unchanged   rel-4
-1, 3, 5, 6  ``clk``   1,371           inverted    rel-4
-7           ``aclk``  208             unchanged   rel-4
-==========  ========  ==============  ==========  =======
+=============  ========  ==============  ==========  =======
+Chains         Clock     Flops a chain   Data out    Run
+=============  ========  ==============  ==========  =======
+0, 3           ``clk``   1,370           unchanged   rel-5
+1, 2, 4, 5, 6  ``clk``   1,371           inverted    rel-5
+7              ``aclk``  209             inverted    rel-5
+=============  ========  ==============  ==========  =======
 
 Both clocks shift at 100 MHz (10 ns). In functional mode ``scan_en`` is held
 at 0. In shift mode it is a timed input with a 3 ns budget against both
@@ -350,18 +350,18 @@ neither clock uncertainty nor port drivers, which the chip's own analysis
 supplies. The kit has one set of extraction rules, so the three corners
 share one set of parasitics.
 
-Sign-off timed each mode and corner of ``rel-4`` in a session of its own,
+Sign-off timed each mode and corner of ``rel-5`` in a session of its own,
 with extracted parasitics. The worst slacks were:
 
 =====  ======  ================  ===============  =======
 Mode   Corner  Setup WNS (ps)    Hold WNS (ps)    Run
 =====  ======  ================  ===============  =======
-func   SS      +3.3              +17.0            rel-4
-func   TT      +141.3            +10.2            rel-4
-func   FF      +187.8            +2.9             rel-4
-shift  SS      +843.0            +17.0            rel-4
-shift  TT      +857.9            +10.2            rel-4
-shift  FF      +867.1            +2.9             rel-4
+func   SS      +10.4             +25.3            rel-5
+func   TT      +141.1            +14.2            rel-5
+func   FF      +181.0            +7.2             rel-5
+shift  SS      +842.8            +23.3            rel-5
+shift  TT      +857.7            +14.2            rel-5
+shift  FF      +866.8            +7.2             rel-5
 =====  ======  ================  ===============  =======
 
 Flat timing of both grades
@@ -370,26 +370,26 @@ Flat timing of both grades
 ``make flat-timing`` times the hold paths inside both grades, each macro
 alone and both flat in one top, from their hand-off netlists and SPEF, in
 both modes and at each corner in a session of its own
-(``runs/flat_timing.rst``, run flat-rel-4 on the views of ``rel-4`` and
-``rel-4-l2``). No port gets a budget, so every path starts and ends inside
+(``runs/flat_timing.rst``, run flat-rel-5 on the views of ``rel-5`` and
+``rel-5-l2``). No port gets a budget, so every path starts and ends inside
 one macro.
 
-* Alone, the worst hold slack equals sign-off's: ``xpc`` +2.92 ps at FF,
-  ``xpc_l2`` +8.11 ps.
+* Alone, the worst hold slack equals sign-off's: ``xpc`` +7.22 ps at FF,
+  ``xpc_l2`` +7.23 ps.
 * Flat, every figure equals the macro's alone, once the top's parasitics
   carry the RC of each macro's port nets. ``flow/handoff/flat_top.py``
   writes that SPEF for the top. Read under its instance alone, a macro's
   SPEF leaves the port nets without parasitics, and hold at FF then reads
-  1.35 ps worse in ``xpc`` and 4.19 ps worse in ``xpc_l2``, because the
-  clock pin's net is where the block's trees part. A chip's flat timing
-  must stitch those nets in the same way.
+  1.20 ps worse in ``xpc``, because the clock pin's net is where the
+  block's trees part. ``xpc_l2`` loses nothing there, since its worst path
+  does not start at that branch. A chip's flat timing must stitch those nets
+  in the same way.
 * With both edges at the pins at once and a fixed transition of 20, 40, 60
-  or 80 ps there, hold at FF is met by at least +3.49 ps in ``xpc`` and
-  +1.79 ps in ``xpc_l2``, whose worst path is then the crossing from
-  ``clk`` to ``aclk`` (``table_answer`` to ``u_axi.table_seen``): +3.51 ps
-  at 20 ps, +2.33 ps at 60 ps.
+  or 80 ps there, hold at FF is met by at least +4.51 ps in ``xpc`` (+6.40
+  ps at 20 ps, +5.13 ps at 60 ps) and +7.23 ps in ``xpc_l2``.
 
-The check was seen to fail with 4 ps more hold uncertainty. No chip clock
+The check was seen to fail with 4 ps more hold uncertainty, on the views of
+release 1.3. No chip clock
 tree was built, so the pins' arrivals and transitions are assumed.
 
 Hand-off views
@@ -424,21 +424,22 @@ The two Liberty files of a mode and corner are read as a pair, for example
 xpc_func_SS_min.lib``. Both carry the block's own on-chip variation, so the
 chip must not derate the ``xpc`` cell again.
 
-DRC and LVS of ``rel-4`` took the SRAMs as black boxes with their LEF
+DRC and LVS of ``rel-5`` took the SRAMs as black boxes with their LEF
 pins. The kit has no LVS deck, so the check traced the metal and vias to the
 cells' pins and extracted no devices.
 
 Open items
 ----------
 
-``xpc`` is signed off from release 1.3's commit ``ee416d4`` (run
-``rel-4``). It met setup at SS by 3.3 ps, hold at FF by 2.9 ps in both modes, and
-clock-pin slew with 49.5 ps at TT. ``signoff help closing`` reports hold
-inside a block 4 to 6 ps worse in flat chip timing than alone on this kit.
-The flat run of both grades (see "Flat timing of both grades") found no such
-loss once the macros' port nets carry their parasitics, and a loss of 1.35
-and 4.19 ps at FF when they do not. With the pins' edges at once and up to
-80 ps of transition, ``xpc`` keeps +3.49 ps at FF and ``xpc_l2`` +1.79 ps.
+``xpc`` is signed off from release 1.4's commit ``97fa97d`` (run
+``rel-5``). It met setup at SS by 10.4 ps, hold at FF by 7.2 ps in both
+modes, and clock-pin slew with 50.2 ps at TT. ``signoff help closing``
+reports hold inside a block 4 to 6 ps worse in flat chip timing than alone
+on this kit. The flat run of both grades (see "Flat timing of both grades")
+found no such loss once the macros' port nets carry their parasitics, and a
+loss of 1.20 ps at FF in ``xpc`` when they do not. With the pins' edges at
+once and up to 80 ps of transition, ``xpc`` keeps +4.51 ps at FF and
+``xpc_l2`` +7.23 ps.
 The chip's own clock tree is not built, so its arrivals and transitions at
 the pins remain to be checked against these figures.
 
@@ -459,14 +460,14 @@ Full-rate grade
 takes 512 ``clk`` cycles, so each channel runs at 105.5 MS/s. The grade is a
 hard macro of its own on a larger die.
 
-The grade signs off. In its release run ``rel-4-l2``, ``make GRADE=xpc_l2
-signoff NUM_CORES=8 SIGNOFF_ARGS=--release`` from a fresh clone of the
-release commit ``ee416d4`` ended ``SIGNOFF PASS``, and the project's own
-checks passed.
+The grade signs off. Its release run ``rel-5-l2`` was built from a fresh
+clone of ``38ebfba`` (ECO stage at ``f6e3035``), ``make GRADE=xpc_l2
+signoff-run NUM_CORES=8 SIGNOFF_ARGS=--release`` on the release commit
+``97fa97d`` ended ``SIGNOFF PASS``, and the project's own checks passed.
 
 The figures of the grade below were printed from the run's folders with::
 
-   python3 scripts/integration_figures.py --grade xpc_l2 BUILD rel-4-l2
+   python3 scripts/integration_figures.py --grade xpc_l2 BUILD rel-5-l2
 
 where ``BUILD`` holds the run's ``flow_l2`` and ``signoff_l2`` folders. The
 script stops unless the bench, the layout and the grade's design description
@@ -482,7 +483,7 @@ loads, supply domain, strap layers and routing layers are the same, and so
 are the Liberty models' modes and corners. The register map is the same,
 except that ``ID.LANES`` reads 2. The latency from ``smp_start`` to the
 first DAC sample of a frame is again one constant, 2,496 ``clk`` cycles in
-every frame of the bench runs of ``rel-4-l2``.
+every frame of the bench runs of ``rel-5-l2``.
 
 Outline and pins
 ~~~~~~~~~~~~~~~~
@@ -494,18 +495,18 @@ at most 33,311 um2.
 ==========================  =======================================  =========
 Quantity                    Value                                    Run
 ==========================  =======================================  =========
-Die                         361.80 x 92.07 um (33,311 um2)           rel-4-l2
-Core                        359.64 x 89.91 um, 1.08 um inside        rel-4-l2
+Die                         361.80 x 92.07 um (33,311 um2)           rel-5-l2
+Core                        359.64 x 89.91 um, 1.08 um inside        rel-5-l2
                             the die on every side
-Cells                       101,252, without taps, decaps and        rel-4-l2
+Cells                       102,257, without taps, decaps and        rel-5-l2
                             fillers
-Utilization                 57.4% of the core, taps and macros       rel-4-l2
+Utilization                 57.7% of the core, taps and macros       rel-5-l2
                             counted
-SRAM macros                 10, 4,707 um2, the instances of ``xpc``  rel-4-l2
+SRAM macros                 10, 4,707 um2, the instances of ``xpc``  rel-5-l2
 ==========================  =======================================  =========
 
 Positions are pin centres in um from the lower left corner of the die, as in
-"Pins", read from the final database of ``rel-4-l2``. The pins have the
+"Pins", read from the final database of ``rel-5-l2``. The pins have the
 size and tracks of ``xpc`` (24 nm wide, 192 nm deep, on 48 nm tracks), and
 single steps differ from the mean pitch by up to 45 nm.
 
@@ -553,25 +554,25 @@ on the routed layout, are the same in both modes:
 ======  ===================  ====================  ==========================  =========
 Corner  ``clk`` mean (ps)    ``aclk`` mean (ps)    ``aclk`` less ``clk`` (ps)  Run
 ======  ===================  ====================  ==========================  =========
-SS      348.6                347.0                 -1.5                        rel-4-l2
-TT      261.2                258.7                 -2.5                        rel-4-l2
-FF      212.0                206.8                 -5.2                        rel-4-l2
+SS      327.9                328.0                 +0.1                        rel-5-l2
+TT      245.8                243.5                 -2.3                        rel-5-l2
+FF      199.7                193.6                 -6.0                        rel-5-l2
 ======  ===================  ====================  ==========================  =========
 
-In ``rel-4-l2``, ``clk`` reaches 11,295 registers and ``aclk`` 210, and the
+In ``rel-5-l2``, ``clk`` reaches 11,296 registers and ``aclk`` 211, and the
 tree of ``aclk`` took nine delay buffers ahead of its root. The port
-registers were within 40.8 ps of the mean on ``clk`` and within 6.6 ps on
-``aclk``, at SS and at FF alike, where sign-off allows 44.45 ps on ``clk``.
-The worst slew at a clock pin is 45.8 ps at TT, against 60 ps. The clock
-nets use M2 to M7, with 13 um on M7, where those of ``xpc`` stay on M2 to
-M6.
+registers were within 44.1 ps of the mean on ``clk`` and within 5.0 ps on
+``aclk`` at SS, and within 34.2 and 4.3 ps at FF, where sign-off allows
+44.45 ps on ``clk``. The worst slew at a clock pin is 51.2 ps at TT, against
+60 ps. The clock nets use M2 to M7, with 11 um on M7, as do those of
+``xpc`` (4 um on M7).
 
 The loopback stream at two lanes
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 With two lanes the slots of a full pass are two cycles apart, and the
 grade's loopback register has a second entry (two entries in the layout of
-``rel-4-l2``). A beat can be taken from the edge after the beat two ahead of it has left, and
+``rel-5-l2``). A beat can be taken from the edge after the beat two ahead of it has left, and
 must be taken by the edge before its slot, as with one lane. A capture path
 that holds ``lpb_valid`` high while it has beats therefore runs one beat
 ahead. Each beat then goes into the second entry three cycles before its
@@ -581,12 +582,10 @@ back, or the source no longer runs ahead. The section "Loopback input" of
 the slice interface gives the window of each beat. The bench run
 ``l2_loopback_gap`` leaves four one-cycle gaps in the source, in mid-pass
 and across a pass boundary. It passed on RTL and on the routed netlist of
-``rel-4-l2``, as did every other run (12 of 12 on RTL, 12 of 12 on the
+``rel-5-l2``, as did every other run (12 of 12 on RTL, 12 of 12 on the
 netlist).
 
-The ``lpb_*`` inputs also feed the second entry, and in ``rel-4-l2`` they
-set the grade's worst hold slack, +8.1 ps at FF from ``lpb_data[1]``. It
-was timed with the ``BUFx4`` driver of "Port budgets" and the input changing
+The ``lpb_*`` inputs also feed the second entry. Their hold was timed with the ``BUFx4`` driver of "Port budgets" and the input changing
 as the edge reaches the slice's registers. A capture path that drives the
 ``lpb_*`` pins through a stronger cell or a shorter wire must hold its data
 longer by the difference.
@@ -594,7 +593,7 @@ longer by the difference.
 Power and IR drop
 ~~~~~~~~~~~~~~~~~
 
-In ``rel-4-l2`` the grade has 17 ``VDD`` straps on M9 centred at
+In ``rel-5-l2`` the grade has 17 ``VDD`` straps on M9 centred at
 x = 8.28 + 21.6k um and 17 ``VSS`` straps at x = 5.08 + 21.6k um
 (k = 0 to 16), each 1.6 um wide and running from y = 1.07 to 91.00 um. The
 chip's grid connects to every one of them on M9. M8 carries ``VDD`` at
@@ -603,23 +602,23 @@ one more pair near the top edge, ``VDD`` at y = 86.99 um and ``VSS`` at
 y = 83.79 um.
 
 Power was measured as for ``xpc``, at TT in functional mode over the bench's
-two-lane workload (40.5 us), and the static drop at that power with the M9
+two-lane workload (42.8 us), and the static drop at that power with the M9
 pins at 0.70 V.
 
 ==========================  =============================================  =========
 Figure                      Value                                          Run
 ==========================  =============================================  =========
-Power                       86.3 mW                                        rel-4-l2
-Clock network power         8.4 mW                                         rel-4-l2
-Leakage power               1.55 mW                                        rel-4-l2
-Added SRAM power            18.4 mW, the specification's, on top of        rel-4-l2
+Power                       85.0 mW                                        rel-5-l2
+Clock network power         8.2 mW                                         rel-5-l2
+Leakage power               1.55 mW                                        rel-5-l2
+Added SRAM power            18.4 mW, the specification's, on top of        rel-5-l2
                             their Liberty views
-IR drop on ``VDD``          1.55% (10.9 mV) at (52.6, 82.3) um             rel-4-l2
-IR drop on ``VSS``          1.35% (9.4 mV) at (172.3, 11.5) um             rel-4-l2
+IR drop on ``VDD``          1.41% (9.9 mV) at (172.3, 11.9) um             rel-5-l2
+IR drop on ``VSS``          1.37% (9.6 mV) at (52.6, 62.1) um              rel-5-l2
 ==========================  =============================================  =========
 
-The worst node on ``VDD`` is a buffer of the ``clk`` tree, and the one on
-``VSS`` is at spectrum bank 3 (``u_banks/g_bank[3]``).
+The worst node on ``VDD`` is at spectrum bank 3 (``u_banks/g_bank[3]``), and
+the one on ``VSS`` is a buffer of the ``clk`` tree.
 
 Scan chains
 ~~~~~~~~~~~
@@ -630,25 +629,25 @@ The chains are balanced for the larger flop count. Chain n still runs from
 =============  ========  ==============  ==========  =========
 Chains         Clock     Flops a chain   Data out    Run
 =============  ========  ==============  ==========  =========
-0, 1, 2, 4, 5  ``clk``   1,613           inverted    rel-4-l2
-3, 6           ``clk``   1,614           unchanged   rel-4-l2
-7              ``aclk``  208             unchanged   rel-4-l2
+0, 1, 3, 5     ``clk``   1,613           inverted    rel-5-l2
+2, 4, 6        ``clk``   1,614           unchanged   rel-5-l2
+7              ``aclk``  209             inverted    rel-5-l2
 =============  ========  ==============  ==========  =========
 
 Timing
 ~~~~~~
 
-Sign-off timed each mode and corner of ``rel-4-l2`` in a session of its own:
+Sign-off timed each mode and corner of ``rel-5-l2`` in a session of its own:
 
 =====  ======  ================  ===============  =========
 Mode   Corner  Setup WNS (ps)    Hold WNS (ps)    Run
 =====  ======  ================  ===============  =========
-func   SS      +8.5              +8.7             rel-4-l2
-func   TT      +114.0            +11.0            rel-4-l2
-func   FF      +146.5            +8.1             rel-4-l2
-shift  SS      +846.6            +8.7             rel-4-l2
-shift  TT      +860.2            +11.0            rel-4-l2
-shift  FF      +867.8            +8.1             rel-4-l2
+func   SS      +5.2              +20.6            rel-5-l2
+func   TT      +103.5            +15.4            rel-5-l2
+func   FF      +146.3            +7.2             rel-5-l2
+shift  SS      +846.2            +20.6            rel-5-l2
+shift  TT      +860.0            +15.4            rel-5-l2
+shift  FF      +868.1            +7.2             rel-5-l2
 =====  ======  ================  ===============  =========
 
 As for ``xpc``, the SRAMs have typical views only. The grade's power, clock
@@ -693,13 +692,12 @@ The limits of the sign-off in "Open items" hold for the grade as well: the
 SRAMs' typical-only views and assumed power, DRC and LVS with the SRAMs as
 black boxes and no devices extracted, and no antenna check. Beyond them:
 
-* Clock skew is 107.3 ps, against 63.9 ps in ``xpc``, because lane 1's
-  gated tree reaches some of its registers early. The port registers are
+* Clock skew is 77.7 ps, as in ``xpc``. The port registers are
   within the budgets above.
-* The global-route view misjudged one port input. In the release candidate
-  ``rc-4-l2``, the path from ``smp_valid`` into the slice read +8.5 ps of
-  hold with the flow's margin and -6.6 ps in sign-off's view, and the ECO
-  stage repaired it with 31 hold buffers. ``rel-4-l2`` repeats that repair.
+* The global-route view misjudges some paths. After ``rel-5-l2``'s
+  detailed route, five endpoints of lane 1's partial products missed setup
+  by up to 7.2 ps in sign-off's view, and the ECO stage repaired them with a
+  second detailed route (in release 1.3 it was the hold of ``smp_valid``).
 * Each grade was signed off alone. Flat timing of both grades in one top
   (see "Flat timing of both grades") gives each the hold slack that it has
   alone, at every corner in both modes. No chip clock tree was built.

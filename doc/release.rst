@@ -1,6 +1,173 @@
 Releases
 ========
 
+Release 1.4
+-----------
+
+This is release 1.4, commit ``97fa97d``. It repairs two faults of the RTL found
+in both grades, and both grades are laid out and signed off again.
+
+Verdict
+~~~~~~~
+
+Both grades sign off from the release commit. Runs ``rel-5`` (``xpc``) and
+``rel-5-l2`` (``xpc_l2``) built their layouts in fresh clones of the RTL
+change ``38ebfba`` with empty build folders, and the ECO stage again at
+``f6e3035`` after its change (``runs/release_run.rst``). The release commit
+changes no stage input of ``f6e3035``, so on each build brought to it make
+found every stage up to date, and ``signoff run --release`` judged:
+
+* ``xpc``, run ``rel-5``: ``SIGNOFF PASS xpc: 30 passed; not applicable: frozen, antenna, levels, faults``.
+* ``xpc_l2``, run ``rel-5-l2``: ``SIGNOFF PASS xpc_l2: 30 passed; not applicable: frozen, antenna, levels, faults``.
+
+The release sign-offs built the hand-off views again, equal to the
+committed ones (``rebuilt`` 19 of 19 in each), and the lock and the record
+were compared. ``make handoff-checks`` then read every view of each grade
+back, and ``make handoff-merge`` on the two GDS files passed: 155 structure
+names are found in both, 151 kit cells and 4 SRAM abstracts, with equal
+content. The project's own checks pass on both layouts: scan shift of the
+eight chains, four-state reset, lane-path bound, random-start resets (50 of
+50 and 60 of 60), outline, SLVT share, control fan-out and floorplan.
+
+What changed since 1.3
+~~~~~~~~~~~~~~~~~~~~~~
+
+* The AXI slave acts on an access only once its handshake has completed.
+  The pin registers take the valids at the handshake edge, and the slave
+  checks them one ``aclk`` cycle later, in a new state ``TAKEN``. An access
+  whose valids fall before the handshake, which a master does only while its
+  reset falls, has no effect and gets no response. Before, a phasor write
+  offered while idle, or a ``FLUSH`` write offered in a running stream, took
+  effect when ``aresetn`` fell between the readies and the handshake edge.
+  The change adds one ``aclk`` cycle between a handshake and the core: the
+  core takes a table request four ``clk`` cycles after its handshake (two
+  before), a phasor read completes 14 cycles after its handshake (12
+  before), and every write response comes two cycles later.
+* ``lpb_ready`` is cleared by the first reset copy, and the loopback
+  register and its pipeline by a copy of it one cycle later, so no loopback
+  beat is taken at an edge at which they are in reset. Before, one copy
+  reset both.
+* ``make handshake`` (``tb/unit/xpc_handshake_tb.sv``) tests both repairs at
+  the grade's lane count, and CI runs it. Each of its three cases fails on
+  the RTL of 1.3 and passes on this one.
+* The two-lane bench's ``l2_reset_edges`` ends with a producer that runs
+  ahead one channel at a time, so that each channel in turn fills its part
+  of the input buffer (``runs/mutants_l2.rst``).
+* The specification and interface give the commit points of table writes,
+  the write responses, the phasor read time, the last edge for a frame's
+  samples, the first sample after the start pulse, the bound on channel
+  order, frame numbers across streams, the AXI slave's choice of access and
+  the AXI readies after ``rst_n`` falls, as the design behaves.
+* The ECO stage: a ``repair_timing`` call that stops with RSZ-0074 on a
+  partial global route runs again with the edited nets timed on placement
+  estimates (``runs/eco_stage.rst``). ``rel-5-l2`` needed it.
+
+Figures
+~~~~~~~
+
+Sign-off's figures, printed by ``scripts/grade_table.py``, and those of
+release 1.3 beside them:
+
+=============================  ===========  ===========  ===========  ===========
+Figure                         rel-4 (1.3)  rel-5        rel-4-l2     rel-5-l2
+=============================  ===========  ===========  ===========  ===========
+Grade                          ``xpc``      ``xpc``      ``xpc_l2``   ``xpc_l2``
+Cells, synthesized             76,374       76,353       98,363       98,267
+Cells, placed                  78,502       78,398       101,252      102,257
+Hold buffers                   1,940        2,096        2,730        3,531
+Die (um2)                      28,201.2     28,201.2     33,310.9     33,310.9
+Utilization, routed (%)        57.4         57.4         57.4         57.7
+Setup, func, SS (ps)           +3.3         +10.4        +8.5         +5.2
+Hold, func, FF (ps)            +2.9         +7.2         +8.1         +7.2
+Hold, shift, FF (ps)           +2.9         +7.2         +8.1         +7.2
+Clock skew (ps)                63.9         77.7         107.3        77.7
+Clock-pin slew, TT (ps)        49.5         50.2         45.8         51.2
+Leakage power, TT (mW)         1.50         1.50         1.55         1.55
+Total power, TT (mW)           79.5         78.7         86.3         85.0
+IR drop, VDD (%)               1.56         1.56         1.55         1.41
+IR drop, VSS (%)               1.66         1.64         1.35         1.37
+SLVT share (%)                 14.9         15.0         12.5         12.1
+=============================  ===========  ===========  ===========  ===========
+
+The RTL change moves the synthesized cell counts by under 0.1% (21 and 96
+cells fewer), and each grade's layout differs from 1.3's from placement
+on. Both routed layouts met setup misses in
+sign-off's view that the ECO stage repaired with a second detailed route,
+which also added hold margin at FF in ``xpc``. The changes in clock skew
+(``xpc`` up by 13.8 ps, ``xpc_l2`` down by 29.6 ps) were not traced.
+
+Views delivered
+~~~~~~~~~~~~~~~
+
+``make handoff`` writes ``xpc``'s views into ``build/handoff/`` and ``make
+GRADE=xpc_l2 handoff`` the full-rate grade's into ``build/handoff_l2/``, and
+each reads its views back. The small views are committed under ``views/``
+and ``views/xpc_l2/``, and the others of the release runs have these
+SHA-256 digests:
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - ``xpc`` (``rel-5``)
+     - ``xpc_l2`` (``rel-5-l2``)
+   * - GDS, with the SRAMs as empty abstracts
+     - ``xpc.gds``
+       ``334bb8439ace6a579381d410ca8204ac598d225eb18c8e75f60ce8cab6e87e28``
+     - ``xpc_l2.gds``
+       ``f749c124de73f1bc5744c8c5feb0ea34223e8d7811fdb6cfbb92a93c6c670523``
+   * - Netlist without fill
+     - ``xpc.v``
+       ``e1c601b151ec38f89288627fad88c08f6e8817c95a67a103bf282c61f5541167``
+     - ``xpc_l2.v``
+       ``b521cc1d7ce6b8d045daaf4d362ebca0b6fa7691c4ba3a4017cd287bf5739e85``
+   * - Netlist with supply pins
+     - ``xpc.pg.v``
+       ``659dc0aa2ad04f81f24aaf4639addd19b51cb8f291801c90559bcb7d1ca594fa``
+     - ``xpc_l2.pg.v``
+       ``4b8a6f98727dc6bbe27a2336ad8c690687e1616eef3160e741519735e7a89ecf``
+   * - Parasitics, one extraction for all corners
+     - ``xpc.spef``
+       ``472d081d920529477df8019b4b3eb20bae65a523fbc37f9fb86f85a6637819bf``
+     - ``xpc_l2.spef``
+       ``9c2b74231082ad9ae027fa42fc3eddc66eac162b49839b7d00c0bf3f10869bf8``
+   * - LEF abstract, Liberty (both modes, SS, TT and FF, late and early) and
+       stand-alone constraints
+     - ``views/``, committed
+     - ``views/xpc_l2/``, committed
+
+The GDS carries the library's dates, so its digest differs from run to run.
+
+Open items
+~~~~~~~~~~
+
+* Both grades have 77.7 ps of clock skew; the causes of the change since
+  1.3 were not traced.
+* ``signoff help closing`` reports hold inside a block 4 to 6 ps worse in
+  flat chip timing than alone. ``make flat-timing`` on the views of
+  ``rel-5`` and ``rel-5-l2`` (``runs/flat_timing.rst``) gave both grades
+  flat the hold slack that they have alone (+7.22 and +7.23 ps at FF), and
+  ``xpc`` 1.20 ps less when the macros' port nets lose their parasitics.
+  With both clock edges at the pins at once and up to 80 ps of transition,
+  ``xpc`` keeps +4.51 ps at FF and ``xpc_l2`` +7.23 ps. The chip's own clock
+  tree is not built.
+* The global-route view misjudges some paths. Both release runs met setup
+  misses after the detailed route (-28.1 and -7.2 ps) that the ECO stage
+  repaired with a second detailed route (31 and 39 min, 29.0 and 37.1 GB).
+  The proposal to repair setup on the platform's M2 and M3 values with a 15
+  ps margin (``runs/setup_correlation.rst``) is untried.
+* On ``rel-5-l2``'s routed database the global route of one net reached 1 of
+  its 14 pins, and the cause was not found; the ECO stage's fallback times
+  such edits on placement estimates.
+* A comment in ``rtl/xpc_pass_control.sv`` puts the previous pass's last
+  rotator read in cycle 15, which holds for two lanes only (cycle 13 with
+  one). It was found after both layouts were built from that file.
+* Three control-logic mutants survive in each grade; what they change
+  reaches no port (``runs/mutants_directed.rst``, ``runs/mutants_l2.rst``).
+* The SRAMs have typical-only timing views and no layout. Power, IR drop and
+  every path through an SRAM are estimates, the GDS holds the SRAMs as empty
+  abstracts, and the supply netlist is not run through LVS.
+
 Release 1.3
 -----------
 

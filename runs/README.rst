@@ -269,6 +269,33 @@ Records of the runs that decided something are beside this table.
      - not applicable
      - not applicable
      - flat_timing.rst
+   * - rel-5
+     - release 1.4 of xpc: make -k signoff NUM_CORES=8 SIGNOFF_ARGS=--record from a fresh clone of 38ebfba beside rel-5-l2, ECO stage again at f6e3035 (same database), then signoff-run --release at 97fa97d
+     - +10.4 (sign-off, func SS; -28.1 after the detailed route, ECO repaired)
+     - 0
+     - +7.2 func and shift at FF; 2,096 hold buffers (2.67%)
+     - 0
+     - 0 router violations, sign-off DRC and LVS pass; SIGNOFF PASS (30 passed) with --release
+     - 57.4% of 27,304 (core)
+     - release_run.rst
+   * - rel-5-l2
+     - release 1.4 of xpc_l2: make GRADE=xpc_l2 route-global, then make -k signoff NUM_CORES=8 SIGNOFF_ARGS=--record, from a fresh clone of 38ebfba; ECO stopped with RSZ-0074 at 38ebfba and 9ea9014, ran at f6e3035; then signoff-run --release at 97fa97d
+     - +5.2 (sign-off, func SS; -7.2 after the detailed route, ECO repaired)
+     - 0
+     - +7.2 func and shift at FF; 3,531 hold buffers (3.45%)
+     - 0
+     - 0 router violations, sign-off DRC and LVS pass; SIGNOFF PASS (30 passed) with --release
+     - 57.7% of 32,335 (core)
+     - release_run.rst, eco_stage.rst
+   * - flat-rel-5
+     - make flat-timing on the hand-off views of rel-5 and rel-5-l2
+     - not timed (hold only)
+     - not timed
+     - flat equals alone: +7.22 (xpc) and +7.23 (xpc_l2) at FF; at least +4.51 and +7.23 with 20 to 80 ps on the clock pins; 1.20 and 0 ps less without the port nets' parasitics
+     - not applicable (routed views)
+     - not applicable
+     - not applicable
+     - flat_timing.rst
 
 Mutants that survive the bench (sign-off's mutant check on the RTL of
 route-1, which passes its bar): 93 writes one word into the held slot right

@@ -114,3 +114,34 @@ Not run: a chip's clock tree, so the pins' real arrivals and transitions
 are assumed, not measured; signal integrity, which OpenSTA does not time;
 and setup, which was not timed flat (each grade meets it alone by 3.3 ps
 or more at SS).
+
+Run flat-rel-5
+--------------
+
+``make flat-timing FLAT=build/s10/flat FLAT_XPC=<rel-5>/build/handoff
+FLAT_XPC_L2=<rel-5-l2>/build/handoff_l2 FLAT_JOBS=3`` on the hand-off
+folders of the release runs of 1.4, built at ``f6e3035`` (the release views
+are equal to them). It ran 28 sessions, three at a time, in 10 min 33 s
+beside two release sign-offs, and passed::
+
+   macro    mode   corner    alone     flat flat-alone     bare
+   xpc      func   SS       +25.27   +25.27      +0.00        -
+   xpc      func   TT       +14.25   +14.25      +0.00        -
+   xpc      func   FF        +7.22    +7.22      +0.00    +6.02
+   xpc_l2   func   SS       +20.64   +20.64      +0.00        -
+   xpc_l2   func   TT       +15.36   +15.36      +0.00        -
+   xpc_l2   func   FF        +7.23    +7.23      +0.00    +7.23
+   The pair at FF with a fixed clock-pin transition (judged up to 60 ps):
+   macro    mode        20ps      40ps      60ps      80ps
+   xpc      func       +6.40     +5.40     +5.13     +4.51
+   xpc_l2   func       +7.23     +7.23     +7.23     +7.23
+   flat_timing: PASS (44 rows from 28 sessions, no miss)
+
+The shift mode gives the same figures. Flat again equals alone in every row.
+Without the port nets' parasitics ``xpc`` loses 1.20 ps at FF and ``xpc_l2``
+nothing, since its worst path (``u_rotator/z_tag[3]`` to
+``u_rotator/z_bin[0]``, a scan step) does not start at a port's clock net
+branch. ``xpc``'s worst flat path at FF is a scan step from the engine to
+bank 2's write data (``u_engine/u_span8/out_i[0]`` to
+``u_banks/g_bank[2].ram_write_data[22]``). The run with more uncertainty was
+not repeated.

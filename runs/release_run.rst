@@ -1,6 +1,91 @@
 Release runs
 ============
 
+Release runs rel-5 and rel-5-l2 (release 1.4)
+---------------------------------------------
+
+Both grades were laid out again after the RTL change of ``38ebfba``. Each
+run started with an empty build folder in a fresh clone of ``38ebfba``
+beside the working checkout: ``make -k signoff NUM_CORES=8
+SIGNOFF_ARGS=--record`` for rel-5 (``xpc``), and ``make GRADE=xpc_l2
+route-global NUM_CORES=8`` followed by ``make -k GRADE=xpc_l2 signoff
+NUM_CORES=8 SIGNOFF_ARGS=--record`` for rel-5-l2. The two ran side by side
+from 17:36 UTC, with the full-rate grade held at global routing until
+rel-5's detailed route and ECO were over, so that no two detailed routes
+met. Stage times are therefore longer than on a quiet machine; a stage's
+result depends only on its inputs and the thread count.
+
+===============================  ================================  ================================
+                                 rel-5 (``xpc``)                   rel-5-l2 (``xpc_l2``)
+===============================  ================================  ================================
+Detailed route                   2,568 s, 0 violations             3,203 s, 0 violations
+Sign-off's view after it         setup SS -28.13 ps (3 misses),    setup SS -7.18 ps (5 misses),
+                                 hold FF -1.09 ps (1 miss)         6 clock pins over 55 ps
+ECO round 1                      10 cells added, 2 resized;        22 cells added, 5 resized;
+                                 routed, 1,868 s, 29.0 GB          routed, 2,362 s, 37.1 GB
+ECO round 2 (judge)              clean: setup +10.39 ps,           clean: setup +4.49 ps,
+                                 hold +7.22 ps at FF               hold +7.23 ps at FF
+===============================  ================================  ================================
+
+Stage times (s)::
+
+   rel-5:    synth 198, floorplan 20, place_global 681, place_detail 65, place_repair 39,
+             cts 43, cts_repair 356, cts_shift 75, route_global 657, route_detail 2568,
+             eco 2076, finish 17, gds 17
+   rel-5-l2: synth 256, floorplan 24, place_global 1089, place_detail 89, place_repair 65,
+             cts 60, cts_repair 649, cts_shift 104, route_global 1243, route_detail 3203,
+             eco 2682, finish 22, gds 15
+
+rel-5's setup misses were on the LMS's error terms (``u_lms/error_im[16]``
+and two more bits), behind ``u_loopback.beat_bin[0]`` and a chain of five
+placement buffers that fan its bin decode out to up to 25 loads each. The
+global-route view of the routing stage had read +4.8 ps there. rel-5-l2's
+were on lane 1's partial products (``g_lane[1].u_lane/u_partial``).
+
+Not everything ran as planned:
+
+* rel-5-l2's ECO stopped twice in ``repair_timing`` with RSZ-0074, at
+  ``38ebfba`` and at ``9ea9014``. Since ``f6e3035`` a repair that stops so
+  runs again on placement estimates (``eco_stage.rst``, "Partial global route
+  in repair_timing"). The stage's inputs changed, so the ECO stage ran again
+  in both clones at ``f6e3035``, and every stage before it kept its database.
+  rel-5's ECO at ``f6e3035`` met no RSZ-0074 and wrote a database with the
+  digest of its ECO at ``38ebfba``, so its finish and GDS stages kept theirs.
+* rel-5's first sign-off ran beside rel-5-l2's detailed route and was stopped
+  with 41 GB in use, and rel-5-l2's first sign-off was stopped beside
+  rel-5's ECO route with 2.2 GB left, so that neither router met the
+  kernel's memory killer. Each was run again on the same build
+  (``signoff run ... --record``), and the own checks of both ran in their
+  makes.
+
+The recording sign-offs (``--record``) passed 28 checks in each grade and
+failed only ``rebuilt``, against the views of release 1.3. The release
+commit ``97fa97d`` adds the views and the recorded figures of both runs and
+changes no stage input of ``f6e3035``. Each build was brought to it with
+``git pull``, and ``make signoff-run NUM_CORES=8 SIGNOFF_ARGS=--release``
+found every stage up to date, built the hand-off views again and judged::
+
+   rel-5:    SIGNOFF PASS xpc: 30 passed; not applicable: frozen, antenna, levels, faults  (29 min 57 s with the hand-off views, 9.3 GB at the peak)
+   rel-5-l2: SIGNOFF PASS xpc_l2: 30 passed; not applicable: frozen, antenna, levels, faults  (36 min 48 s with the hand-off views, 10.1 GB at the peak)
+
+``make handoff-checks NUM_CORES=8`` read every view back on each release
+build (2 min and 2 min 54 s), and ``make handoff-merge`` on the two GDS files
+passed with 155 shared names, 151 kit cells and 4 SRAM abstracts, equal in
+both.
+
+Own checks, all passing, from the makes of the two runs: scan shift of the
+eight chains (1,370 or 1,371 ``clk`` flops and 209 ``aclk`` flops in
+``xpc``; 1,613 or 1,614 and 209 in ``xpc_l2``), four-state reset, lane-path
+bound (16 cycles at one and two lanes), random-start resets (50 of 50 and 60
+of 60; the negative runs fail as they should), outline (57.4% and 57.7%),
+SLVT share (15.0% and 12.1%), control fan-out (at most 22 and 24 sinks) and
+floorplan with scan. The ``aclk`` chain has one flop more than in 1.3: synthesis
+encodes the AXI slave's state one-hot (``u_axi.state[0]`` to ``[4]``), and
+``TAKEN`` is a fifth state.
+
+Figures: ``runs/figures_rel-5.tsv`` and ``runs/figures_rel-5-l2.tsv``
+(``scripts/integration_figures.py``).
+
 Release run rel-4 (release 1.3, xpc)
 ------------------------------------
 
