@@ -165,12 +165,25 @@ zeros.
 A channel's samples are counted separately, so frame n is complete once every
 channel has 48(n + 1) samples. The channels may come in any order, but no
 channel's samples of frame n + 2 may be offered before every channel has sent
-all of frame n. Each channel's part of the input buffer holds the due frame's
-block and about 60 samples beyond it, and all channels share ``smp_ready``. A
-channel that runs further ahead therefore fills its part and holds back the
-samples that frame n still needs, so frame n never completes and the step
-slips every 64 cycles until a flush or a reset. One frame of skew between the
-channels is harmless.
+all of frame n. A channel that runs further ahead fills its part of the input
+buffer and holds back the samples that frame n still needs, so frame n never
+completes and the step slips every 64 cycles until a flush or a reset.
+
+Each channel's part of the input buffer holds 128 samples, and all channels
+share ``smp_ready``. A channel's part frees block n - 1 when step n - 1's
+forward read of that channel ends, in cycle P/2 + 64c + 63 after t(n - 1) (see
+"Frame schedule"). Until then, with block n - 1 and frame n in it, it takes
+only the first 13 samples of frame n + 1 without back-pressure: 128 places
+less the block's 64 samples, frame n's 48 and three places for the beats that
+a registered ``smp_ready`` leaves uncounted. A channel that takes a 14th
+sample of frame n + 1 holds ``smp_ready`` low for every channel until its read
+ends. With two lanes the reads of channels 1 to 3 end 125 cycles or less
+before t(n) - 4, and channel 3's read ends in the last cycle of the step,
+after it. So with two lanes no channel may be offered more than the first 13
+samples of frame n + 1 before every channel has sent all of frame n, or the
+steps can slip in every frame. With one lane every read ends 253 cycles or
+more before t(n) - 4, and one frame of skew between the channels is harmless
+for a producer that offers a sample in each cycle that ``smp_ready`` is high.
 
 The DAC stream sends frame n as 48 groups of four samples, one per channel in
 channel order: point 16 of channels 0 to 3, then point 17 of channels 0 to 3,
