@@ -166,12 +166,14 @@ t(n) - 4, and ``smp_ready`` is then low from t(n) - 3. A producer ahead of
 the cadence sees back-pressure while a channel's part of the input buffer is
 full, and nothing is lost. The channels may come in any order, but no
 channel's samples of frame n + 2 may be offered before every channel has sent
-all of frame n. With two lanes, also no channel may be offered more than the
-first 13 samples of frame n + 1 before every channel has sent all of frame n,
-or the steps can slip; with one lane, one frame of skew between the channels
-is harmless. The specification, "Overlap-save and the sample streams", gives
-the reason. ``smp_start`` is taken only while the slice is idle, and a pulse
-at any other time is ignored.
+all of frame n. With two lanes, and with one lane for a producer that does
+not offer a sample in each cycle that ``smp_ready`` is high, no channel may be
+offered more than the first 13 samples of frame n + 1 before every channel has
+sent all of frame n, or the steps can slip; with one lane, one frame of skew
+between the channels is harmless for a producer that offers a sample in each
+cycle that ``smp_ready`` is high. The specification, "Overlap-save and the
+sample streams", gives the reason. ``smp_start`` is taken only while the
+slice is idle, and a pulse at any other time is ignored.
 
 DAC output
 ~~~~~~~~~~

@@ -177,13 +177,14 @@ only the first 13 samples of frame n + 1 without back-pressure: 128 places
 less the block's 64 samples, frame n's 48 and three places for the beats that
 a registered ``smp_ready`` leaves uncounted. A channel that takes a 14th
 sample of frame n + 1 holds ``smp_ready`` low for every channel until its read
-ends. With two lanes the reads of channels 1 to 3 end 125 cycles or less
+ends. With two lanes the reads of channels 1 and 2 end 125 and 61 cycles
 before t(n) - 4, and channel 3's read ends in the last cycle of the step,
 after it. So with two lanes no channel may be offered more than the first 13
 samples of frame n + 1 before every channel has sent all of frame n, or the
 steps can slip in every frame. With one lane every read ends 253 cycles or
 more before t(n) - 4, and one frame of skew between the channels is harmless
-for a producer that offers a sample in each cycle that ``smp_ready`` is high.
+for a producer that offers a sample in each cycle that ``smp_ready`` is high;
+for any other producer the two-lane bound holds.
 
 The DAC stream sends frame n as 48 groups of four samples, one per channel in
 channel order: point 16 of channels 0 to 3, then point 17 of channels 0 to 3,
